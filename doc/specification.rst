@@ -263,13 +263,14 @@ Registers and handshakes
 
 Software writes the configuration over AHB-Lite in the ``hclk`` domain. The
 core works from its own applied copy, which changes only through an apply.
-Writing CONTROL with APPLY, CLEAR_STATUS or REALIGN set loads a shadow copy of
-the configuration and the three command bits in the ``hclk`` domain and raises
-a request. The shadow is frozen from the request until the acknowledge has
-returned low. The core synchronizes the request, takes the shadow in one
-cycle (the configuration only when APPLY is set) and raises its acknowledge,
-which is synchronized back. Both directions are four-phase, so a level, not an
-edge, carries each transfer.
+Writing CONTROL with APPLY, CLEAR_STATUS or REALIGN set loads the three
+command bits into a shadow in the ``hclk`` domain and raises a request. The
+configuration part of the shadow is loaded only when APPLY is set, so the
+shadow always holds the last applied configuration. The shadow is frozen from
+the request until the acknowledge has returned low. The core synchronizes the
+request, takes the shadow in one cycle (the configuration only when APPLY is
+set) and raises its acknowledge, which is synchronized back. Both directions
+are four-phase, so a level, not an edge, carries each transfer.
 
 The core's status reaches AHB the same way in the other direction. The
 ``hclk`` side requests a snapshot, the core copies its status into snapshot
@@ -300,9 +301,14 @@ synchronizer holds reset (until the second ``rx_clkN`` edge after ``rst_n``
 rises). The AHB registers keep their values. While the core is in reset the
 status registers read 0 and a write that needs the core (APPLY,
 CLEAR_STATUS, REALIGN) gets an ERROR response. When the core leaves reset the
-``hclk`` side sees it and applies the shadow again by itself, so the core
-returns to the last applied configuration without software. STATUS.BUSY is
-set while that transfer runs.
+``hclk`` side sees it and applies the shadow again by itself (APPLY set, the
+other command bits clear), so the core returns to the last applied
+configuration without software. STATUS.BUSY is set while that transfer runs.
+Until it lands, about 20 core cycles after the core's reset synchronizer
+releases, the core works with the defaults, so a baseline update in those
+cycles uses the default SHIFT and MARGIN. After a power-on reset of both
+sides there is no applied configuration, and no reissue is made until the
+first APPLY.
 
 ``hresetn`` alone returns the AHB registers to their defaults and clears
 STATUS_HOLD. The core keeps its applied copy and keeps running. An apply that
