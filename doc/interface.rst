@@ -56,11 +56,13 @@ the cases below, which get the two-cycle ERROR response (``hresp = 1`` with
 gets ERROR has no effect.
 
 - A write whose ``hsize`` is not 2 (32 bits), at any address.
-- A write to CONTROL with APPLY, CLEAR_STATUS or REALIGN set while STATUS.BUSY
-  is 1 (a transfer to the core is in flight, the reissue after a core reset
-  included).
-- A write to CONTROL with APPLY, CLEAR_STATUS or REALIGN set while
-  STATUS.CORE_RESET is 1.
+- A write to CONTROL while STATUS.BUSY is 1 (a transfer to the core is in
+  flight, the reissue after a core reset included), whatever its data.
+- A write to CONTROL while STATUS.CORE_RESET is 1, whatever its data.
+
+The two CONTROL cases are decided in the address phase, so that ``hresp``
+and ``hreadyout`` come from flip-flops. A write to CONTROL that only changes
+STATUS_HOLD must therefore wait for BUSY to fall too.
 
 Reads of any size return the whole word. Reads of unused addresses return 0,
 and writes to them or to read-only registers are ignored, both with OKAY.

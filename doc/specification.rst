@@ -82,7 +82,12 @@ Alignment runs as follows.
 
 1. Search starts after reset, after a REALIGN command and after every error.
    Each lane's read pointer is set to one behind its synchronized write
-   pointer, and every lane is unlocked.
+   pointer, and every lane is unlocked. The pointers are set once every
+   writer has written at least 4 words since its reset, and in a cycle in
+   which no lane holds a frame marker among its three newest synchronized
+   words (waiting up to 3 cycles). Otherwise a search that starts while an
+   early lane has passed a marker and a late lane has not would lock the late
+   lane on that marker and overflow the early one.
 2. An unlocked lane advances by one word per cycle. A lane whose current word
    has frame = 1 locks: its read pointer stops on that word.
 3. When all four lanes are locked, the block is aligned. The four frame words

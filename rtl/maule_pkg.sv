@@ -7,8 +7,8 @@ package maule_pkg;
 
   // pipeline depths
   localparam int PREFILTER_LATENCY = 2;
-  localparam int FIT_LATENCY = 16;
-  localparam int DELAY_SUM_LATENCY = 7;
+  localparam int FIT_LATENCY = 12;
+  localparam int DELAY_SUM_LATENCY = 5;
   localparam int WARMUP_PAIRS = 64;
 
   // pixel positions, X in half pitches, Y in rows

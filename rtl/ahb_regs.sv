@@ -1,0 +1,419 @@
+// AHB-Lite slave and the hclk side of the two handshakes with the core. A command
+// write freezes the configuration in a shadow copy and raises the apply request.
+// Status arrives through repeated snapshots, which are captured here unless
+// STATUS_HOLD is set. The synchronizers of core signals are reset by rst_n, not
+// hresetn, so they show the core's real state from the first cycle after hresetn.
+module ahb_regs
+  import maule_pkg::*;
+#(
+  parameter int N_HYP = 4,
+  localparam int CONFIG_BITS = 45 + 8 * N_HYP,
+  localparam int STATUS_BITS = PAIR_BITS + 30
+) (
+  input  logic                   hclk,
+  input  logic                   hresetn,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  // AHB-Lite
+  input  logic                   hsel,
+  input  logic [11:0]            haddr,
+  input  logic [1:0]             htrans,
+  input  logic                   hwrite,
+  input  logic [2:0]             hsize,
+  input  logic [31:0]            hwdata,
+  input  logic                   hready,
+  output logic [31:0]            hrdata,
+  output logic                   hreadyout,
+  output logic                   hresp,
+
+  // core side
+  input  logic                   core_in_reset,
+  output logic                   apply_request,
+  output logic [CONFIG_BITS-1:0] shadow_config,
+  output logic [2:0]             shadow_command,
+  input  logic                   apply_acknowledge,
+  output logic                   snapshot_request,
+  input  logic                   snapshot_acknowledge,
+  input  logic [STATUS_BITS-1:0] snapshot
+);
+
+  localparam logic [9:0] ID = 10'h000;
+  localparam logic [9:0] CONTROL = 10'h001;
+  localparam logic [9:0] STATUS = 10'h002;
+  localparam logic [9:0] PIXEL_THRESHOLD = 10'h004;
+  localparam logic [9:0] PATCH_THRESHOLD = 10'h005;
+  localparam logic [9:0] BASELINE = 10'h006;
+  localparam logic [9:0] TRAINING = 10'h007;
+  localparam logic [9:0] GRADIENT0 = 10'h008;
+  localparam logic [9:0] LANE_STATUS = 10'h010;
+  localparam logic [9:0] TRIGGER_COUNT = 10'h011;
+  localparam logic [9:0] MASK0_0 = 10'h020;
+
+  // core signals into hclk
+  logic core_reset;
+  logic apply_acknowledge_sync;
+  logic snapshot_acknowledge_sync;
+
+  sync_bit #(.RESET_VALUE(1'b1)) u_core_reset_sync (
+    .clk      (hclk),
+    .rst_n    (rst_n),
+    .data_in  (core_in_reset),
+    .data_out (core_reset)
+  );
+
+  sync_bit u_apply_acknowledge_sync (
+    .clk      (hclk),
+    .rst_n    (rst_n),
+    .data_in  (apply_acknowledge),
+    .data_out (apply_acknowledge_sync)
+  );
+
+  sync_bit u_snapshot_acknowledge_sync (
+    .clk      (hclk),
+    .rst_n    (rst_n),
+    .data_in  (snapshot_acknowledge),
+    .data_out (snapshot_acknowledge_sync)
+  );
+
+  // address phase
+  logic       accept;
+  logic [9:0] word;
+  logic       busy;
+  logic       command_write;
+  logic       size_error;
+  logic       read_q;
+  logic       write_q;
+  logic       size_error_q;
+  logic       command_guard_q;
+  logic [9:0] address_q;
+
+  assign accept = hsel && hready && htrans[1];
+  assign word = haddr[11:2];
+  assign size_error = accept && hwrite && hsize != 3'd2;
+
+  // A command write whose data phase runs now makes the next one busy too.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      read_q <= 1'b0;
+      write_q <= 1'b0;
+      size_error_q <= 1'b0;
+      command_guard_q <= 1'b0;
+    end else begin
+      read_q <= accept && !hwrite;
+      write_q <= accept && hwrite && hsize == 3'd2;
+      size_error_q <= size_error;
+      command_guard_q <= accept && hwrite && hsize == 3'd2 && word == CONTROL
+                      && (busy || core_reset || command_write);
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    address_q <= word;
+  end
+
+  // data phase and response
+  logic command_error;
+  logic control_write;
+  logic response_q;
+
+  // A write to CONTROL is refused in its address phase whatever its data, so
+  // that hresp and hreadyout come straight from flip-flops.
+  assign command_error = command_guard_q;
+  assign hreadyout = !(size_error_q || command_error);
+  assign hresp = response_q || command_error;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      response_q <= 1'b0;
+    end else begin
+      response_q <= size_error || size_error_q || command_error;
+    end
+  end
+
+  assign control_write = write_q && address_q == CONTROL && !command_error;
+  assign command_write = control_write && |hwdata[2:0];
+
+  // Configuration registers, one clock gate each. The gates also open during
+  // hresetn, so that a simulator that sees no reset edge at time zero still loads
+  // the defaults.
+  logic [10:0]       pixel_threshold_q;
+  logic [14:0]       patch_threshold_q;
+  logic [2:0]        shift_q;
+  logic [7:0]        margin_q;
+  logic [7:0]        training_q;
+  logic [N_HYP*8-1:0] gradients;
+  logic              pixel_clk;
+  logic              patch_clk;
+  logic              baseline_clk;
+  logic              training_clk;
+
+  clock_gate u_pixel_gate (
+    .clk         (hclk),
+    .enable      ((write_q && address_q == PIXEL_THRESHOLD) || !hresetn),
+    .test_enable (scan_en),
+    .gated_clk   (pixel_clk)
+  );
+
+  clock_gate u_patch_gate (
+    .clk         (hclk),
+    .enable      ((write_q && address_q == PATCH_THRESHOLD) || !hresetn),
+    .test_enable (scan_en),
+    .gated_clk   (patch_clk)
+  );
+
+  clock_gate u_baseline_gate (
+    .clk         (hclk),
+    .enable      ((write_q && address_q == BASELINE) || !hresetn),
+    .test_enable (scan_en),
+    .gated_clk   (baseline_clk)
+  );
+
+  clock_gate u_training_gate (
+    .clk         (hclk),
+    .enable      ((write_q && address_q == TRAINING) || !hresetn),
+    .test_enable (scan_en),
+    .gated_clk   (training_clk)
+  );
+
+  always_ff @(posedge pixel_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      pixel_threshold_q <= DEFAULT_PIXEL_THRESHOLD;
+    end else begin
+      pixel_threshold_q <= hwdata[10:0];
+    end
+  end
+
+  always_ff @(posedge patch_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      patch_threshold_q <= DEFAULT_PATCH_THRESHOLD;
+    end else begin
+      patch_threshold_q <= hwdata[14:0];
+    end
+  end
+
+  always_ff @(posedge baseline_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      shift_q <= DEFAULT_SHIFT;
+      margin_q <= DEFAULT_MARGIN;
+    end else begin
+      shift_q <= hwdata[2:0];
+      margin_q <= hwdata[15:8];
+    end
+  end
+
+  always_ff @(posedge training_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      training_q <= DEFAULT_TRAINING;
+    end else begin
+      training_q <= hwdata[7:0];
+    end
+  end
+
+  for (genvar h = 0; h < N_HYP; h++) begin : g_gradient
+    logic       gradient_clk;
+    logic [7:0] gradient_q;
+
+    clock_gate u_gate (
+      .clk         (hclk),
+      .enable      ((write_q && address_q == GRADIENT0 + 10'(h)) || !hresetn),
+      .test_enable (scan_en),
+      .gated_clk   (gradient_clk)
+    );
+
+    always_ff @(posedge gradient_clk or negedge hresetn) begin
+      if (!hresetn) begin
+        gradient_q <= default_gradient(h, N_HYP);
+      end else begin
+        gradient_q <= hwdata[7:0];
+      end
+    end
+
+    assign gradients[8*h +: 8] = gradient_q;
+  end
+
+  // STATUS_HOLD
+  logic status_hold_q;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      status_hold_q <= 1'b0;
+    end else if (control_write) begin
+      status_hold_q <= hwdata[8];
+    end
+  end
+
+  // Shadow copy. Its configuration is loaded only with APPLY, so that it always
+  // holds the last applied values for the reissue after a core reset.
+  logic                   shadow_clk;
+  logic [CONFIG_BITS-1:0] shadow_config_q;
+  logic [2:0]             shadow_command_q;
+  logic                   shadow_valid_q;
+  logic                   start_reissue;
+
+  clock_gate u_shadow_gate (
+    .clk         (hclk),
+    .enable      (command_write && hwdata[0]),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    shadow_config_q <= {pixel_threshold_q, patch_threshold_q, shift_q, margin_q, training_q, gradients};
+  end
+
+  always_ff @(posedge hclk) begin
+    if (command_write) begin
+      shadow_command_q <= hwdata[2:0];
+    end else if (start_reissue) begin
+      shadow_command_q <= 3'b001;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      shadow_valid_q <= 1'b0;
+    end else if (command_write && hwdata[0]) begin
+      shadow_valid_q <= 1'b1;
+    end
+  end
+
+  assign shadow_config = shadow_config_q;
+  assign shadow_command = shadow_command_q;
+
+  // apply handshake
+  logic apply_request_q;
+  logic apply_release_q;
+  logic reissue_q;
+
+  assign busy = apply_request_q || apply_release_q || apply_acknowledge_sync || reissue_q;
+  assign start_reissue = reissue_q && !core_reset && !apply_request_q && !apply_release_q
+                      && !apply_acknowledge_sync;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      apply_request_q <= 1'b0;
+      apply_release_q <= 1'b0;
+      reissue_q <= 1'b0;
+    end else begin
+      if (core_reset || apply_acknowledge_sync) begin
+        apply_request_q <= 1'b0;
+      end else if (command_write || start_reissue) begin
+        apply_request_q <= 1'b1;
+      end
+
+      if (apply_request_q && apply_acknowledge_sync && !core_reset) begin
+        apply_release_q <= 1'b1;
+      end else if (!apply_acknowledge_sync) begin
+        apply_release_q <= 1'b0;
+      end
+
+      if (core_reset && shadow_valid_q) begin
+        reissue_q <= 1'b1;
+      end else if (start_reissue) begin
+        reissue_q <= 1'b0;
+      end
+    end
+  end
+
+  assign apply_request = apply_request_q;
+
+  // snapshot handshake
+  logic snapshot_request_q;
+  logic snapshot_release_q;
+  logic capture;
+  logic capture_valid_q;
+
+  assign capture = snapshot_request_q && snapshot_acknowledge_sync && !core_reset;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      snapshot_request_q <= 1'b0;
+      snapshot_release_q <= 1'b0;
+      capture_valid_q <= 1'b0;
+    end else begin
+      if (core_reset || snapshot_acknowledge_sync) begin
+        snapshot_request_q <= 1'b0;
+      end else if (!snapshot_request_q && !snapshot_release_q && !status_hold_q) begin
+        snapshot_request_q <= 1'b1;
+      end
+
+      if (capture) begin
+        snapshot_release_q <= 1'b1;
+      end else if (!snapshot_acknowledge_sync) begin
+        snapshot_release_q <= 1'b0;
+      end
+
+      if (core_reset) begin
+        capture_valid_q <= 1'b0;
+      end else if (capture) begin
+        capture_valid_q <= 1'b1;
+      end
+    end
+  end
+
+  assign snapshot_request = snapshot_request_q;
+
+  // capture registers
+  logic                   capture_clk;
+  logic [STATUS_BITS-1:0] capture_q;
+
+  clock_gate u_capture_gate (
+    .clk         (hclk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_q <= snapshot;
+  end
+
+  // status fields; they read 0 until a snapshot lands after a reset
+  logic [STATUS_BITS-1:0] status;
+  logic [LANES-1:0]       training_mismatch;
+
+  assign status = (capture_valid_q && !core_reset) ? capture_q : '0;
+  assign training_mismatch[0] = |status[111:0];
+  assign training_mismatch[1] = |status[175:112];
+  assign training_mismatch[2] = |status[239:176];
+  assign training_mismatch[3] = |status[303:240];
+
+  // read mux
+  logic [31:0] read_word;
+
+  always_comb begin
+    read_word = 32'd0;
+    case (address_q)
+      ID: read_word = {16'h4D54, 8'h01, 4'd0, 4'(N_HYP)};
+      CONTROL: read_word = {23'd0, status_hold_q, 8'd0};
+      STATUS: read_word = {30'd0, core_reset, busy};
+      PIXEL_THRESHOLD: read_word = {21'd0, pixel_threshold_q};
+      PATCH_THRESHOLD: read_word = {17'd0, patch_threshold_q};
+      BASELINE: read_word = {16'd0, margin_q, 5'd0, shift_q};
+      TRAINING: read_word = {24'd0, training_q};
+      LANE_STATUS: read_word = {8'd0, status[317:310], 6'd0, training_mismatch, status[309:304]};
+      TRIGGER_COUNT: read_word = {16'd0, status[333:318]};
+      MASK0_0: read_word = status[31:0];
+      MASK0_0 + 10'd1: read_word = status[63:32];
+      MASK0_0 + 10'd2: read_word = status[95:64];
+      MASK0_0 + 10'd3: read_word = {16'd0, status[111:96]};
+      MASK0_0 + 10'd4: read_word = status[143:112];
+      MASK0_0 + 10'd5: read_word = status[175:144];
+      MASK0_0 + 10'd6: read_word = status[207:176];
+      MASK0_0 + 10'd7: read_word = status[239:208];
+      MASK0_0 + 10'd8: read_word = status[271:240];
+      MASK0_0 + 10'd9: read_word = status[303:272];
+      default: begin
+        for (int h = 0; h < N_HYP; h++) begin
+          if (address_q == GRADIENT0 + 10'(h)) begin
+            read_word = {24'd0, gradients[8*h +: 8]};
+          end
+        end
+      end
+    endcase
+  end
+
+  assign hrdata = read_q ? read_word : 32'd0;
+
+endmodule
