@@ -5,6 +5,7 @@ import argparse
 import filecmp
 import math
 import random
+import re
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -623,9 +624,18 @@ def summary_row(case):
     )
 
 
+def rtl_hypotheses():
+    text = (ROOT / "rtl" / "maule_trg.sv").read_text()
+    found = re.search(r"parameter\s+int\s+N_HYP\s*=\s*(\d+)", text)
+    if not found:
+        sys.exit("N_HYP not found in rtl/maule_trg.sv")
+    return int(found[1])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--hypotheses", type=int, default=4, help="N_HYP of the RTL (2 to 6)")
+    parser.add_argument("--hypotheses", type=int, default=rtl_hypotheses(),
+                        help="N_HYP (2 to 6); default the RTL top's")
     parser.add_argument("--out", type=Path, default=CASES, help="folder of the case folders")
     parser.add_argument("--check", action="store_true",
                         help="regenerate into build/model/cases and compare with tests/cases")

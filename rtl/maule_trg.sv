@@ -2,7 +2,7 @@
 module maule_trg
   import maule_pkg::*;
 #(
-  parameter int N_HYP = 4
+  parameter int N_HYP = 2
 ) (
   input  logic         rx_clk0,
   input  logic [111:0] lane0_data,
