@@ -37,6 +37,12 @@ FRAME_OFFSET = 8
 TRAINING_PATTERN = 0xA5
 
 FLAG_JITTER = 1 << 3
+OVERFLOW_SHIFT = 4
+STOP_SHIFT = 8
+
+# rst_n falls while test_mode is 1, which bypasses the reset synchronizers. The model sees an
+# ordinary rst_n event.
+EVENT_TEST_MODE_RESET = 0x6
 
 
 # pixel centres in pixel pitches
@@ -129,13 +135,26 @@ class Case:
     writes: list = field(default_factory=list)
     events: list = field(default_factory=list)
     jitter: bool = False
+    stopped_lane: int = None
     result: object = None
     words: list = None
 
     def run(self, hypotheses):
         self.words = self.stream.source_words()
-        self.result = model.run(self.words, self.skews, self.writes, self.events, hypotheses)
+        events = [Event(EVENT_CORE_RESET if event.kind == EVENT_TEST_MODE_RESET else event.kind, event.word)
+                  for event in self.events]
+        self.result = model.run(self.words, self.skews, self.writes, events, hypotheses)
         return self.result
+
+    def flags(self):
+        status = self.result.status
+        overflow = sum(int(bit) << lane for lane, bit in enumerate(status.overflow))
+        value = status.flags() | (overflow << OVERFLOW_SHIFT)
+        if self.jitter:
+            value |= FLAG_JITTER
+        if self.stopped_lane is not None:
+            value |= 1 << (STOP_SHIFT + self.stopped_lane)
+        return value
 
     def valid_traces(self):
         for segment in self.result.segments:
@@ -195,7 +214,7 @@ def case_uniform():
         for pixel in range(PIXELS):
             stream.add_pulse(pixel, sample, amplitude)
     writes = [(model.ADDRESS_PATCH_THRESHOLD, 19 * 100)] + gradient_writes([0] * model.MAX_HYPOTHESES)
-    return Case("uniform", stream, writes=writes)
+    return Case("uniform", stream, writes=writes, stopped_lane=0)
 
 
 AXIS_ANGLES = (0, 45, 90, 135, 15, 30, 60, 75, 105, 120, 150, 165)
@@ -213,7 +232,7 @@ def case_axes():
         centre = (0.0, 0.0) if index < len(AXIS_ANGLES) else (rng.uniform(-0.3, 0.3), rng.uniform(-0.3, 0.3))
         stream.add_shower(2 * (first + spacing * index) + 0.5 * (index % 2), angle, centre,
                           length=1.6, width=0.45, peak=200.0, gradient=0.0)
-    return Case("axes", stream, writes=[(model.ADDRESS_PATCH_THRESHOLD, 1200)])
+    return Case("axes", stream, writes=[(model.ADDRESS_PATCH_THRESHOLD, 1200)], stopped_lane=1)
 
 
 def case_gradients():
@@ -235,7 +254,7 @@ def case_gradients():
         (model.ADDRESS_PATCH_THRESHOLD, 1500),
         (model.ADDRESS_BASELINE, (255 << 8) | 7),
     ] + gradient_writes([0x80, 0x7F, 0x01, 0xFF, 0x40, 0xC0])
-    return Case("gradients", stream, writes=writes)
+    return Case("gradients", stream, writes=writes, stopped_lane=2)
 
 
 THRESHOLD_PIXEL = 235
@@ -253,21 +272,52 @@ THRESHOLD_EVENTS = (
 )
 
 
+THRESHOLD_FIRST = 80
+THRESHOLD_SPACING = 24
+
+# Each pixel alone and then every pair of pixels, with nothing else over threshold. A pulse of four
+# samples at 250 makes any single cleaned pixel trigger, so one wrong neighbour relation changes
+# the lines. Steps are 8 words apart, which keeps the integrals and windows of two steps apart.
+PAIR_PULSE = 250
+PAIR_SPACING = 8
+PAIR_FIRST = THRESHOLD_FIRST + THRESHOLD_SPACING * 2 * len(THRESHOLD_EVENTS)
+PAIR_STEPS = tuple((i,) for i in range(PIXELS)) + tuple(
+    (i, j) for i in range(PIXELS) for j in range(i + 1, PIXELS))
+
+# An invalid word on every lane, then a pulse in sample 0 of the next word, which must not seed the
+# baselines again. A wide pulse on all pixels 8 words later shows any baseline that moved.
+RESEED_INVALID = PAIR_FIRST + PAIR_SPACING * len(PAIR_STEPS) + 8
+RESEED_CHECK = RESEED_INVALID + 8
+
+
+def add_wide_pulse(stream, pixel, word, amplitude):
+    for n in range(2 * word, 2 * word + 4):
+        stream.add_pulse(pixel, n, amplitude)
+
+
 def case_thresholds():
-    spacing = 24
-    first = 80
-    stream = Stream(first + spacing * 2 * len(THRESHOLD_EVENTS) + 40, pedestal=5.0)
+    stream = Stream(RESEED_CHECK + 40, pedestal=5.0)
     stream.mark_frames()
     for index in range(2 * len(THRESHOLD_EVENTS)):
         amplitudes, _ = THRESHOLD_EVENTS[index % len(THRESHOLD_EVENTS)]
-        sample = 2 * (first + spacing * index) + index // len(THRESHOLD_EVENTS)
+        sample = 2 * (THRESHOLD_FIRST + THRESHOLD_SPACING * index) + index // len(THRESHOLD_EVENTS)
         for pixel, amplitude in amplitudes.items():
             stream.add_pulse(pixel, sample, amplitude)
+
+    for index, pixels in enumerate(PAIR_STEPS):
+        for pixel in pixels:
+            add_wide_pulse(stream, pixel, PAIR_FIRST + PAIR_SPACING * index, PAIR_PULSE)
+
+    stream.set_invalid(RESEED_INVALID)
+    for pixel in range(PIXELS):
+        stream.add_pulse(pixel, 2 * RESEED_INVALID + 2, PAIR_PULSE)
+        add_wide_pulse(stream, pixel, RESEED_CHECK, PAIR_PULSE)
+
     writes = [
         (model.ADDRESS_PIXEL_THRESHOLD, THRESHOLD_PIXEL),
         (model.ADDRESS_PATCH_THRESHOLD, THRESHOLD_PATCH),
     ] + gradient_writes([0] * model.MAX_HYPOTHESES)
-    return Case("thresholds", stream, writes=writes)
+    return Case("thresholds", stream, writes=writes, stopped_lane=3)
 
 
 def case_pedestal():
@@ -286,7 +336,7 @@ def case_pedestal():
     random_showers(stream, rng, marker(0) + 80, reset - 10, spacing=(20, 40))
     random_showers(stream, rng, marker(12) + 70, clear - 56, spacing=(20, 40))
     random_showers(stream, rng, clear + 20, stream.words - 10, spacing=(20, 40))
-    events = [Event(EVENT_CORE_RESET, reset), Event(EVENT_CLEAR_STATUS, clear)]
+    events = [Event(EVENT_TEST_MODE_RESET, reset), Event(EVENT_CLEAR_STATUS, clear)]
     return Case("pedestal", stream, events=events)
 
 
@@ -495,14 +545,31 @@ def check_gradients(case):
 
 def check_thresholds(case):
     segment = case.result.segments[0]
+    require(len(case.result.segments) == 1)
     for index in range(2 * len(THRESHOLD_EVENTS)):
         _, expected = THRESHOLD_EVENTS[index % len(THRESHOLD_EVENTS)]
-        word = 80 + 24 * index
+        word = THRESHOLD_FIRST + THRESHOLD_SPACING * index
         window = range(word - segment.first_word, word - segment.first_word + 6)
         best = max(segment.traces[t].best for t in window)
         triggered = any(segment.primitives[t] & 0x4000 for t in window)
         require(best == expected, (index, best, expected))
         require(triggered == (expected >= THRESHOLD_PATCH), index)
+
+    # a pair counts in full when its pixels are neighbours and not at all otherwise
+    for index, pixels in enumerate(PAIR_STEPS):
+        word = PAIR_FIRST + PAIR_SPACING * index
+        window = range(word - segment.first_word, word - segment.first_word + PAIR_SPACING)
+        neighbours = len(pixels) == 2 and pixels[1] in model.NEIGHBOURS[pixels[0]]
+        expected = 2 * 4 * PAIR_PULSE if neighbours else 0
+        best = max(segment.traces[t].best for t in window)
+        require(best == expected, (pixels, best, expected))
+        require(all(segment.primitives[t] & 0x8000 for t in window), pixels)
+        require(any(segment.primitives[t] & 0x4000 for t in window) == neighbours, pixels)
+
+    first = RESEED_CHECK - segment.first_word
+    best = max(segment.traces[t].best for t in range(first, first + PAIR_SPACING))
+    require(best == PIXELS * 4 * PAIR_PULSE, best)
+    require(all(segment.primitives[t] & 0x8000 for t in range(first, first + PAIR_SPACING)))
 
 
 def check_pedestal(case):
@@ -511,6 +578,13 @@ def check_pedestal(case):
         warm = segment.traces[20:model.WARMUP_PAIRS]
         require(any(trace.best >= case.result.applied.patch_threshold for trace in warm))
     require(any(f["trigger"] for f in fields_of(case)))
+
+    # trig_out must carry a VALID primitive when rst_n falls, whatever the latency up to 48 cycles
+    segment = case.result.segments[0]
+    for event in case.events:
+        if event.kind == EVENT_TEST_MODE_RESET:
+            last = event.word - segment.first_word
+            require(all(p & 0x8000 for p in segment.primitives[last - model.LATENCY_BOUND:last]), event.word)
 
 
 def check_resets(case):
@@ -593,8 +667,7 @@ def write_case(case, folder):
     write_lines(folder / "lanes.hex", lanes)
 
     first = result.segments[0].first_word if result.segments else 0
-    flags = result.status.flags() | (FLAG_JITTER if case.jitter else 0)
-    setup = list(case.skews) + [len(case.words), first, len(result.segments), flags]
+    setup = list(case.skews) + [len(case.words), first, len(result.segments), case.flags()]
     write_lines(folder / "setup.hex", [f"{value:08x}" for value in setup])
 
     writes = [f"{address:03x}{data:08x}" for address, data in case.writes] or ["0" * 11]

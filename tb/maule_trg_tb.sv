@@ -44,7 +44,10 @@ module maule_trg_tb;
   localparam int EVENT_REALIGN = 3;
   localparam int EVENT_CLEAR_STATUS = 4;
   localparam int EVENT_APPLY = 5;
+  localparam int EVENT_TEST_MODE_RESET = 6;
   localparam int EVENT_END = 15;
+
+  localparam int STOPPED_EDGES = 4;
 
   // design ports
   logic clk_core = 0;
@@ -129,8 +132,10 @@ module maule_trg_tb;
 
   longint core_edge = 0;
   real core_edge_time = 0.0;
+  real hclk_next_rise = 0.0;
   longint lane_edge [4];
   real lane_edge_time [4][EDGE_HISTORY];
+  longint lane_stop_from [4];
 
   bit traffic_on = 0;
   longint traffic_start = 0;
@@ -358,6 +363,7 @@ module maule_trg_tb;
       number++;
       #(number * HCLK_PERIOD + HCLK_PHASE - $realtime);
       hclk = 1;
+      hclk_next_rise = (number + 1) * HCLK_PERIOD + HCLK_PHASE;
       #(number * HCLK_PERIOD + HCLK_PHASE + HCLK_PERIOD / 2.0 - $realtime);
       hclk = 0;
     end
@@ -407,6 +413,14 @@ module maule_trg_tb;
       number++;
       rise = number * period + lane_phase[lane] + lane_jitter(lane);
       if (rise > $realtime) #(rise - $realtime);
+
+      // a stopped clock skips its edges and drives nothing new
+      if (lane_stop_from[lane] >= 0 && number >= lane_stop_from[lane]
+          && number < lane_stop_from[lane] + STOPPED_EDGES) begin
+        #(rise + period / 2.0 - $realtime);
+        continue;
+      end
+
       rx_clock[lane] = 1;
       lane_edge[lane] = number;
       lane_edge_time[lane][number % EDGE_HISTORY] = $realtime;
@@ -472,6 +486,10 @@ module maule_trg_tb;
     segments_expected = int'(setup_file[6][31:0]);
     case_flags = setup_file[7][31:0];
     lane2_jitter = case_flags[3];
+    if (case_flags[0] != (case_flags[7:4] != 0) || !(case_flags[11:8] inside {4'h0, 4'h1, 4'h2, 4'h4, 4'h8})
+        || case_flags[31:12] != 0) begin
+      fail($sformatf("setup.hex: flags 0x%08h are not consistent", case_flags));
+    end
 
     index = 0;
     while (index < MAX_WORDS && !lanes_file[index][312]) index++;
@@ -491,9 +509,9 @@ module maule_trg_tb;
     event_count = 0;
     while (event_count < MAX_EVENTS && !events_file[event_count][32]
            && events_file[event_count][31:28] != 4'(EVENT_END)) begin
-      if (events_file[event_count][31:28] inside {4'd1, 4'd3}) ending_events = 1;
-      if (events_file[event_count][31:28] inside {4'd1, 4'd2, 4'd4, 4'd5}) masks_cleared = 1;
-      if (!(events_file[event_count][31:28] inside {4'd1, 4'd2, 4'd3, 4'd4, 4'd5})) begin
+      if (events_file[event_count][31:28] inside {4'd1, 4'd3, 4'd6}) ending_events = 1;
+      if (events_file[event_count][31:28] inside {4'd1, 4'd2, 4'd4, 4'd5, 4'd6}) masks_cleared = 1;
+      if (!(events_file[event_count][31:28] inside {[4'd1 : 4'd6]})) begin
         fail($sformatf("events.hex line %0d: unknown kind %0h", event_count, events_file[event_count][31:28]));
       end
       if (event_count > 0 && events_file[event_count][27:0] < events_file[event_count - 1][27:0]) begin
@@ -540,7 +558,7 @@ module maule_trg_tb;
     // ends at the s-th restarting event. A word without a frame marker on every lane means the guess failed.
     ending_count = 0;
     for (int i = 0; i < event_count; i++) begin
-      if (events_file[i][31:28] inside {4'd1, 4'd3}) begin
+      if (events_file[i][31:28] inside {4'd1, 4'd3, 4'd6}) begin
         ending_word[ending_count] = int'(events_file[i][27:0]);
         ending_count++;
       end
@@ -993,11 +1011,33 @@ module maule_trg_tb;
     ahb_issue();
   endtask
 
-  task automatic core_reset_pulse(input int word);
+  task automatic core_reset_pulse(input int word, input bit in_test_mode);
     real release_time;
     int polls;
     bit saw_busy;
     logic [31:0] status;
+    logic [15:0] previous;
+
+    // While test_mode is 1 the clock muxes hand clk_core to the lane and AHB domains, so we raise it
+    // only while clk_core and hclk are both low. No domain then sees a spurious edge.
+    if (in_test_mode) begin
+      do begin
+        @(negedge clk_core);
+      end while (hclk || hclk_next_rise - $realtime < 3.0);
+      previous = trig_out;
+      if (!previous[15]) fail("rst_n in test mode: trig_out carries no VALID primitive that the reset could clear");
+      test_mode = 1;
+      #(0.5);
+      rst_n = 0;
+      #(0.5);
+      if (trig_out !== 16'h0) begin
+        fail($sformatf("trig_out 0x%04h after rst_n fell with test_mode 1: the bypassed reset synchronizer did not act",
+                       trig_out));
+      end
+      #(0.5);
+      test_mode = 0;
+    end
+
     rst_n = 0;
     restart_pending = 1;
     quiet_from = $realtime;
@@ -1311,7 +1351,8 @@ module maule_trg_tb;
 
   task automatic perform_event(input int kind, input int word);
     case (kind)
-      EVENT_CORE_RESET: core_reset_pulse(word);
+      EVENT_CORE_RESET: core_reset_pulse(word, 0);
+      EVENT_TEST_MODE_RESET: core_reset_pulse(word, 1);
       EVENT_AHB_RESET: ahb_reset_pulse(word);
       EVENT_REALIGN: realign(word);
       EVENT_CLEAR_STATUS: command(CLEAR_STATUS, $sformatf("CLEAR_STATUS at word %0d", word));
@@ -1383,8 +1424,8 @@ module maule_trg_tb;
     if (lane_status[31:24] != 0 || lane_status[15:10] != 0) begin
       fail($sformatf("LANE_STATUS 0x%08h has unused bits set", lane_status));
     end
-    if ((overflow != 0) != case_flags[0]) begin
-      fail($sformatf("LANE_STATUS.OVERFLOW: expected %s, got %04b", flag_text(case_flags[0]), overflow));
+    if (overflow != case_flags[7:4]) begin
+      fail($sformatf("LANE_STATUS.OVERFLOW: expected %04b, got %04b", case_flags[7:4], overflow));
     end
     if (lane_status[5] != case_flags[1]) begin
       fail($sformatf("LANE_STATUS.FRAME_ERROR: expected %0d, got %0d", case_flags[1], lane_status[5]));
@@ -1470,6 +1511,34 @@ module maule_trg_tb;
     end
   endtask
 
+  // Stopping one lane's rx_clk moves its read distance out of D-1..D+1. That lane alone must flag
+  // OVERFLOW and the alignment must drop.
+  task automatic stop_lane_clock(input int lane);
+    logic [31:0] lane_status;
+    longint stop_edge;
+    int polls;
+    bit saw_busy;
+    step = $sformatf("rx_clk%0d stopped", lane);
+    command(CLEAR_STATUS, "CLEAR_STATUS before the clock stop");
+    wait_idle("CLEAR_STATUS before the clock stop", polls, saw_busy);
+    #(SNAPSHOT_WAIT);
+    ahb_read(LANE_STATUS, lane_status);
+    if (lane_status != 32'h1) begin
+      fail($sformatf("LANE_STATUS before the clock stop: expected 0x00000001, got 0x%08h", lane_status));
+    end
+
+    lane_stop_from[lane] = lane_edge[lane] + 2;
+    stop_edge = core_edge;
+    $display("NOTE %s rx_clk%0d stops for %0d cycles at core cycle %0d", case_name, lane, STOPPED_EDGES, core_edge);
+    wait (core_edge >= stop_edge + STOPPED_EDGES + 32);
+    #(SNAPSHOT_WAIT);
+    ahb_read(LANE_STATUS, lane_status);
+    if (lane_status != 32'h1 << (lane + 1)) begin
+      fail($sformatf("LANE_STATUS after rx_clk%0d stopped: expected OVERFLOW of that lane alone (0x%08h), got 0x%08h",
+                     lane, 32'h1 << (lane + 1), lane_status));
+    end
+  endtask
+
   task automatic check_segments();
     if (synced) begin
       fail($sformatf("segment %0d stopped at pair %0d of %0d", current_segment, line - segment_first[current_segment],
@@ -1508,6 +1577,7 @@ module maule_trg_tb;
     for (int lane = 0; lane < 4; lane++) begin
       lane_word[lane] = '0;
       lane_edge[lane] = 0;
+      lane_stop_from[lane] = -1;
       inject_first[lane] = '0;
       inject_second[lane] = '0;
       skew[lane] = 0;
@@ -1573,6 +1643,7 @@ module maule_trg_tb;
     step = "end of run";
     check_segments();
     check_status();
+    for (int lane = 0; lane < 4; lane++) if (case_flags[8 + lane]) stop_lane_clock(lane);
     if (case_name == "workload") report_figures();
     finish_run();
   end
