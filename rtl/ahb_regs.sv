@@ -82,7 +82,6 @@ module ahb_regs
   logic       busy;
   logic       command_write;
   logic       size_error;
-  logic       read_q;
   logic       write_q;
   logic       size_error_q;
   logic       command_guard_q;
@@ -95,12 +94,10 @@ module ahb_regs
   // A command write whose data phase runs now makes the next one busy too.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      read_q <= 1'b0;
       write_q <= 1'b0;
       size_error_q <= 1'b0;
       command_guard_q <= 1'b0;
     end else begin
-      read_q <= accept && !hwrite;
       write_q <= accept && hwrite && hsize == 3'd2;
       size_error_q <= size_error;
       command_guard_q <= accept && hwrite && hsize == 3'd2 && word == CONTROL
@@ -379,41 +376,70 @@ module ahb_regs
   assign training_mismatch[2] = |status[239:176];
   assign training_mismatch[3] = |status[303:240];
 
-  // read mux
-  logic [31:0] read_word;
+  // Read words are selected in the address phase, so that the data phase is
+  // one AND-OR level from flip-flops to hrdata.
+  localparam int READ_WORDS = 19 + N_HYP;
 
-  always_comb begin
-    read_word = 32'd0;
-    case (address_q)
-      ID: read_word = {16'h4D54, 8'h01, 4'd0, 4'(N_HYP)};
-      CONTROL: read_word = {23'd0, status_hold_q, 8'd0};
-      STATUS: read_word = {30'd0, core_reset, busy};
-      PIXEL_THRESHOLD: read_word = {21'd0, pixel_threshold_q};
-      PATCH_THRESHOLD: read_word = {17'd0, patch_threshold_q};
-      BASELINE: read_word = {16'd0, margin_q, 5'd0, shift_q};
-      TRAINING: read_word = {24'd0, training_q};
-      LANE_STATUS: read_word = {8'd0, status[317:310], 6'd0, training_mismatch, status[309:304]};
-      TRIGGER_COUNT: read_word = {16'd0, status[333:318]};
-      MASK0_0: read_word = status[31:0];
-      MASK0_0 + 10'd1: read_word = status[63:32];
-      MASK0_0 + 10'd2: read_word = status[95:64];
-      MASK0_0 + 10'd3: read_word = {16'd0, status[111:96]};
-      MASK0_0 + 10'd4: read_word = status[143:112];
-      MASK0_0 + 10'd5: read_word = status[175:144];
-      MASK0_0 + 10'd6: read_word = status[207:176];
-      MASK0_0 + 10'd7: read_word = status[239:208];
-      MASK0_0 + 10'd8: read_word = status[271:240];
-      MASK0_0 + 10'd9: read_word = status[303:272];
-      default: begin
-        for (int h = 0; h < N_HYP; h++) begin
-          if (address_q == GRADIENT0 + 10'(h)) begin
-            read_word = {24'd0, gradients[8*h +: 8]};
-          end
-        end
-      end
+  function automatic logic [9:0] read_address(int index);
+    case (index)
+      0: return ID;
+      1: return CONTROL;
+      2: return STATUS;
+      3: return PIXEL_THRESHOLD;
+      4: return PATCH_THRESHOLD;
+      5: return BASELINE;
+      6: return TRAINING;
+      7: return LANE_STATUS;
+      8: return TRIGGER_COUNT;
+      default: return index < 19 ? MASK0_0 + 10'(index - 9) : GRADIENT0 + 10'(index - 19);
     endcase
+  endfunction
+
+  logic [READ_WORDS-1:0] read_select_q;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      read_select_q <= '0;
+    end else begin
+      for (int k = 0; k < READ_WORDS; k++) begin
+        read_select_q[k] <= accept && !hwrite && word == read_address(k);
+      end
+    end
   end
 
-  assign hrdata = read_q ? read_word : 32'd0;
+  // read words
+  logic [31:0] read_value [READ_WORDS];
+
+  always_comb begin
+    read_value[0] = {16'h4D54, 8'h01, 4'd0, 4'(N_HYP)};
+    read_value[1] = {23'd0, status_hold_q, 8'd0};
+    read_value[2] = {30'd0, core_reset, busy};
+    read_value[3] = {21'd0, pixel_threshold_q};
+    read_value[4] = {17'd0, patch_threshold_q};
+    read_value[5] = {16'd0, margin_q, 5'd0, shift_q};
+    read_value[6] = {24'd0, training_q};
+    read_value[7] = {8'd0, status[317:310], 6'd0, training_mismatch, status[309:304]};
+    read_value[8] = {16'd0, status[333:318]};
+    read_value[9] = status[31:0];
+    read_value[10] = status[63:32];
+    read_value[11] = status[95:64];
+    read_value[12] = {16'd0, status[111:96]};
+    read_value[13] = status[143:112];
+    read_value[14] = status[175:144];
+    read_value[15] = status[207:176];
+    read_value[16] = status[239:208];
+    read_value[17] = status[271:240];
+    read_value[18] = status[303:272];
+    for (int h = 0; h < N_HYP; h++) begin
+      read_value[19 + h] = {24'd0, gradients[8*h +: 8]};
+    end
+  end
+
+  always_comb begin
+    hrdata = 32'd0;
+    for (int k = 0; k < READ_WORDS; k++) begin
+      hrdata = hrdata | (read_value[k] & {32{read_select_q[k]}});
+    end
+  end
 
 endmodule
