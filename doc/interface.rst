@@ -64,7 +64,8 @@ The two CONTROL cases are decided in the address phase, so that ``hresp``
 and ``hreadyout`` come from flip-flops. A write to CONTROL that only changes
 STATUS_HOLD must therefore wait for BUSY to fall too.
 
-Reads of any size return the whole word. Reads of unused addresses return 0,
+``hrdata`` is 0 in every cycle that is not the data phase of a read. Reads of
+any size return the whole word. Reads of unused addresses return 0,
 and writes to them or to read-only registers are ignored, both with OKAY.
 ``haddr[1:0]`` is ignored. Write data are taken in the data phase, so a read
 of the same register in the next transfer returns the new value.
