@@ -1,0 +1,187 @@
+# Maule-TRG build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := maule_trg
+export BLOCK := $(DESIGN)
+BUILD := build/$(DESIGN)
+SETUP := flow/$(DESIGN)
+LOGS := $(BUILD)/logs
+HASH := $(BUILD)/hash
+DESIGN_JSON ?= design.json
+export DESIGN_JSON
+
+# Yosys's ABC can hang with a long TMPDIR.
+export TMPDIR := /tmp
+
+YOSYS := yosys -c
+OPENROAD := openroad -no_init -exit
+SIGNOFF := signoff
+PYTHON_EXE ?= python3
+RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
+VIEWS := $(BUILD)/views/$(SRAM).lef $(BUILD)/views/$(SRAM).lib
+OPENROAD_SCRIPTS := $(SETUP)/setup.tcl flow/open.tcl $(VIEWS)
+CONSTRAINTS := constraints/func.sdc
+
+stage = mkdir -p $(LOGS) && $(OPENROAD) $(1) 2>&1 | tee $(LOGS)/$(2).log
+
+.PHONY: all synth floorplan grid gplace place cts route final gds eco ci-place check-place early power-sources clean FORCE
+
+all: final
+
+# SRAM views
+$(HASH)/views: flow/sram_views.tcl $(SETUP)/setup.tcl FORCE
+	@flow/hash.sh $@ $(filter-out FORCE,$^)
+
+$(VIEWS) &: $(HASH)/views
+	tclsh flow/sram_views.tcl
+
+# synthesis
+synth: $(BUILD)/1_synth.v
+
+$(HASH)/synth: $(DESIGN_JSON) $(RTL) flow/synth.tcl flow/abc_delay.script $(SETUP)/setup.tcl $(VIEWS) FORCE
+	@flow/hash.sh $@ $(filter-out FORCE,$^)
+
+$(BUILD)/1_synth.v $(BUILD)/reports/synth_area.txt &: $(HASH)/synth
+	@mkdir -p $(LOGS)
+	$(YOSYS) flow/synth.tcl 2>&1 | tee $(LOGS)/1_synth.log
+
+# floorplan and power grid
+floorplan: $(BUILD)/2_floorplan.odb
+grid: $(BUILD)/3_grid.odb
+
+$(HASH)/floorplan: $(BUILD)/1_synth.v $(BUILD)/reports/synth_area.txt $(SETUP)/floorplan.tcl $(OPENROAD_SCRIPTS) FORCE
+	@flow/hash.sh $@ $(filter-out FORCE,$^)
+
+$(BUILD)/2_floorplan.odb: $(HASH)/floorplan
+	$(call stage,$(SETUP)/floorplan.tcl,2_floorplan)
+
+$(HASH)/grid: $(BUILD)/2_floorplan.odb $(SETUP)/grid.tcl $(OPENROAD_SCRIPTS) FORCE
+	@flow/hash.sh $@ $(filter-out FORCE,$^)
+
+$(BUILD)/3_grid.odb: $(HASH)/grid
+	$(call stage,$(SETUP)/grid.tcl,3_grid)
+
+# placement
+gplace: $(BUILD)/4_gplace.odb
+place: $(BUILD)/4_place.odb
+
+$(HASH)/gplace: $(BUILD)/3_grid.odb flow/global_place.tcl flow/scan.tcl $(CONSTRAINTS) $(OPENROAD_SCRIPTS) FORCE
+	@flow/hash.sh $@ $(filter-out FORCE,$^)
+
+$(BUILD)/4_gplace.odb: $(HASH)/gplace
+	$(call stage,flow/global_place.tcl,4_gplace)
+
+$(HASH)/place: $(BUILD)/4_gplace.odb flow/place.tcl $(CONSTRAINTS) $(OPENROAD_SCRIPTS) FORCE
+	@flow/hash.sh $@ $(filter-out FORCE,$^)
+
+$(BUILD)/4_place.odb: $(HASH)/place
+	$(call stage,flow/place.tcl,4_place)
+
+# clock tree
+cts: $(BUILD)/5_hold.odb
+
+$(HASH)/cts: $(BUILD)/4_place.odb $(SETUP)/clock.tcl $(CONSTRAINTS) $(OPENROAD_SCRIPTS) FORCE
+	@flow/hash.sh $@ $(filter-out FORCE,$^)
+
+$(BUILD)/5_cts.odb: $(HASH)/cts
+	$(call stage,$(SETUP)/clock.tcl,5_cts)
+
+$(HASH)/hold: $(BUILD)/5_cts.odb flow/shift_hold.tcl constraints/shift.sdc $(OPENROAD_SCRIPTS) FORCE
+	@flow/hash.sh $@ $(filter-out FORCE,$^)
+
+$(BUILD)/5_hold.odb: $(HASH)/hold
+	$(call stage,flow/shift_hold.tcl,5_hold)
+
+# routing
+route: $(BUILD)/6_route.odb
+
+$(HASH)/route: $(BUILD)/5_hold.odb flow/route.tcl $(CONSTRAINTS) $(OPENROAD_SCRIPTS) FORCE
+	@flow/hash.sh $@ $(filter-out FORCE,$^)
+
+$(BUILD)/6_route.odb: $(HASH)/route
+	$(call stage,flow/route.tcl,6_route)
+
+# finish
+final gds: $(BUILD)/7_final.gds
+
+$(HASH)/final: $(BUILD)/6_route.odb flow/finish.tcl flow/gds.py $(OPENROAD_SCRIPTS) FORCE
+	@flow/hash.sh $@ $(filter-out FORCE,$^)
+
+$(BUILD)/7_final.odb $(BUILD)/7_final.gds &: $(HASH)/final
+	$(call stage,flow/finish.tcl,7_final)
+	$(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOGS)/7_gds.log
+
+# ECO on the final database: make eco ECO=NAME runs eco/NAME.tcl
+eco: $(BUILD)/7_final.odb
+	@test -n "$(ECO)" || { echo "set ECO to the name of a script in eco/"; exit 1; }
+	export ECO=$(ECO) && $(call stage,$(SETUP)/eco.tcl,eco_$(ECO))
+
+# CI: placement checks in both modes and early sign-off on the globally placed design. From a clean
+# build this takes about 25 minutes on 8 threads, most of it in global placement.
+ci-place: check-place early
+
+check-place: $(BUILD)/4_gplace.odb
+	export CHECK_MODE=func && $(call stage,flow/check_place.tcl,check_place_func)
+	export CHECK_MODE=shift && $(call stage,flow/check_place.tcl,check_place_shift)
+
+early: $(BUILD)/4_gplace.odb
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/4_gplace.odb --out build/signoff-early
+
+# power feed points for signoff/maule_trg.toml
+power-sources: $(BUILD)/3_grid.odb
+	$(call stage,flow/power_sources.tcl,power_sources)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Verification, models and sign-off
+
+.PHONY: ci model cases bench mutants fourstate scan lane-table targets signoff
+
+# reference model and the committed cases
+model:
+	python3 -m pytest -q model/test_model.py
+
+cases:
+	python3 model/make_cases.py
+
+# testbench, coverage and mutants through the sign-off command
+bench:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only design,bench --out build/signoff-bench
+
+mutants:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only coverage,mutants --out build/signoff-mutants
+
+# project checks
+fourstate:
+	tests/fourstate/run.sh
+
+scan: $(BUILD)/7_final.odb
+	tests/scan/run.sh --odb $(BUILD)/7_final.odb
+
+lane-table: $(BUILD)/7_final.odb
+	CHECK_ODB=$(BUILD)/7_final.odb CHECK_OUT=build/checks $(OPENROAD) scripts/lane_table.tcl
+
+targets: $(BUILD)/4_gplace.odb
+	TARGET_ODB=$(BUILD)/4_gplace.odb $(OPENROAD) scripts/check_targets.tcl
+
+# every landing
+ci:
+	scripts/ci.sh
+
+# the whole sign-off from a clean build, with the project's own checks
+signoff: $(BUILD)/7_final.gds
+	status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	tests/fourstate/run.sh || status=1; \
+	tests/scan/run.sh --odb $(BUILD)/7_final.odb || status=1; \
+	CHECK_ODB=$(BUILD)/7_final.odb CHECK_OUT=build/checks $(OPENROAD) scripts/lane_table.tcl || status=1; \
+	exit $$status

@@ -1,0 +1,79 @@
+# Maule-TRG settings, read by every Yosys and OpenROAD step
+
+# design
+set design maule_trg
+set build build/$design
+set design_json [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
+set threads 8
+
+# kit
+set pdk_dir $::env(PDK_ROOT)/sky130A
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lib_dir $pdk_dir/libs.ref/sky130_fd_sc_hd/lib
+set site unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set endcap_cell sky130_fd_sc_hd__decap_3
+set tie_cell sky130_fd_sc_hd__conb_1
+set power_net vccd1
+set ground_net vssd1
+
+# SRAM and its run-time views
+set sram sky130_sram_1kbyte_1rw1r_32x256_8
+set sram_kit_dir $pdk_dir/libs.ref/sky130_sram_macros
+set sram_lef $build/views/$sram.lef
+set sram_lib $build/views/$sram.lib
+
+# corners: name, cell Liberty, RC rules of the calibre extraction deck
+set corners {
+    slow {ss_100C_1v60 max}
+    fast {ff_n40C_1v95 min}
+}
+set rc_rules_dir $pdk_dir/libs.tech/openlane
+
+# synthesis
+set synth_corner ss_100C_1v60
+set clock_period_ps 13333
+
+# cells kept out of mapping and repair
+# Only flops with a plain scan twin are mapped, so that the scan swap finds one for every register. An enable
+# flop would become sedfxtp, which costs about 0.4 ns on every path through it.
+set dont_use {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__macro_sparecell
+    sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
+    sky130_fd_sc_hd__dfxbp_* sky130_fd_sc_hd__dfrbp_* sky130_fd_sc_hd__dfsbp_*
+    sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfbbp_*
+    sky130_fd_sc_hd__einvn_* sky130_fd_sc_hd__einvp_* sky130_fd_sc_hd__ebufn_*
+    sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*
+    sky130_fd_sc_hd__fa_* sky130_fd_sc_hd__fah* sky130_fd_sc_hd__ha_*
+}
+
+# floorplan
+set utilization 0.48
+set aspect_ratio 2.0
+set sram_halo 10.0
+set sram_gap 60.0
+set east_strip 245.0
+set west_channel 40.0
+set north_band_min 100.0
+set sram_row_pitch 6.9
+set sram_top_offset 0.8
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# routing layers
+set signal_layers {met1 met4}
+set clock_layers {met3 met4}
+
+# placement
+set place_density 0.60
+set scan_chains {
+    lane0 {rx_clk0 2}
+    lane1 {rx_clk1 1}
+    lane2 {rx_clk2 1}
+    lane3 {rx_clk3 1}
+    hclk {hclk 1}
+    core {clk_core 10}
+}

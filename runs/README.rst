@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is one run of the flow on the full RTL. Slack is in ns, setup at
+ss_100C_1v60 with maximum RC and hold at ff_n40C_1v95 with minimum RC, both with
+5% derates and the specification's uncertainties. Before the clock tree the
+clocks are ideal. Overflow is the global router's, and DRC counts the detailed
+router's markers. Area is the placed standard-cell area reported by OpenROAD,
+SRAMs included, and its share of the core. A record beside this file explains
+each run that decided something.
+
+.. table:: Flow runs
+
+   ==============  ===============  =========  =========  =========  =========  ========  =======  ==============
+   run             stage reached    setup      setup      hold WNS   hold WNS   overflow  DRC      area
+                                    WNS (ss)   TNS (ss)   (ss)       (ff)
+   ==============  ===============  =========  =========  =========  =========  ========  =======  ==============
+   place_first_    4_place (legal)  -0.674     -21.065    -0.225     -0.073     not run   not run  2.60 mm2, 52%
+   cts_first_      5_cts            -0.019     -0.044     0.118      0.096      not run   not run  2.66 mm2, 53%
+   route_first_    global route     not run    not run    not run    not run    19,177    not run  not measured
+   place_second_   4_place (legal)  0.267      0.000      -0.199     -0.062     not run   not run  2.61 mm2, 52%
+   ==============  ===============  =========  =========  =========  =========  ========  =======  ==============
+
+.. _place_first: place_first.rst
+.. _cts_first: cts_first.rst
+.. _route_first: route_first.rst
+.. _place_second: place_second.rst
