@@ -144,7 +144,7 @@ FORCE:
 # ---------------------------------------------------------------------------
 # Verification, models and sign-off
 
-.PHONY: ci model cases bench mutants fourstate scan lane-table targets signoff
+.PHONY: ci model cases bench mutants fourstate scan lane-table targets signoff views
 
 # reference model and the committed cases
 model:
@@ -185,3 +185,11 @@ signoff: $(BUILD)/7_final.gds
 	tests/scan/run.sh --odb $(BUILD)/7_final.odb || status=1; \
 	CHECK_ODB=$(BUILD)/7_final.odb CHECK_OUT=build/checks $(OPENROAD) scripts/lane_table.tcl || status=1; \
 	exit $$status
+
+# hand-off views, one corner per session
+views: $(BUILD)/7_final.odb $(BUILD)/7_final.gds
+	for corner in slow fast typical; do \
+	    VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log || exit 1; \
+	done
+	cp $(BUILD)/7_final.gds $(BUILD)/handoff/maule_trg.gds
+	cp constraints/func.sdc constraints/shift.sdc $(BUILD)/handoff/

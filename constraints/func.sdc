@@ -28,7 +28,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers, loads and derates
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+# A timing model for the top level is written without port drivers, which it would count into every arc.
+if {![info exists ::timing_model_view] || !$::timing_model_view} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

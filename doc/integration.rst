@@ -75,19 +75,21 @@ clock to every domain. The 16 chains run from ``scan_in[i]`` to
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/maule_trg/views/``.
+``make views`` writes the hand-off views under ``build/maule_trg/handoff/``.
 
 .. table:: Hand-off views
 
-   ==================  ================================================
+   ==================  ===========================================================
    view                file
-   ==================  ================================================
+   ==================  ===========================================================
    layout              maule_trg.gds
    abstract            maule_trg.lef
-   timing models       maule_trg_ss_100C_1v60.lib, maule_trg_ff_n40C_1v95.lib,
-                       maule_trg_tt_025C_1v80.lib, each written in a
-                       session with its one corner loaded
+   timing models       maule_trg_ss_100C_1v60.lib, maule_trg_ff_n40C_1v95.lib and
+                       maule_trg_tt_025C_1v80.lib, each written in a session with
+                       its one corner loaded and without port drivers
    netlist             maule_trg.v
-   parasitics          maule_trg_CORNER.spef
-   constraints         constraints/func.sdc and constraints/shift.sdc
-   ==================  ================================================
+   parasitics          maule_trg_ss_100C_1v60.spef and the other two corners
+   constraints         func.sdc and shift.sdc
+   ==================  ===========================================================
+
+No routed database exists yet, so ``make views`` has not run.

@@ -247,17 +247,21 @@ from the ``rx_clkN`` edge that captures a word at the pins to the ``clk_core``
 edge that drives the primitive of that pair. The pipeline is fixed, so the
 latency depends only on the phase of the lane clocks and on the lane skew.
 
-.. table:: Latency budget (core cycles)
+.. table:: Latency (core cycles)
 
-   ===============================================  ======
-   stage                                            cycles
-   ===============================================  ======
-   capture, ring write, pointer sync, read, align   6 to 7
-   pre-filter                                       2
-   fit, pair to delays and mask                     16
-   crossbar, sums, window, best, compare, output    7
-   total                                            31 to 32
-   ===============================================  ======
+   ===============================================  ======  =====
+   stage                                            plan    built
+   ===============================================  ======  =====
+   capture, ring write, pointer sync, read, align   6 to 7  4 to 5
+   pre-filter                                       2       2
+   fit, pair to delays and mask                     16      12
+   crossbar, sums, window, best, compare, output    7       5
+   total                                            31, 32  23, 24
+   ===============================================  ======  =====
+
+A lane that arrives early adds its skew in words to its own part, but the
+last lane to lock sets the alignment, so the total does not change. The ring
+buffer's read offset follows the fit (``RING_OFFSET`` = FIT_LATENCY - 5 = 7).
 
 The bound is 48 cycles, because the front end's analog memory holds 1 us. The
 measured figure is printed by the sustained bench run and recorded in the
