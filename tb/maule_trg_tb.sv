@@ -49,6 +49,9 @@ module maule_trg_tb;
 
   localparam int STOPPED_EDGES = 4;
 
+  // markers as close as allowed, which is also the ring depth
+  localparam int SWEEP_FRAME = 8;
+
   // design ports
   logic clk_core = 0;
   logic rst_n = 1;
@@ -143,6 +146,8 @@ module maule_trg_tb;
   longint inject_edge = -1;
   logic [111:0] inject_first [4];
   logic [111:0] inject_second [4];
+  longint sweep_start = -1;
+  int sweep_skew [4];
 
   // case contents
   logic [312:0] lanes_file [MAX_WORDS];
@@ -396,6 +401,9 @@ module maule_trg_tb;
         frame = entry[308 + lane];
         data = (lane == 0) ? entry[111:0] : {48'h0, entry[112 + 64 * (lane - 1) +: 64]};
       end
+    end
+    if (sweep_start >= 0 && number >= sweep_start + sweep_skew[lane]) begin
+      frame = (number - sweep_start - sweep_skew[lane]) % SWEEP_FRAME == 0;
     end
     if (inject_edge >= 0 && number == inject_edge) data = data ^ inject_first[lane];
     if (inject_edge >= 0 && number == inject_edge + 1) data = data ^ inject_second[lane];
@@ -801,6 +809,21 @@ module maule_trg_tb;
 
   // output checks
 
+  // The read data phase is followed on the ports rather than in the master. hready is sampled at the falling
+  // edge because hreadyout changes on the rising one.
+  bit read_data_phase = 0;
+
+  always @(negedge hclk) begin
+    if (ahb_checks_on && !read_data_phase && hrdata !== 32'h0) begin
+      fail($sformatf("hrdata 0x%08h outside the data phase of a read", hrdata));
+    end
+    if (!hresetn) begin
+      read_data_phase <= 0;
+    end else if (hready === 1'b1) begin
+      read_data_phase <= hsel && htrans[1] && !hwrite;
+    end
+  end
+
   always @(negedge hclk) begin
     if (ahb_checks_on) begin
       if ($isunknown({hreadyout, hresp})) begin
@@ -1110,6 +1133,8 @@ module maule_trg_tb;
     int polls;
     bit saw_busy;
     int busy_reads;
+    logic [11:0] status_address [11];
+    logic [31:0] status_value [11];
     unused = '{12'h00C, 12'h038, 12'h03C, 12'h048, 12'h04C, 12'h07C, 12'h0A8, 12'h0AC, 12'h0FC, 12'h100, 12'h800, 12'hFFC};
     read_only = '{ID, STATUS, LANE_STATUS, TRIGGER_COUNT, 12'h080, 12'h084, 12'h088, 12'h08C, 12'h090, 12'h094,
                   12'h098, 12'h09C, 12'h0A0, 12'h0A4};
@@ -1277,6 +1302,18 @@ module maule_trg_tb;
     for (int lane = 1; lane < 4; lane++) begin
       queue_read(12'(12'h090 + 8 * (lane - 1)), 32'(inject_first[lane] | inject_second[lane]));
       queue_read(12'(12'h094 + 8 * (lane - 1)), 32'((inject_first[lane] | inject_second[lane]) >> 32));
+    end
+    ahb_issue();
+
+    // Writes to the status words are ignored. A write data phase that put a set mask on hrdata would show here.
+    for (int i = 0; i < 11; i++) begin
+      status_address[i] = transfer_address[i];
+      status_value[i] = transfer_rdata[i];
+    end
+    queue_clear();
+    for (int i = 0; i < 11; i++) begin
+      queue_write(status_address[i], 32'hFFFF_FFFF);
+      queue_read(status_address[i], status_value[i]);
     end
     ahb_issue();
     command(CLEAR_STATUS, "CLEAR_STATUS in the register checks");
@@ -1539,6 +1576,34 @@ module maule_trg_tb;
     end
   endtask
 
+  // Lane 3 runs three words ahead of the others, with a marker every SWEEP_FRAME words. The markers ride on
+  // training words, so no pair is VALID and trig_out stays 0. Each rst_n falls one word later in the marker
+  // period than the one before, so in one of them lane 3 already holds a marker among its newest words when
+  // the search may first start, and the other lanes do not. The search must wait until every lane has
+  // passed that marker, and after every pulse the block must align once with no OVERFLOW.
+  task automatic alignment_sweep();
+    logic [31:0] lane_status;
+    longint target;
+    step = "alignment sweep";
+    sweep_skew = '{3, 3, 3, 0};
+    sweep_start = lane_edge[0] + 8;
+    $display("NOTE %s alignment sweep from rx edge %0d, %0d rst_n pulses", case_name, sweep_start, SWEEP_FRAME);
+
+    for (int offset = 0; offset < SWEEP_FRAME; offset++) begin
+      target = sweep_start + offset;
+      while (target < core_edge + 2 * SWEEP_FRAME) target += SWEEP_FRAME;
+      wait (core_edge >= target);
+      #(DRIVE_DELAY);
+      core_reset_pulse(int'(target - sweep_start), 0);
+      #(SNAPSHOT_WAIT);
+      ahb_read(LANE_STATUS, lane_status);
+      if (lane_status != 32'h0001_0001) begin
+        fail($sformatf("LANE_STATUS after rst_n at offset %0d of the marker period: expected 0x00010001, got 0x%08h",
+                       offset, lane_status));
+      end
+    end
+  endtask
+
   task automatic check_segments();
     if (synced) begin
       fail($sformatf("segment %0d stopped at pair %0d of %0d", current_segment, line - segment_first[current_segment],
@@ -1644,6 +1709,7 @@ module maule_trg_tb;
     check_segments();
     check_status();
     for (int lane = 0; lane < 4; lane++) if (case_flags[8 + lane]) stop_lane_clock(lane);
+    if (case_name == "skew3") alignment_sweep();
     if (case_name == "workload") report_figures();
     finish_run();
   end
