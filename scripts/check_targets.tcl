@@ -35,7 +35,10 @@ if {[lsort -integer [dict keys $srams]] ne {0 1 2 3 4 5 6 7 8 9}} {
 set damage [expr {[info exists ::env(TARGET_BREAK)] ? $::env(TARGET_BREAK) : ""}]
 switch $damage {
     "" {}
-    orientation { [dict get $srams 7] setOrient R0 }
+    orientation {
+        [dict get $srams 7] setPlacementStatus PLACED
+        [dict get $srams 7] setOrient R0
+    }
     halo {
         set box [[dict get $srams 2] getBBox]
         foreach inst [$block getInsts] {
@@ -74,6 +77,7 @@ if {abs($aspect - 2.0) > 0.02} { fail [format "aspect %.3f, target 2:1" $aspect]
 if {$utilization != 0.48 || $aspect_ratio != 2.0} { fail "flow settings utilization $utilization aspect $aspect_ratio" }
 
 # macro rows and orientation
+set before $failures
 foreach {row banks orient} {A {0 1 2 3 4} R0 B {5 6 7 8 9} MX} {
     set y ""
     set previous ""
@@ -92,7 +96,7 @@ foreach {row banks orient} {A {0 1 2 3 4} R0 B {5 6 7 8 9} MX} {
     set row_y($row) $y
 }
 if {$row_y(B) <= $row_y(A)} { fail "row B is not north of row A" }
-pass "SRAM rows, orientation and gaps checked"
+if {$failures == $before} { pass "SRAM rows, orientation and gaps checked" }
 
 # keep-outs: a hard blockage over each SRAM's halo, and no standard cell inside it once legalized
 set halo [expr {round(($sram_halo - 0.01) * $dbu)}]

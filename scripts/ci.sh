@@ -22,9 +22,18 @@ step() {
     fi
 }
 
-# a check that must fail on its bad input
+# a check that must fail on its bad input, and say why
 refuses() {
-    ! "$@"
+    local reason=$1
+    shift
+    local output
+    if output=$("$@" 2>&1); then
+        echo "$output"
+        echo "passed on a bad input"
+        return 1
+    fi
+    echo "$output"
+    grep -q -- "$reason" <<< "$output"
 }
 
 # function: model, cases, bench, mutants
@@ -32,14 +41,14 @@ step model python3 -m pytest -q model/test_model.py
 step cases python3 model/make_cases.py --check
 step signoff-function signoff run signoff/maule_trg.toml --only lock,design,bench,mutants --out build/ci/function
 step fourstate tests/fourstate/run.sh
-step fourstate-refuses refuses tests/fourstate/run.sh +skip_reset
+step fourstate-refuses refuses "FOURSTATE FAIL" tests/fourstate/run.sh +skip_reset
 
 # flow through global placement, and the checks on its database
 step place make ci-place
 step targets env BLOCK=maule_trg TARGET_ODB=build/maule_trg/4_gplace.odb TARGET_GLOBAL=1 openroad -no_init -exit scripts/check_targets.tcl
-step targets-refuse-orientation refuses env BLOCK=maule_trg TARGET_ODB=build/maule_trg/4_gplace.odb TARGET_GLOBAL=1 TARGET_BREAK=orientation \
+step targets-refuse-orientation refuses "bank 7 is R0" env BLOCK=maule_trg TARGET_ODB=build/maule_trg/4_gplace.odb TARGET_GLOBAL=1 TARGET_BREAK=orientation \
     openroad -no_init -exit scripts/check_targets.tcl
-step targets-refuse-chain refuses env BLOCK=maule_trg TARGET_ODB=build/maule_trg/4_gplace.odb TARGET_GLOBAL=1 TARGET_BREAK=chain \
+step targets-refuse-chain refuses "chain 5 does not reach" env BLOCK=maule_trg TARGET_ODB=build/maule_trg/4_gplace.odb TARGET_GLOBAL=1 TARGET_BREAK=chain \
     openroad -no_init -exit scripts/check_targets.tcl
 
 echo "ci: ${failures[*]:-no failures}"
