@@ -30,7 +30,14 @@ hierarchy -check -top $top
 
 # generic synthesis
 # No adder map and no ABC here: the generic adders map better for delay in the ABC pass below.
-synth -flatten -top $top -noabc
+# Flip-flops take their register's name inside its unit before the hierarchy is flattened, so that the
+# sign-off's comparison with the RTL pairs them by name. Named after the flat nets, most of them lost
+# their partner (3,445 of 10,474 registers).
+synth -top $top -noabc -run :fine
+splitnets
+yosys rename -wire {t:$*dff*}
+flatten
+synth -top $top -noabc -run fine:
 opt -purge
 splitnets
 yosys rename -wire t:*DFF*
