@@ -6,6 +6,10 @@ read_constraints func
 free_test_controls
 set_dont_use $dont_use
 
+# Shift-mode hold repair cannot see functional setup, so the functional mode is timed here before routing.
+estimate_parasitics -placement
+report_corners 6_route_start
+
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Reserve part of the lower layers for pin access, which crowds them most in the bands beside the SRAMs.
 set_global_routing_layer_adjustment met1 0.45

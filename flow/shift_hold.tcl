@@ -6,6 +6,7 @@ read_constraints shift
 set_dont_use $dont_use
 
 estimate_parasitics -placement
+report_corners 5_hold_shift_before
 repair_timing -hold -hold_margin 0.05
 global_connect
 set_placement_padding -masters $tie_cell -left 1 -right 1

@@ -19,9 +19,15 @@ each run that decided something.
    cts_first_      5_cts            -0.019     -0.044     0.118      0.096      not run   not run  2.66 mm2, 53%
    route_first_    global route     not run    not run    not run    not run    19,177    not run  not measured
    place_second_   4_place (legal)  0.267      0.000      -0.199     -0.062     not run   not run  2.61 mm2, 52%
+   place_fences_   global place     not run    not run    not run    not run    not run   not run  not measured
+   cts_trunk_      5_hold           0.055      0.000      0.115      0.098      not run   not run  2.65 mm2, 53%
+   route_second_   global route     not run    not run    not run    not run    10,107    not run  not measured
    ==============  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
 .. _cts_first: cts_first.rst
 .. _route_first: route_first.rst
 .. _place_second: place_second.rst
+.. _place_fences: place_fences.rst
+.. _cts_trunk: cts_trunk.rst
+.. _route_second: route_second.rst
