@@ -22,6 +22,7 @@ each run that decided something.
    place_fences_   global place     not run    not run    not run    not run    not run   not run  not measured
    cts_trunk_      5_hold           0.055      0.000      0.115      0.098      not run   not run  2.65 mm2, 53%
    route_second_   global route     not run    not run    not run    not run    10,107    not run  not measured
+   place_third_    4_place (legal)  -1.278     -3.283     -0.220     -0.071     not run   not run  2.60 mm2, 52%
    ==============  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
@@ -31,3 +32,4 @@ each run that decided something.
 .. _place_fences: place_fences.rst
 .. _cts_trunk: cts_trunk.rst
 .. _route_second: route_second.rst
+.. _place_third: place_third.rst

@@ -8,7 +8,7 @@ and sends a 16-bit trigger primitive. Ten 256x32 SRAMs hold the ring buffer
 that waits for the fit. The block is one flat level, `maule_trg`, with
 `N_HYP = 2` hypotheses.
 
-![Placed layout of run place_second: SRAM rows A (south) and B, the centre band with the fit and sums, the south band with the lanes and pre-filters](runs/layout.png)
+![Placed layout of run place_second: SRAM rows A (south) and B (north), the centre band with the fit and sums between them, the south band with the lanes and pre-filters](runs/layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
@@ -18,30 +18,38 @@ recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The design is **not signed off**: no routed database exists yet, so the
-whole `signoff` run has not been made. What is closed: the specification,
-the reference model, the full-size RTL, the testbench with its coverage and
-mutant figures, the constraints of both modes, and the flow through legal
-placement, which meets the placement timing rule at the slow corner. What is
-open: the clock trees (the first tree missed its insertion and skew targets
-and, in shift mode, the lane clocks), global routing (it overflowed), and
-everything after it (detailed routing, GDS, the hand-off views, DRC, LVS, IR
-drop, the per-lane table on a routed database).
+The design is **not signed off**. The one whole `signoff` run so far
+(runs/signoff_open.rst) ends in SIGNOFF OPEN, because no routed database
+exists and every layout, deck and timing check is open in
+[signoff/pending](signoff/pending).
 
-| target | specification | measured | from |
+Closed: the specification, the reference model, the full-size RTL, the
+testbench with its coverage and mutant figures, the constraints of both
+modes, the flow through legal placement, the lane clock trees, and the
+logic checks of the sign-off command on a placed netlist. Open: the clk_core
+tree at the slow corner, the AHB read path at placement in the latest
+netlist, global routing (it overflows), and everything after it (detailed
+routing, GDS, hand-off views, DRC, LVS, IR drop, power and the lane table on
+routed data). The RTL is not frozen.
+
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, sustained run | 100% | 100% | bench `+test=workload`, commit CI_COMMIT |
-| latency, lane pin to primitive | at most 48 cycles | 24 cycles | bench `+test=workload`, commit CI_COMMIT |
-| bench runs | all pass | 12 of 12 | `signoff --only design,bench`, commit CI_COMMIT |
-| line and branch coverage | 90% each | 98.8% and 98.6% | `signoff --only coverage,mutants`, commit 54c373d |
-| mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff --only coverage,mutants`, commit 54c373d |
-| synthesized cells | 38,000 planned, 114,000 at most | 66,644 | runs/place_second.rst, commit 54c373d |
-| SRAM area | at least 1,907,000 um2 | 1,907,126 um2 | runs/place_second.rst |
-| starting utilization, outline | 48%, 2:1 | 48.0%, 1.999 | runs/place_second.rst |
-| setup at ss after placement | no worse than -0.67 ns | +0.267 ns | runs/place_second.rst |
-| clock insertion and skew | clk_core 3.5 / 0.6 ns, rx 3.0 / 0.5 ns | clk_core 4.6 to 6.6 ns, rx_clk0 2.4 to 3.4 ns (missed) | runs/cts_first.rst |
-| global-route overflow | 0 | 19,177 (missed) | runs/route_first.rst |
-| hold at ff, IR drop, DRC, LVS, lane table on routed data | clean, 3% | not run | |
+| throughput, sustained run | 100% | 100% | runs/signoff_open.rst, fb7725a |
+| latency, lane pin to primitive | at most 48 cycles | 24 cycles | runs/signoff_open.rst, fb7725a |
+| bench runs | all pass | 12 of 12 | runs/signoff_open.rst, fb7725a |
+| line and branch coverage | 90% each | 99.1% and 99.0% | runs/signoff_open.rst, fb7725a |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | runs/signoff_open.rst, fb7725a |
+| synthesized cells | 38,000 planned, 114,000 at most | 64,070 at N_HYP = 2 | runs/place_third.rst, 8b84243 |
+| SRAM area | at least 1,907,000 um2 | 1,907,125 um2 | runs/place_third.rst, 8b84243 |
+| starting utilization, outline | 48%, 2:1 | 48.0%, 3155 x 1578 um | runs/place_third.rst, 8b84243 |
+| setup at ss after placement | -0.67 ns (13.333 ns clocks), -1.0 ns (hclk) | +0.267 ns (place_second, 54c373d); -1.278 ns on hrdata (place_third, 8b84243) | runs/place_second.rst, runs/place_third.rst |
+| lane clocks at ss and ff | insertion 3.0 ns, capture skew 0.5 ns, pin setup and hold met | 2.87 ns, 0.16 ns, setup 2.77 ns, hold 0.115 ns (placement parasitics) | runs/cts_trunk.rst, fb7725a |
+| clk_core tree at ss | insertion 3.5 ns, skew 0.6 ns | 4.09 ns, 1.23 ns (missed; met at ff) | runs/cts_trunk.rst, fb7725a |
+| global-route overflow | 0 | 10,107 (missed) | runs/route_second.rst, fb7725a |
+| hold at ff, IR drop, DRC, LVS, routed lane table | clean, 3% | not run | |
+
+The placed layout above comes from run place_second (commit 54c373d's
+netlist).
 
 ## Tools
 
