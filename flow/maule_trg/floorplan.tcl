@@ -48,7 +48,7 @@ puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um (%.
 
 # Bands, south to north. The north band only holds row B's write registers, so it keeps its fixed depth.
 # The rest of the height that the two SRAM rows leave free is shared by the south band (lane capture, FIFOs,
-# align, prefilters, row A write side) and the centre band (read capture, fit, sums) in the plan's 280 to 390.
+# align, prefilters, row A write side) and the centre band (read capture, fit, sums) in the ratio 280 to 390.
 # Each SRAM row is then moved down to the nearest legal top edge, 0.8 um above a multiple of 6.9 um, which
 # leaves the north band a little deeper.
 set free_height [expr {$core_height - 2 * $sram_height}]
