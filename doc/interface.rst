@@ -70,6 +70,11 @@ and writes to them or to read-only registers are ignored, both with OKAY.
 ``haddr[1:0]`` is ignored. Write data are taken in the data phase, so a read
 of the same register in the next transfer returns the new value.
 
+A read returns the register as it stands at the end of its address phase,
+after any write that completes at that edge. The bits that come from the core
+can be one ``hclk`` cycle older: STATUS.CORE_RESET, the registers from 0x040
+on, and STATUS.BUSY when a reset of one side alone cuts a transfer short.
+
 Registers
 ---------
 

@@ -1,8 +1,9 @@
 // AHB-Lite slave and the hclk side of the two handshakes with the core. A command
-// write freezes the configuration in a shadow copy and raises the apply request.
-// Status arrives through repeated snapshots, which are captured here unless
-// STATUS_HOLD is set. The synchronizers of core signals are reset by rst_n, not
-// hresetn, so they show the core's real state from the first cycle after hresetn.
+// write freezes the configuration in a shadow copy and raises the apply request,
+// and status arrives through repeated snapshots, captured here unless STATUS_HOLD
+// is set. hrdata comes from a register loaded at the end of the address phase.
+// The synchronizers of core signals are reset by rst_n, not hresetn, so they
+// show the core's real state from the first cycle after hresetn.
 module ahb_regs
   import maule_pkg::*;
 #(
@@ -134,41 +135,50 @@ module ahb_regs
   // Configuration registers, one clock gate each. The gates also open during
   // hresetn, so that a simulator that sees no reset edge at time zero still loads
   // the defaults.
-  logic [10:0]       pixel_threshold_q;
-  logic [14:0]       patch_threshold_q;
-  logic [2:0]        shift_q;
-  logic [7:0]        margin_q;
-  logic [7:0]        training_q;
+  logic [10:0]        pixel_threshold_q;
+  logic [14:0]        patch_threshold_q;
+  logic [2:0]         shift_q;
+  logic [7:0]         margin_q;
+  logic [7:0]         training_q;
   logic [N_HYP*8-1:0] gradients;
-  logic              pixel_clk;
-  logic              patch_clk;
-  logic              baseline_clk;
-  logic              training_clk;
+  logic               pixel_write;
+  logic               patch_write;
+  logic               baseline_write;
+  logic               training_write;
+  logic               pixel_clk;
+  logic               patch_clk;
+  logic               baseline_clk;
+  logic               training_clk;
+
+  assign pixel_write = write_q && address_q == PIXEL_THRESHOLD;
+  assign patch_write = write_q && address_q == PATCH_THRESHOLD;
+  assign baseline_write = write_q && address_q == BASELINE;
+  assign training_write = write_q && address_q == TRAINING;
 
   clock_gate u_pixel_gate (
     .clk         (hclk),
-    .enable      ((write_q && address_q == PIXEL_THRESHOLD) || !hresetn),
+    .enable      (pixel_write || !hresetn),
     .test_enable (scan_en),
     .gated_clk   (pixel_clk)
   );
 
   clock_gate u_patch_gate (
     .clk         (hclk),
-    .enable      ((write_q && address_q == PATCH_THRESHOLD) || !hresetn),
+    .enable      (patch_write || !hresetn),
     .test_enable (scan_en),
     .gated_clk   (patch_clk)
   );
 
   clock_gate u_baseline_gate (
     .clk         (hclk),
-    .enable      ((write_q && address_q == BASELINE) || !hresetn),
+    .enable      (baseline_write || !hresetn),
     .test_enable (scan_en),
     .gated_clk   (baseline_clk)
   );
 
   clock_gate u_training_gate (
     .clk         (hclk),
-    .enable      ((write_q && address_q == TRAINING) || !hresetn),
+    .enable      (training_write || !hresetn),
     .test_enable (scan_en),
     .gated_clk   (training_clk)
   );
@@ -207,13 +217,30 @@ module ahb_regs
     end
   end
 
+  // configuration values after this edge
+  logic [10:0]        pixel_threshold_next;
+  logic [14:0]        patch_threshold_next;
+  logic [2:0]         shift_next;
+  logic [7:0]         margin_next;
+  logic [7:0]         training_next;
+  logic [N_HYP*8-1:0] gradients_next;
+
+  assign pixel_threshold_next = pixel_write ? hwdata[10:0] : pixel_threshold_q;
+  assign patch_threshold_next = patch_write ? hwdata[14:0] : patch_threshold_q;
+  assign shift_next = baseline_write ? hwdata[2:0] : shift_q;
+  assign margin_next = baseline_write ? hwdata[15:8] : margin_q;
+  assign training_next = training_write ? hwdata[7:0] : training_q;
+
   for (genvar h = 0; h < N_HYP; h++) begin : g_gradient
+    logic       gradient_write;
     logic       gradient_clk;
     logic [7:0] gradient_q;
 
+    assign gradient_write = write_q && address_q == GRADIENT0 + 10'(h);
+
     clock_gate u_gate (
       .clk         (hclk),
-      .enable      ((write_q && address_q == GRADIENT0 + 10'(h)) || !hresetn),
+      .enable      (gradient_write || !hresetn),
       .test_enable (scan_en),
       .gated_clk   (gradient_clk)
     );
@@ -227,16 +254,20 @@ module ahb_regs
     end
 
     assign gradients[8*h +: 8] = gradient_q;
+    assign gradients_next[8*h +: 8] = gradient_write ? hwdata[7:0] : gradient_q;
   end
 
   // STATUS_HOLD
   logic status_hold_q;
+  logic status_hold_next;
+
+  assign status_hold_next = control_write ? hwdata[8] : status_hold_q;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       status_hold_q <= 1'b0;
-    end else if (control_write) begin
-      status_hold_q <= hwdata[8];
+    end else begin
+      status_hold_q <= status_hold_next;
     end
   end
 
@@ -282,10 +313,43 @@ module ahb_regs
   logic apply_request_q;
   logic apply_release_q;
   logic reissue_q;
+  logic apply_request_next;
+  logic apply_release_next;
+  logic reissue_next;
+  logic busy_next;
 
   assign busy = apply_request_q || apply_release_q || apply_acknowledge_sync || reissue_q;
   assign start_reissue = reissue_q && !core_reset && !apply_request_q && !apply_release_q
                       && !apply_acknowledge_sync;
+
+  always_comb begin
+    apply_request_next = apply_request_q;
+    if (core_reset || apply_acknowledge_sync) begin
+      apply_request_next = 1'b0;
+    end else if (command_write || start_reissue) begin
+      apply_request_next = 1'b1;
+    end
+
+    apply_release_next = apply_release_q;
+    if (apply_request_q && apply_acknowledge_sync && !core_reset) begin
+      apply_release_next = 1'b1;
+    end else if (!apply_acknowledge_sync) begin
+      apply_release_next = 1'b0;
+    end
+
+    reissue_next = reissue_q;
+    if (core_reset && shadow_valid_q) begin
+      reissue_next = 1'b1;
+    end else if (start_reissue) begin
+      reissue_next = 1'b0;
+    end
+  end
+
+  // The acknowledge term is taken as it is now, because its next value is the
+  // synchronizer's first stage. BUSY can then read one cycle late, but only when
+  // a reset of one side alone cuts a transfer short.
+  assign busy_next = apply_request_next || apply_release_next || apply_acknowledge_sync
+                  || reissue_next;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -293,23 +357,9 @@ module ahb_regs
       apply_release_q <= 1'b0;
       reissue_q <= 1'b0;
     end else begin
-      if (core_reset || apply_acknowledge_sync) begin
-        apply_request_q <= 1'b0;
-      end else if (command_write || start_reissue) begin
-        apply_request_q <= 1'b1;
-      end
-
-      if (apply_request_q && apply_acknowledge_sync && !core_reset) begin
-        apply_release_q <= 1'b1;
-      end else if (!apply_acknowledge_sync) begin
-        apply_release_q <= 1'b0;
-      end
-
-      if (core_reset && shadow_valid_q) begin
-        reissue_q <= 1'b1;
-      end else if (start_reissue) begin
-        reissue_q <= 1'b0;
-      end
+      apply_request_q <= apply_request_next;
+      apply_release_q <= apply_release_next;
+      reissue_q <= reissue_next;
     end
   end
 
@@ -376,8 +426,10 @@ module ahb_regs
   assign training_mismatch[2] = |status[239:176];
   assign training_mismatch[3] = |status[303:240];
 
-  // Read words are selected in the address phase, so that the data phase is
-  // one AND-OR level from flip-flops to hrdata.
+  // Read words are taken at the end of the address phase as they will stand in
+  // the data phase. The core's fields are the exception: CORE_RESET and the
+  // snapshot words are taken as they are now, so that neither a synchronizer's
+  // first stage nor the snapshot bus reaches the read logic.
   localparam int READ_WORDS = 19 + N_HYP;
 
   function automatic logic [9:0] read_address(int index);
@@ -395,29 +447,17 @@ module ahb_regs
     endcase
   endfunction
 
-  logic [READ_WORDS-1:0] read_select_q;
-
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      read_select_q <= '0;
-    end else begin
-      for (int k = 0; k < READ_WORDS; k++) begin
-        read_select_q[k] <= accept && !hwrite && word == read_address(k);
-      end
-    end
-  end
-
   // read words
   logic [31:0] read_value [READ_WORDS];
 
   always_comb begin
     read_value[0] = {16'h4D54, 8'h01, 4'd0, 4'(N_HYP)};
-    read_value[1] = {23'd0, status_hold_q, 8'd0};
-    read_value[2] = {30'd0, core_reset, busy};
-    read_value[3] = {21'd0, pixel_threshold_q};
-    read_value[4] = {17'd0, patch_threshold_q};
-    read_value[5] = {16'd0, margin_q, 5'd0, shift_q};
-    read_value[6] = {24'd0, training_q};
+    read_value[1] = {23'd0, status_hold_next, 8'd0};
+    read_value[2] = {30'd0, core_reset, busy_next};
+    read_value[3] = {21'd0, pixel_threshold_next};
+    read_value[4] = {17'd0, patch_threshold_next};
+    read_value[5] = {16'd0, margin_next, 5'd0, shift_next};
+    read_value[6] = {24'd0, training_next};
     read_value[7] = {8'd0, status[317:310], 6'd0, training_mismatch, status[309:304]};
     read_value[8] = {16'd0, status[333:318]};
     read_value[9] = status[31:0];
@@ -431,15 +471,45 @@ module ahb_regs
     read_value[17] = status[271:240];
     read_value[18] = status[303:272];
     for (int h = 0; h < N_HYP; h++) begin
-      read_value[19 + h] = {24'd0, gradients[8*h +: 8]};
+      read_value[19 + h] = {24'd0, gradients_next[8*h +: 8]};
     end
   end
 
+  // read data register
+  logic                  read;
+  logic [READ_WORDS-1:0] read_select;
+  logic [READ_WORDS-1:0] read_column [32];
+  logic [31:0]           read_word;
+  logic [31:0]           read_data_next;
+  logic [31:0]           read_data_q;
+
+  assign read = accept && !hwrite;
+
+  // The address arrives 9 ns into the cycle, so each bit is a reduction OR over
+  // the words rather than a running OR, which synthesis would keep as a chain.
   always_comb begin
-    hrdata = 32'd0;
     for (int k = 0; k < READ_WORDS; k++) begin
-      hrdata = hrdata | (read_value[k] & {32{read_select_q[k]}});
+      read_select[k] = word == read_address(k);
+    end
+
+    for (int b = 0; b < 32; b++) begin
+      for (int k = 0; k < READ_WORDS; k++) begin
+        read_column[b][k] = read_value[k][b] && read_select[k];
+      end
+      read_word[b] = |read_column[b];
     end
   end
+
+  assign read_data_next = read ? read_word : 32'd0;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      read_data_q <= 32'd0;
+    end else begin
+      read_data_q <= read_data_next;
+    end
+  end
+
+  assign hrdata = read_data_q;
 
 endmodule
