@@ -29,7 +29,7 @@ CONSTRAINTS := constraints/func.sdc
 
 stage = mkdir -p $(LOGS) && $(OPENROAD) $(1) 2>&1 | tee $(LOGS)/$(2).log
 
-.PHONY: all synth floorplan grid gplace place cts route final gds eco ci-place check-place early power-sources clean FORCE
+.PHONY: all synth floorplan grid gplace place cts global route final gds eco ci-place check-place early power-sources clean FORCE
 
 all: final
 
@@ -98,9 +98,16 @@ $(BUILD)/5_hold.odb: $(HASH)/hold
 	$(call stage,flow/shift_hold.tcl,5_hold)
 
 # routing
+global: $(BUILD)/6_global.odb
 route: $(BUILD)/6_route.odb
 
-$(HASH)/route: $(BUILD)/5_hold.odb flow/route.tcl $(CONSTRAINTS) $(OPENROAD_SCRIPTS) FORCE
+$(HASH)/global: $(BUILD)/5_hold.odb flow/global_route.tcl $(CONSTRAINTS) $(OPENROAD_SCRIPTS) FORCE
+	@flow/hash.sh $@ $(filter-out FORCE,$^)
+
+$(BUILD)/6_global.odb: $(HASH)/global
+	$(call stage,flow/global_route.tcl,6_global)
+
+$(HASH)/route: $(BUILD)/6_global.odb flow/route.tcl $(CONSTRAINTS) $(OPENROAD_SCRIPTS) FORCE
 	@flow/hash.sh $@ $(filter-out FORCE,$^)
 
 $(BUILD)/6_route.odb: $(HASH)/route

@@ -426,9 +426,12 @@ that write so that a pair's read data reach the delay lines in the same cycle
 as its fit's delays and mask.
 
 The SRAMs block met1 to met4, so every signal between bands runs through the
-60 um gaps or the side channels. The SRAM address and select pins lie on
-three faces and carry a 0.04 ns transition limit, so each band that faces a
-group of them gets its own copy of the pointer registers beside the pins.
+110 um gaps or the side channels. The gaps take most of the width that the rows
+leave west of the east strip, because 60 um gaps with a wide west channel
+overflowed global routing over the middle SRAMs, where the crossings gather.
+The SRAM address and select pins lie on three faces and carry a 0.04 ns
+transition limit, so each band that faces a group of them gets its own copy
+of the pointer registers beside the pins.
 
 Signals use met1 to met4. The power grid is met1 rails with met4 vertical and
 met5 horizontal straps. met5 crosses the SRAMs and joins their met4 supply

@@ -1,36 +1,10 @@
-# Global and detailed routing on met1 to met4
+# Detailed routing on met1 to met4
 source flow/open.tcl
-read_stage 5_hold.odb
+read_stage 6_global.odb
 set clock_tree_built 1
 read_constraints func
 free_test_controls
-set_dont_use $dont_use
-
-# Shift-mode hold repair cannot see functional setup, so the functional mode is timed here before routing.
-estimate_parasitics -placement
-report_corners 6_route_start
-
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-# Reserve part of the lower layers for pin access, which crowds them most in the bands beside the SRAMs.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.15
-global_route -congestion_report_file $build/reports/6_congestion.rpt -verbose
-
-# repair on global routes
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.05
-global_connect
-set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement
-global_route -end_incremental
-
-repair_antennas -iterations 5 -ratio_margin 30
-global_connect
-check_placement -verbose
 
 detailed_route -output_drc $build/reports/6_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 check_antennas -report_file $build/reports/6_antenna.rpt

@@ -54,7 +54,9 @@ set dont_use {
 set utilization 0.48
 set aspect_ratio 2.0
 set sram_halo 10.0
-set sram_gap 60.0
+# The gaps take most of the width that the rows leave west of the east strip, because at 60 um the
+# crossings between the south and centre bands overflowed global routing over the middle SRAMs.
+set sram_gap 110.0
 set east_strip 245.0
 set west_channel 40.0
 set north_band_min 100.0
@@ -68,7 +70,8 @@ set signal_layers {met1 met4}
 set clock_layers {met3 met4}
 
 # placement
-set place_density 0.60
+# Logic fills about a fifth of the free core, and at 0.60 it packed into the middle of the bands.
+set place_density 0.40
 set scan_chains {
     lane0 {rx_clk0 2}
     lane1 {rx_clk1 1}
