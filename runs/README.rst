@@ -23,6 +23,8 @@ each run that decided something.
    cts_trunk_      5_hold           0.055      0.000      0.115      0.098      not run   not run  2.65 mm2, 53%
    route_second_   global route     not run    not run    not run    not run    10,107    not run  not measured
    place_third_    4_place (legal)  -1.278     -3.283     -0.220     -0.071     not run   not run  2.60 mm2, 52%
+   route_third_    global route     not run    not run    not run    not run    26,556    not run  not measured
+   cts_third_      5_cts            0.023      not read   0.121      0.100      not run   not run  not measured
    ==============  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
@@ -33,3 +35,5 @@ each run that decided something.
 .. _cts_trunk: cts_trunk.rst
 .. _route_second: route_second.rst
 .. _place_third: place_third.rst
+.. _route_third: route_third.rst
+.. _cts_third: cts_third.rst

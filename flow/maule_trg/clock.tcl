@@ -48,10 +48,9 @@ foreach iterm [concat $test_inputs $sram_clocks] { $iterm disconnect }
 puts "clock: clk_core has [llength $sinks] sinks, [llength $test_inputs] mux test inputs and [llength $sram_clocks] SRAM clock pins"
 
 # Core tree. The tree builder splits in two at every level, and at ss each clkbuf_16 costs 0.35 to 0.5 ns,
-# so its tree from the east pin reached 4.5 ns. This one is five buffers deep, and no buffer drives more than
-# about 0.35 pF: the root at the pin drives four buffers at the sinks' centroid, one for each quadrant, each of
-# them two buffers for a half quadrant, each of those four branch buffers, and each branch eight leaf buffers
-# of about 26 flops. Groups come from splitting the sinks at the median of the longer side.
+# so its tree from the east pin reached 4.5 ns. This one is five buffers deep from the pin to every register:
+# a root at the pin, a buffer for each half on the trunk from the pin to the sinks' centroid, then half,
+# branch and leaf buffers of about 26 flops.
 proc centroid {points} {
     set sum_x 0.0
     set sum_y 0.0
@@ -61,16 +60,99 @@ proc centroid {points} {
     }
     return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
-proc split_sinks {points depth} {
-    if {$depth == 0} { return [list $points] }
+
+# Split points into count groups of nearly equal size, cutting across the longer side each time.
+proc partition {points count} {
+    set count [expr {min($count, [llength $points])}]
+    if {$count <= 1} { return [list $points] }
     set xs [lmap point $points { lindex $point 0 }]
     set ys [lmap point $points { lindex $point 1 }]
     set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set sorted [lsort -real -index [expr {$wide ? 0 : 1}] $points]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] [expr {$depth - 1}]] \
-        [split_sinks [lrange $sorted $half end] [expr {$depth - 1}]]]
+    set first [expr {$count / 2}]
+    set cut [expr {round(double([llength $sorted]) * $first / $count)}]
+    return [concat [partition [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+        [partition [lrange $sorted $cut end] [expr {$count - $first}]]]
 }
+
+proc groups_of {points size} {
+    return [partition $points [expr {int(ceil(double([llength $points]) / $size))}]]
+}
+
+# Groups of places {x y index}, each with its centroid and the indices in it. With a span given, no group
+# is much wider than that.
+proc clusters {places size {span 0}} {
+    set count [expr {int(ceil(double([llength $places]) / $size))}]
+    if {$span > 0} {
+        set xs [lmap place $places { lindex $place 0 }]
+        set ys [lmap place $places { lindex $place 1 }]
+        set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+        set count [expr {max($count, int(ceil($extent / $span)))}]
+    }
+    return [lmap group [partition $places $count] {
+        list [clear_of_macros [centroid $group]] [lmap place $group { lindex $place 2 }]
+    }]
+}
+
+# SRAM rows and the bands between them
+# met1 to met4 are blocked over the SRAMs, so a leaf or branch net with sinks on both sides of a row is routed
+# round it. Sinks are sorted into the bands between the rows first, and a sink beside a row goes with the
+# nearer band.
+set margin [expr {$sram_halo + 5.0}]
+set macro_boxes {}
+set rows {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] / $dbu - $margin}] [expr {[$box yMin] / $dbu - $margin}] \
+        [expr {[$box xMax] / $dbu + $margin}] [expr {[$box yMax] / $dbu + $margin}]]
+    lappend rows [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set rows [lsort -real -unique $rows]
+
+proc band_of {y} {
+    global rows
+    set band 0
+    foreach row $rows {
+        if {$y > $row} { incr band }
+    }
+    return $band
+}
+
+proc by_band {points} {
+    set bands {}
+    foreach point $points { dict lappend bands [band_of [lindex $point 1]] $point }
+    return [dict values $bands]
+}
+
+proc clear_of_macros {location} {
+    global macro_boxes
+    lassign $location x y
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+            [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+    return [list $x $y]
+}
+
+proc move_sinks {group net} {
+    foreach point $group {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+set flops_per_leaf 26
+set leaves_per_branch 8
+set branches_per_half 4
+set branch_span 600.0
+set half_span 1200.0
+set arm_length 700.0
 
 set points {}
 set gate_clocks {}
@@ -81,65 +163,133 @@ foreach iterm $sinks {
         lappend points [concat [centre_of [$iterm getInst]] [list $iterm]]
     }
 }
-set leaves [split_sinks $points 8]
+
+# Groups from the bottom up, each inside one band
+# The north band holds only about 200 flops along the whole core, and a single branch buffer there took
+# 0.9 ns, so branches and halves are also kept narrow.
+set leaves {}
+set branches {}
+set halves {}
+foreach band [by_band $points] {
+    set leaf_places {}
+    foreach group [groups_of $band $flops_per_leaf] {
+        set place [clear_of_macros [centroid $group]]
+        lappend leaf_places [concat $place [llength $leaves]]
+        lappend leaves [list $place $group]
+    }
+    set branch_places {}
+    foreach branch [clusters $leaf_places $leaves_per_branch $branch_span] {
+        lappend branch_places [concat [lindex $branch 0] [llength $branches]]
+        lappend branches $branch
+    }
+    set halves [concat $halves [clusters $branch_places $branches_per_half $half_span]]
+}
+
+# Trunk taps
+# The root drives a trunk from the pin to the sinks' centroid, and every half and clock gate has a buffer of
+# its own on it. From the centroid alone, the arms ran from 0.2 to 1.3 mm and the near halves arrived 0.4 ns
+# before the far ones. A tap is therefore moved east along the trunk until its arm is 700 um, a little more
+# than the drop from the trunk to a half in the south band. This adds hardly any wire to the root net, and
+# arms that are longer already keep the nearest tap.
 lassign [centre_of [lindex [[$block findBTerm clk_core] getBPins] 0]] pin_x pin_y
-set trunk [add_clock_buffer clock_core_root sky130_fd_sc_hd__clkbuf_16 [list [expr {$pin_x - 25.0}] $pin_y] $clock_net]
-set centre [centroid $points]
-set quadrant_nets {}
-for {set quadrant 0} {$quadrant < 4} {incr quadrant} {
-    set quadrant_leaves [lrange $leaves [expr {$quadrant * 64}] [expr {$quadrant * 64 + 63}]]
-    set quadrant_net [add_clock_buffer clock_core_centre$quadrant sky130_fd_sc_hd__clkbuf_16 $centre $trunk]
-    lappend quadrant_nets [centroid [concat {*}$quadrant_leaves]] $quadrant_net
-    for {set half 0} {$half < 2} {incr half} {
-        set half_leaves [lrange $quadrant_leaves [expr {$half * 32}] [expr {$half * 32 + 31}]]
-        set half_index [expr {$quadrant * 2 + $half}]
-        set half_net [add_clock_buffer clock_core_half$half_index sky130_fd_sc_hd__clkbuf_16 \
-            [centroid [concat {*}$half_leaves]] $quadrant_net]
-        for {set branch 0} {$branch < 4} {incr branch} {
-            set branch_leaves [lrange $half_leaves [expr {$branch * 8}] [expr {$branch * 8 + 7}]]
-            set index [expr {$half_index * 4 + $branch}]
-            set branch_net [add_clock_buffer clock_core_branch$index sky130_fd_sc_hd__clkbuf_16 \
-                [centroid [concat {*}$branch_leaves]] $half_net]
-            for {set leaf 0} {$leaf < 8} {incr leaf} {
-                set group [lindex $branch_leaves $leaf]
-                set leaf_net [add_clock_buffer clock_core_leaf[expr {$index * 8 + $leaf}] sky130_fd_sc_hd__clkbuf_16 \
-                    [centroid $group] $branch_net]
-                foreach point $group {
-                    set iterm [lindex $point 2]
-                    $iterm disconnect
-                    $iterm connect $leaf_net
-                }
-            }
+set trunk_east [list [expr {$pin_x - 25.0}] $pin_y]
+set trunk_west [clear_of_macros [centroid $points]]
+set trunk [add_clock_buffer clock_core_root sky130_fd_sc_hd__clkbuf_16 $trunk_east $clock_net]
+
+proc trunk_tap {target} {
+    global trunk_west trunk_east arm_length
+    lassign $trunk_west west_x west_y
+    lassign $trunk_east east_x east_y
+    lassign $target target_x target_y
+    set taps {}
+    for {set x $west_x} {$x <= $east_x} {set x [expr {$x + 10.0}]} {
+        set y [expr {$west_y + ($x - $west_x) * ($east_y - $west_y) / ($east_x - $west_x)}]
+        lappend taps [list [expr {abs($x - $target_x) + abs($y - $target_y)}] $x $y]
+    }
+    set nearest [lindex [lsort -real -index 0 $taps] 0]
+    foreach tap $taps {
+        if {[lindex $tap 1] >= [lindex $nearest 1] && [lindex $tap 0] >= $arm_length} { return [lrange $tap 1 2] }
+    }
+    return [lrange [lindex $taps end] 1 2]
+}
+
+# Buffers from the top down
+set registers {}
+set half_index 0
+foreach half $halves {
+    lassign $half place half_branches
+    set centre_net [add_clock_buffer clock_core_centre$half_index sky130_fd_sc_hd__clkbuf_16 [trunk_tap $place] $trunk]
+    set half_net [add_clock_buffer clock_core_half$half_index sky130_fd_sc_hd__clkbuf_16 $place $centre_net]
+    incr half_index
+    foreach branch_index $half_branches {
+        lassign [lindex $branches $branch_index] place branch_leaves
+        set branch_net [add_clock_buffer clock_core_branch$branch_index sky130_fd_sc_hd__clkbuf_16 $place $half_net]
+        foreach leaf_index $branch_leaves {
+            lassign [lindex $leaves $leaf_index] place group
+            move_sinks $group [add_clock_buffer clock_core_leaf$leaf_index sky130_fd_sc_hd__clkbuf_16 $place $branch_net]
+            foreach point $group { lappend registers [list {*}[lrange $point 0 1] $branch_net] }
         }
     }
 }
+puts "clock: clk_core tree of [llength $halves] half, [llength $branches] branch and [llength $leaves] leaf buffers"
 
-# Each clock gate hangs on the quadrant net nearest to it. The registers behind the snapshot gate still come
-# about 0.7 ns after the other flops at ss, but moving both gates onto the trunk loaded the root and made the
-# whole tree 0.2 ns later.
+# Clock gates
+# A gate stands in for a half buffer: it is fed from a trunk tap of its own and drives one clkbuf_16 beside
+# it, because the sdlclkp_2 output is slow above a few tens of fF, and that buffer drives the gate's leaves.
+# On a shared centre net the wire to the gate slowed a whole quadrant, and the stock tree below the gate left
+# the snapshot registers 0.7 ns after the other flops at ss.
+set gate_nets {}
+set gate_index 0
 foreach iterm $gate_clocks {
-    lassign [centre_of [$iterm getInst]] x y
-    set best ""
-    foreach {place net} $quadrant_nets {
-        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-        if {$best eq "" || $distance < $best} {
-            set best $distance
-            set nearest $net
-        }
+    set gate [$iterm getInst]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    lappend gate_nets [$gated_net getName]
+    set gated {}
+    foreach sink [$gated_net getITerms] {
+        if {[$sink getInst] ne $gate} { lappend gated [concat [centre_of [$sink getInst]] [list $sink]] }
     }
     $iterm disconnect
-    $iterm connect $nearest
-}
-puts "clock: clk_core tree of [llength $leaves] leaves, [llength $gate_clocks] clock gates on quadrant nets"
+    $iterm connect [add_clock_buffer clock_core_feed$gate_index sky130_fd_sc_hd__clkbuf_16 [trunk_tap [centre_of $gate]] $trunk]
+    set gate_net [add_clock_buffer clock_core_gate$gate_index sky130_fd_sc_hd__clkbuf_16 [centre_of $gate] $gated_net]
+    set places {}
+    foreach band [by_band $gated] {
+        foreach group [groups_of $band $flops_per_leaf] {
+            lappend places [concat [clear_of_macros [centroid $group]] [list $group]]
+        }
+    }
 
-# Trees below every clock gate and clock mux. Each net is named, because the tree builder otherwise
-# builds the core tree again.
+    # a branch level only for a gate with many registers
+    set clusters [groups_of $places [expr {2 * $leaves_per_branch}]]
+    set leaf_index 0
+    set cluster_index 0
+    foreach cluster $clusters {
+        set parent $gate_net
+        if {[llength $clusters] > 1} {
+            set parent [add_clock_buffer clock_core_gate${gate_index}_branch$cluster_index sky130_fd_sc_hd__clkbuf_16 \
+                [clear_of_macros [centroid $cluster]] $gate_net]
+            incr cluster_index
+        }
+        foreach place $cluster {
+            lassign $place x y group
+            move_sinks $group [add_clock_buffer clock_core_gate${gate_index}_leaf$leaf_index sky130_fd_sc_hd__clkbuf_16 \
+                [list $x $y] $parent]
+            incr leaf_index
+        }
+    }
+    puts "clock: [$gate getName] drives [llength $gated] registers through $leaf_index leaf buffers"
+    incr gate_index
+}
+
+# Trees below the other clock gates and every clock mux. Each net is named, because the tree builder
+# otherwise builds the core tree again.
 set clock_muxes [lmap iterm $test_inputs { $iterm getInst }]
 set tree_nets {}
 foreach inst [$block getInsts] {
     if {![regexp {__s?dlclkp_} [[$inst getMaster] getName]] && $inst ni $clock_muxes} continue
     foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend tree_nets [[$iterm getNet] getName] }
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set name [[$iterm getNet] getName]
+        if {$name ni $gate_nets} { lappend tree_nets $name }
     }
 }
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
@@ -148,25 +298,26 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 
-# SRAM clocks, one level above the nearest leaf buffer of the core tree, so that they are never later than
-# the flops round them.
-set parents {}
-foreach inst [$block getInsts] {
-    if {[string match clock_core_leaf* [$inst getName]]} { lappend parents [centre_of $inst] [[$inst findITerm A] getNet] }
-}
+# SRAM clocks
+# Each SRAM clock pin gets a clkbuf_8 of its own beside it, on the branch net that clocks most of the 32
+# flops nearest to the pin. That lightly loaded buffer is faster than a leaf buffer, so the pin stays just
+# ahead of the flops round it. Hung straight on a branch net, the pins were a whole level early and set the
+# tree's minimum.
+set sram_index 0
 foreach iterm $sram_clocks {
     lassign [centre_of $iterm] x y
-    set best ""
-    foreach {place net} $parents {
-        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-        if {$best eq "" || $distance < $best} {
-            set best $distance
-            set nearest $net
-        }
-    }
-    $iterm connect $nearest
+    set ranked [lsort -real -index 0 [lmap register $registers {
+        lassign $register register_x register_y net
+        list [expr {hypot($register_x - $x, $register_y - $y)}] $net
+    }]]
+    set votes {}
+    foreach entry [lrange $ranked 0 31] { dict incr votes [lindex $entry 1] }
+    set nearest [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    $iterm connect [add_clock_buffer clock_core_sram$sram_index sky130_fd_sc_hd__clkbuf_8 [clear_of_macros [list $x $y]] $nearest]
+    incr sram_index
 }
-puts "clock: [llength $sram_clocks] SRAM clock pins on branch nets"
+puts "clock: [llength $sram_clocks] SRAM clock pins on buffers of their own"
+detailed_placement
 
 # Port budgets count from the built tree, so the constraints are read again now. The test controls stay
 # under case analysis until the scan branch is built, so that test_mode adds no arrival at the clock pins.
