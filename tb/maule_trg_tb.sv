@@ -318,6 +318,12 @@ module maule_trg_tb;
     return 32'h0;
   endfunction
 
+  // read value after a write
+  function automatic logic [31:0] written_value(input logic [11:0] address, input logic [31:0] data);
+    if ((address & 12'hFFC) == CONTROL) return data & STATUS_HOLD;
+    return data & writable_bits(address);
+  endfunction
+
   task automatic model_reset();
     for (int address = 'h10; address <= 'h34; address += 4) begin
       register_value[address[7:2]] = default_value(12'(address));
@@ -738,6 +744,11 @@ module maule_trg_tb;
     return {"AHB read ", describe(transfer_address[index])};
   endfunction
 
+  function automatic bit is_command_write(input int index);
+    return transfer_select[index] && transfer_trans[index][1] && transfer_write[index]
+           && (transfer_address[index] & 12'hFFC) == CONTROL && transfer_wdata[index][2:0] != 3'b000;
+  endfunction
+
   task automatic check_queue();
     string operation;
     for (int i = 0; i < queue_length; i++) begin
@@ -748,6 +759,13 @@ module maule_trg_tb;
                        response_name(transfer_error[i])));
       end else if (transfer_check[i] && transfer_rdata[i] !== transfer_expected[i]) begin
         fail($sformatf("%s: expected 0x%08h, got 0x%08h", operation, transfer_expected[i], transfer_rdata[i]));
+      end
+
+      // BUSY behind an OKAY command write
+      if (i > 0 && is_command_write(i - 1) && !transfer_error[i - 1] && !transfer_write[i]
+          && (transfer_address[i] & 12'hFFC) == STATUS && transfer_rdata[i][0] !== 1'b1) begin
+        fail($sformatf("%s right after the OKAY write of 0x%08h to CONTROL: expected BUSY 1, got 0x%08h", operation,
+                       transfer_wdata[i - 1], transfer_rdata[i]));
       end
       if (transfer_write[i] && !transfer_error[i]) model_write(transfer_address[i], transfer_wdata[i]);
     end
@@ -1012,6 +1030,7 @@ module maule_trg_tb;
       queue_write_error(CONTROL, CLEAR_STATUS | STATUS_HOLD, 3'd2);
       queue_write_error(CONTROL, REALIGN | STATUS_HOLD, 3'd2);
       queue_read(CONTROL, 32'h0);
+      queue_write_error(CONTROL, APPLY, 3'd2);
       queue_read(STATUS, 32'h2);
     end
     queue_read(LANE_STATUS, 32'h0);
@@ -1323,6 +1342,94 @@ module maule_trg_tb;
     queue_read(LANE_STATUS, 32'h0);
     for (int address = MASK0_0; address <= MASK3_1; address += 4) queue_read(12'(address), 32'h0);
     ahb_issue();
+  endtask
+
+  // back-to-back transfers of the apply run
+
+  // The master runs each queue with no idle cycle, so every read's address phase is the data phase of
+  // the write before it. Write data are inverted against the target's old value, or against the other
+  // register where that is read behind the write, to make any bit taken from the wrong word show.
+  task automatic check_back_to_back();
+    logic [11:0] writable [$];
+    logic [11:0] target;
+    logic [11:0] other;
+    logic [31:0] first;
+    logic [31:0] second;
+    int polls;
+    bit saw_busy;
+
+    for (int address = 'h10; address <= 'h34; address += 4) begin
+      if (writable_bits(12'(address)) != 32'h0) writable.push_back(12'(address));
+    end
+    writable.push_back(CONTROL);
+
+    // same register, then the next one, in the slot after a write
+    foreach (writable[i]) begin
+      target = writable[i];
+      other = writable[(i + 1) % writable.size()];
+      first = ~model_value(target);
+      second = ~model_value(other);
+
+      // Command bits are cleared for CONTROL, because each would start a transfer to the core.
+      if (target == CONTROL) begin
+        first &= ~32'h7;
+        second &= ~32'h7;
+      end
+
+      queue_clear();
+      queue_write(target, first);
+      queue_read(target, written_value(target, first));
+      queue_write(target, second);
+      queue_read(other, model_value(other));
+      queue_read(target, written_value(target, second));
+      ahb_issue();
+    end
+
+    // other kinds of read after a write
+    queue_clear();
+    queue_write(PIXEL_THRESHOLD, 32'h0000_0123);
+    queue_read(ID, id_value());
+    queue_write(TRAINING, 32'h0000_003C);
+    queue_read(STATUS, 32'h0);
+    queue_write(CONTROL, STATUS_HOLD);
+    queue_read(PIXEL_THRESHOLD, 32'h0000_0123);
+    queue_write(GRADIENT0, 32'h0000_0081);
+    queue_read(CONTROL, STATUS_HOLD);
+    queue_write(PATCH_THRESHOLD, 32'h0000_1234);
+    queue_read(LANE_STATUS, 32'h0);
+    queue_write(BASELINE, 32'h0000_3305);
+    queue_read(12'h038, 32'h0);
+    queue_write(BASELINE, 32'h0000_4402);
+    queue_write(CONTROL, 32'h0);
+    queue_read(BASELINE, 32'h0000_4402);
+    queue_read(CONTROL, 32'h0);
+    queue_read(TRAINING, 32'h0000_003C);
+    queue_read(GRADIENT0, 32'h0000_0081);
+    queue_read(PATCH_THRESHOLD, 32'h0000_1234);
+    ahb_issue();
+
+    // defaults again
+    queue_clear();
+    foreach (writable[i]) queue_write(writable[i], (writable[i] == CONTROL) ? 32'h0 : default_value(writable[i]));
+    ahb_issue();
+    check_configuration();
+
+    // STATUS in the slot after an APPLY
+    wait_idle("APPLY before the STATUS read", polls, saw_busy);
+    queue_clear();
+    queue_write(CONTROL, APPLY);
+    queue_read_any(STATUS);
+    model_apply();
+    ahb_issue();
+    wait_idle("APPLY with a STATUS read behind it", polls, saw_busy);
+
+    queue_clear();
+    queue_write(CONTROL, APPLY | STATUS_HOLD);
+    queue_read_any(STATUS);
+    queue_read(CONTROL, STATUS_HOLD);
+    ahb_issue();
+    wait_idle("APPLY with STATUS_HOLD and a STATUS read behind it", polls, saw_busy);
+    ahb_write(CONTROL, 32'h0);
   endtask
 
   // case set-up
@@ -1691,6 +1798,8 @@ module maule_trg_tb;
     if (case_name == "apply") begin
       step = "register checks";
       check_registers();
+      step = "back-to-back transfers";
+      check_back_to_back();
     end
     step = "case registers";
     write_case_registers();
