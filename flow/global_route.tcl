@@ -11,11 +11,12 @@ estimate_parasitics -placement
 report_corners 6_global_start
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-# Reserve part of the lower layers for pin access, which crowds them most in the bands beside the SRAMs.
+# Reserve part of the lower layers for pin access. With 0.35 on met2 and 0.15 on met4 the last overflow
+# was vertical, where the read data leave the top edge of the middle SRAM of row A.
 set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.15
+set_global_routing_layer_adjustment met4 0.10
 global_route -congestion_report_file $build/reports/6_congestion.rpt -verbose
 
 # repair on global routes
