@@ -17,7 +17,11 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.10
-global_route -congestion_report_file $build/reports/6_congestion.rpt -verbose
+# ROUTE_ALLOW_CONGESTION=1 carries a route that still overflows on to detailed routing, for a run that must
+# show every later miss. Its overflow stays in the report and the run record.
+set route_options {}
+if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} { lappend route_options -allow_congestion }
+global_route -congestion_report_file $build/reports/6_congestion.rpt -verbose {*}$route_options
 
 # repair on global routes
 estimate_parasitics -global_routing
