@@ -11,12 +11,12 @@ estimate_parasitics -placement
 report_corners 6_global_start
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-# Reserve part of the lower layers for pin access. With 0.35 on met2 and 0.15 on met4 the last overflow
-# was vertical, where the read data leave the top edge of the middle SRAM of row A.
+# Reserve part of the lower layers for pin access, which crowds them most in the bands beside the SRAMs.
+# Less on met2 and met4 (0.25 and 0.10) raised the overflow from 202 to 324.
 set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.10
+set_global_routing_layer_adjustment met4 0.15
 # ROUTE_ALLOW_CONGESTION=1 carries a route that still overflows on to detailed routing, for a run that must
 # show every later miss. Its overflow stays in the report and the run record.
 set route_options {}

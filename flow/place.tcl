@@ -5,6 +5,8 @@ read_constraints func
 free_test_controls
 set_dont_use $dont_use
 
+if {[file exists flow/$design/place_setup.tcl]} { source flow/$design/place_setup.tcl }
+
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -slew_margin 20 -cap_margin 20

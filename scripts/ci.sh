@@ -39,7 +39,7 @@ refuses() {
 # function: model, cases, bench, mutants
 step model python3 -m pytest -q model/test_model.py
 step cases python3 model/make_cases.py --check
-step signoff-function signoff run signoff/maule_trg.toml --only lock,design,bench,mutants --out build/ci/function
+step signoff-function signoff run signoff/maule_trg.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step fourstate tests/fourstate/run.sh
 step fourstate-refuses refuses "FOURSTATE FAIL" tests/fourstate/run.sh +skip_reset
 

@@ -66,7 +66,7 @@ make ci
 ```
 
 It runs the model's tests, checks that the committed cases match the model,
-runs `signoff run signoff/maule_trg.toml --only lock,design,bench,mutants`,
+runs `signoff run signoff/maule_trg.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset simulation, the flow through global placement with the
 early sign-off, and the floorplan and scan target check, each bad-input check
 included. It ends with a line `N passed, N failed`.
