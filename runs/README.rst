@@ -25,6 +25,7 @@ each run that decided something.
    place_third_    4_place (legal)  -1.278     -3.283     -0.220     -0.071     not run   not run  2.60 mm2, 52%
    route_third_    global route     not run    not run    not run    not run    26,556    not run  not measured
    cts_third_      5_cts            0.023      not read   0.121      0.100      not run   not run  not measured
+   route_fourth_   global route     -1.207     -27.825    0.105      0.100      202       not run  2.66 mm2, 54%
    ==============  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
@@ -37,3 +38,4 @@ each run that decided something.
 .. _place_third: place_third.rst
 .. _route_third: route_third.rst
 .. _cts_third: cts_third.rst
+.. _route_fourth: route_fourth.rst
