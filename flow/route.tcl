@@ -6,7 +6,7 @@ read_constraints func
 free_test_controls
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-detailed_route -output_drc $build/reports/6_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+detailed_route -output_drc $build/reports/6_route_drc.rpt -verbose 1
 check_antennas -report_file $build/reports/6_antenna.rpt
 
 estimate_parasitics -global_routing

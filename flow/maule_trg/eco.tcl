@@ -20,7 +20,7 @@ foreach net $eco_nets {
 }
 global_route -end_incremental
 repair_antennas -iterations 5 -ratio_margin 30
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $build/reports/eco_${eco}_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/eco_${eco}_drc.rpt -verbose 1
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
