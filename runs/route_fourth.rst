@@ -6,7 +6,7 @@ gaps of 110 um, placement density 0.40) from synthesis through
 ``make global`` on 8 threads, and then flow/global_route.tcl twice more on
 the same tree. It decided the changes of commits c7b11d8 and 85fca2f.
 
-Synthesis gave 481,955 um2 of cells, so the outline stayed at 3155.14 by
+Synthesis gave 64,019 cells and 481,955 um2, so the outline stayed at 3155.14 by
 1577.60 um. The west channel is now 70.8 um::
 
    bands: south 281.0, row A at y 286.40, centre 396.0, row B at y 1079.90, north 105.6 um; west channel 70.8, east strip 245.4 um

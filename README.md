@@ -25,27 +25,29 @@ exists and every layout, deck and timing check is open in
 
 Closed: the specification, the reference model, the full-size RTL, the
 testbench with its coverage and mutant figures, the constraints of both
-modes, the flow through legal placement, the lane clock trees, and the
-logic checks of the sign-off command on a placed netlist. Open: the clk_core
-tree at the slow corner, the AHB read path at placement in the latest
-netlist, global routing (it overflows), and everything after it (detailed
-routing, GDS, hand-off views, DRC, LVS, IR drop, power and the lane table on
-routed data). The RTL is not frozen.
+modes, the flow through legal placement, the lane clock trees, the clk_core
+tree at both corners on placement parasitics, and the logic checks of the
+sign-off command on a placed netlist. Open: global routing (the last run left
+202 overflow along the read edge of S2), timing at global route (the AHB
+read-data register missed by 5.3 ns before the slave was moved into the east
+strip), and everything after it (detailed routing, GDS, hand-off views, DRC,
+LVS, IR drop, power and the lane table on routed data). The RTL is not
+frozen.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput, sustained run | 100% | 100% | runs/signoff_open.rst, fb7725a |
 | latency, lane pin to primitive | at most 48 cycles | 24 cycles | runs/signoff_open.rst, fb7725a |
-| bench runs | all pass | 12 of 12 | runs/signoff_open.rst, fb7725a |
-| line and branch coverage | 90% each | 99.1% and 99.0% | runs/signoff_open.rst, fb7725a |
-| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | runs/signoff_open.rst, fb7725a |
-| synthesized cells | 38,000 planned, 114,000 at most | 64,070 at N_HYP = 2 | runs/place_third.rst, 8b84243 |
+| bench runs | all pass | 12 of 12 | `make bench`, f4e7f7c |
+| line and branch coverage | 90% each | 99.1% and 99.0% | `make mutants`, f4e7f7c |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `make mutants`, f4e7f7c |
+| synthesized cells | 38,000 planned, 114,000 at most | 64,019 at N_HYP = 2 | runs/route_fourth.rst, 24dfc5f |
 | SRAM area | at least 1,907,000 um2 | 1,907,125 um2 | runs/place_third.rst, 8b84243 |
-| starting utilization, outline | 48%, 2:1 | 48.0%, 3155 x 1578 um | runs/place_third.rst, 8b84243 |
-| setup at ss after placement | -0.67 ns (13.333 ns clocks), -1.0 ns (hclk) | +0.267 ns (place_second, 54c373d); -1.278 ns on hrdata (place_third, 8b84243) | runs/place_second.rst, runs/place_third.rst |
-| lane clocks at ss and ff | insertion 3.0 ns, capture skew 0.5 ns, pin setup and hold met | 2.87 ns, 0.16 ns, setup 2.77 ns, hold 0.115 ns (placement parasitics) | runs/cts_trunk.rst, fb7725a |
-| clk_core tree at ss | insertion 3.5 ns, skew 0.6 ns | 4.09 ns, 1.23 ns (missed; met at ff) | runs/cts_trunk.rst, fb7725a |
-| global-route overflow | 0 | 10,107 (missed) | runs/route_second.rst, fb7725a |
+| starting utilization, outline | 48%, 2:1 | 48.0%, 3155 x 1578 um | runs/route_fourth.rst, 24dfc5f |
+| setup at ss after placement | -0.67 ns (13.333 ns clocks), -1.0 ns (hclk) | -0.470 ns | runs/route_fourth.rst, 24dfc5f |
+| lane clocks at ss and ff | insertion 3.0 ns, capture skew 0.5 ns, pin setup and hold met | 2.67 ns, 0.14 ns, setup 2.76 ns, hold 0.121 ns (placement parasitics) | runs/cts_third.rst, 7ccb069 |
+| clk_core tree at ss | insertion 3.5 ns, skew 0.6 ns | 2.98 to 3.48 ns, 0.50 ns (placement parasitics) | runs/cts_third.rst, 7ccb069 |
+| global-route overflow | 0 | 202 (missed) | runs/route_fourth.rst, 24dfc5f |
 | hold at ff, IR drop, DRC, LVS, routed lane table | clean, 3% | not run | |
 
 The placed layout above comes from run place_second (commit 54c373d's
