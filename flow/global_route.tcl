@@ -24,14 +24,17 @@ if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION
 global_route -congestion_report_file $build/reports/6_congestion.rpt -verbose {*}$route_options
 
 # repair on global routes
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.05
-global_connect
-set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement
-global_route -end_incremental
+# ROUTE_REPAIR=0 leaves it out, for a first pass to GDS whose misses are known to need a new placement.
+if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_timing -setup -repair_tns 100
+    repair_timing -hold -hold_margin 0.05
+    global_connect
+    set_placement_padding -masters $tie_cell -left 1 -right 1
+    detailed_placement
+    global_route -end_incremental
+}
 
 repair_antennas -iterations 5 -ratio_margin 30
 global_connect
