@@ -8,7 +8,7 @@ and sends a 16-bit trigger primitive. Ten 256x32 SRAMs hold the ring buffer
 that waits for the fit. The block is one flat level, `maule_trg`, with
 `N_HYP = 2` hypotheses.
 
-![Placed layout of run place_second: SRAM rows A (south) and B (north), the centre band with the fit and sums between them, the south band with the lanes and pre-filters](runs/layout.png)
+![Layout of run place_fifth after the clock tree: SRAM rows A (south) and B (north) with 110 um gaps, the centre band with the fit and sums between them, the south band with the lanes and pre-filters, and the AHB slave in the east strip](runs/layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
@@ -25,14 +25,15 @@ exists and every layout, deck and timing check is open in
 
 Closed: the specification, the reference model, the full-size RTL, the
 testbench with its coverage and mutant figures, the constraints of both
-modes, the flow through legal placement, the lane clock trees, the clk_core
-tree at both corners on placement parasitics, and the logic checks of the
-sign-off command on a placed netlist. Open: global routing (the last run left
-202 overflow along the read edge of S2), timing at global route (the AHB
-read-data register missed by 5.3 ns before the slave was moved into the east
-strip), and everything after it (detailed routing, GDS, hand-off views, DRC,
-LVS, IR drop, power and the lane table on routed data). The RTL is not
-frozen.
+modes, the flow through legal placement with the AHB slave in the east
+strip, the lane clock trees, and the clk_core tree's insertion at both
+corners on placement parasitics. Open: setup on the AHB read path (the
+address decode and read mux miss by 1.07 ns after the tree and by 2.09 ns
+after the shift-mode hold repair), the clk_core skew at ss (0.640 ns against
+0.6), global routing (the last finished route left 202 overflow along the
+read edge of S2), and everything after it (detailed routing, GDS, hand-off
+views, DRC, LVS, IR drop, power, the lane table on routed data and the whole
+sign-off run on a routed database). The RTL is not frozen.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -44,14 +45,15 @@ frozen.
 | synthesized cells | 38,000 planned, 114,000 at most | 64,019 at N_HYP = 2 | runs/route_fourth.rst, 24dfc5f |
 | SRAM area | at least 1,907,000 um2 | 1,907,125 um2 | runs/place_third.rst, 8b84243 |
 | starting utilization, outline | 48%, 2:1 | 48.0%, 3155 x 1578 um | runs/route_fourth.rst, 24dfc5f |
-| setup at ss after placement | -0.67 ns (13.333 ns clocks), -1.0 ns (hclk) | -0.470 ns | runs/route_fourth.rst, 24dfc5f |
-| lane clocks at ss and ff | insertion 3.0 ns, capture skew 0.5 ns, pin setup and hold met | 2.67 ns, 0.14 ns, setup 2.76 ns, hold 0.121 ns (placement parasitics) | runs/cts_third.rst, 7ccb069 |
-| clk_core tree at ss | insertion 3.5 ns, skew 0.6 ns | 2.98 to 3.48 ns, 0.50 ns (placement parasitics) | runs/cts_third.rst, 7ccb069 |
+| setup at ss after placement | -0.67 ns (13.333 ns clocks), -1.0 ns (hclk) | -0.470 ns (route_fourth); -1.452 ns on the AHB read path with the slave in the east strip (place_fifth) | runs/route_fourth.rst, 24dfc5f; runs/place_fifth.rst, 60f3f93 |
+| setup at ss after the tree | 0 | -1.067 ns, then -2.086 ns after the shift-mode hold repair, both on the AHB read path (missed) | runs/place_fifth.rst, 60f3f93 |
+| lane clocks at ss and ff | insertion 3.0 ns, capture skew 0.5 ns, pin setup and hold met | 2.85 ns, 0.14 ns, setup 2.72 ns, hold 0.105 ns (placement parasitics) | runs/place_fifth.rst, 60f3f93 |
+| clk_core tree at ss | insertion 3.5 ns, skew 0.6 ns | 2.84 to 3.48 ns, skew 0.640 ns (missed; placement parasitics) | runs/place_fifth.rst, 60f3f93 |
 | global-route overflow | 0 | 202 (missed) | runs/route_fourth.rst, 24dfc5f |
 | hold at ff, IR drop, DRC, LVS, routed lane table | clean, 3% | not run | |
 
-The placed layout above comes from run place_second (commit 54c373d's
-netlist).
+The layout above comes from run place_fifth (commit 60f3f93), after the
+clock tree and the shift-mode hold repair.
 
 ## Tools
 
