@@ -76,7 +76,7 @@ $(HASH)/gplace: $(BUILD)/3_grid.odb flow/global_place.tcl flow/scan.tcl $(CONSTR
 $(BUILD)/4_gplace.odb: $(HASH)/gplace
 	$(call stage,flow/global_place.tcl,4_gplace)
 
-$(HASH)/place: $(BUILD)/4_gplace.odb flow/place.tcl $(CONSTRAINTS) $(OPENROAD_SCRIPTS) FORCE
+$(HASH)/place: $(BUILD)/4_gplace.odb flow/place.tcl $(SETUP)/place_setup.tcl $(CONSTRAINTS) $(OPENROAD_SCRIPTS) FORCE
 	@flow/hash.sh $@ $(filter-out FORCE,$^)
 
 $(BUILD)/4_place.odb: $(HASH)/place
