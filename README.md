@@ -26,8 +26,9 @@ exists and every layout, deck and timing check is open in
 Closed: the specification, the reference model, the full-size RTL, the
 testbench with its coverage and mutant figures, the constraints of both
 modes, the flow through legal placement with the AHB slave in the east
-strip, the lane clock trees, and the clk_core tree's insertion at both
-corners on placement parasitics. Open: setup on the AHB read path (the
+strip, the lane clock trees, the clk_core tree's insertion at both corners
+on placement parasitics, and the sign-off command's six logic checks on the
+clocked database (runs/logic_checks_clocked.rst). Open: setup on the AHB read path (the
 address decode and read mux miss by 1.07 ns after the tree and by 2.09 ns
 after the shift-mode hold repair), the clk_core skew at ss (0.640 ns against
 0.6), global routing (the last finished route left 202 overflow along the
