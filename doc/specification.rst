@@ -434,10 +434,11 @@ transition limit, so each band that faces a group of them gets its own copy
 of the pointer registers beside the pins.
 
 Cells keep 10 um from every SRAM edge and 25 um from its read edge, where 32
-data pins leave into the centre band. The AHB slave is legalized in the east
-strip beside its pins, because global placement pulls it towards the status
-registers that it samples, and its address decode and read mux then have only
-the 10.4 ns that the 9 ns input budget leaves.
+data pins leave into the centre band. The AHB slave is left where global
+placement puts it, near the status registers that it samples. Held in the
+east strip beside its pins, its snapshot and shadow nets crossed row A and
+overflowed global routing, so the read path from the address pins must be
+kept short in the RTL instead.
 
 Signals use met1 to met4. The power grid is met1 rails with met4 vertical and
 met5 horizontal straps. met5 crosses the SRAMs and joins their met4 supply
