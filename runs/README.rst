@@ -27,6 +27,7 @@ each run that decided something.
    cts_third_      5_cts            0.023      not read   0.121      0.100      not run   not run  not measured
    route_fourth_   global route     -1.207     -27.825    0.105      0.100      202       not run  2.66 mm2, 54%
    place_fifth_    5_hold           -2.086     -29.208    0.105      0.098      not run   not run  2.71 mm2, 54%
+   route_fifth_    global route     -82.691    -2474.7    not run    not run    55,208    not run  not measured
    ==============  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
@@ -41,3 +42,4 @@ each run that decided something.
 .. _cts_third: cts_third.rst
 .. _route_fourth: route_fourth.rst
 .. _place_fifth: place_fifth.rst
+.. _route_fifth: route_fifth.rst

@@ -25,16 +25,18 @@ exists and every layout, deck and timing check is open in
 
 Closed: the specification, the reference model, the full-size RTL, the
 testbench with its coverage and mutant figures, the constraints of both
-modes, the flow through legal placement with the AHB slave in the east
-strip, the lane clock trees, the clk_core tree's insertion at both corners
-on placement parasitics, and the sign-off command's six logic checks on the
-clocked database (runs/logic_checks_clocked.rst). Open: setup on the AHB read path (the
+modes, the flow through legal placement, the lane clock trees, the clk_core
+tree's insertion at both corners on placement parasitics, and the sign-off
+command's six logic checks on the clocked database
+(runs/logic_checks_clocked.rst). Open: setup on the AHB read path (the
 address decode and read mux miss by 1.07 ns after the tree and by 2.09 ns
-after the shift-mode hold repair), the clk_core skew at ss (0.640 ns against
-0.6), global routing (the last finished route left 202 overflow along the
-read edge of S2), and everything after it (detailed routing, GDS, hand-off
-views, DRC, LVS, IR drop, power, the lane table on routed data and the whole
-sign-off run on a routed database). The RTL is not frozen.
+after the shift-mode hold repair, runs/place_fifth.rst), the clk_core skew at
+ss (0.640 ns against 0.6), global routing (202 overflow along the read edge
+of S2 with the slave where the placer puts it, and 55,208 with the slave held
+in the east strip, which the flow no longer does), and everything after it
+(detailed routing, GDS, hand-off views, DRC, LVS, IR drop, power, the lane
+table on routed data and the whole sign-off run on a routed database). The
+RTL is not frozen.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -50,7 +52,7 @@ sign-off run on a routed database). The RTL is not frozen.
 | setup at ss after the tree | 0 | -1.067 ns, then -2.086 ns after the shift-mode hold repair, both on the AHB read path (missed) | runs/place_fifth.rst, 60f3f93 |
 | lane clocks at ss and ff | insertion 3.0 ns, capture skew 0.5 ns, pin setup and hold met | 2.85 ns, 0.14 ns, setup 2.72 ns, hold 0.105 ns (placement parasitics) | runs/place_fifth.rst, 60f3f93 |
 | clk_core tree at ss | insertion 3.5 ns, skew 0.6 ns | 2.84 to 3.48 ns, skew 0.640 ns (missed; placement parasitics) | runs/place_fifth.rst, 60f3f93 |
-| global-route overflow | 0 | 202 (missed) | runs/route_fourth.rst, 24dfc5f |
+| global-route overflow | 0 | 202 (route_fourth, 24dfc5f); 55,208 with the slave in the east strip (route_fifth, 60f3f93) (missed) | runs/route_fourth.rst, runs/route_fifth.rst |
 | hold at ff, IR drop, DRC, LVS, routed lane table | clean, 3% | not run | |
 
 The layout above comes from run place_fifth (commit 60f3f93), after the
