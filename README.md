@@ -38,6 +38,9 @@ in the east strip, which the flow no longer does), and everything after it
 table on routed data and the whole sign-off run on a routed database). The
 RTL is not frozen.
 
+Each figure below names the run and the commit that produced it. The status
+above describes the flow as of commit c95f77c.
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput, sustained run | 100% | 100% | runs/signoff_open.rst, fb7725a |
