@@ -60,3 +60,11 @@ before legalization.
 A trial of ``global_route -grid_origin {0 800}``, which puts a GCell edge on
 the top edge of row A, left the overflow along S2 as it was (70 against 66 in
 three iterations) and was not kept. Detailed routing was not started.
+
+A later pass from the same tree (commit 2cbb83d with ``ROUTE_REPAIR=0`` and
+``ROUTE_ALLOW_CONGESTION=1``) ended its global route at the same 202 and went
+on to antenna repair. The first round found 1,869 violations and inserted
+5,870 diodes, and after 80 minutes in all the stage had not finished, so it
+was stopped before detailed routing. Each round reroutes incrementally, and
+the remaining overflow probably made those reroutes slow, but that was not
+measured.
