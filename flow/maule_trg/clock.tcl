@@ -295,6 +295,42 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable -apply_ndr none -clk_nets [join $tree_nets " "]
+
+# hclk gate feed
+# The tree builder hangs the hclk clock gates two buffer levels below the mux, so the 400 registers behind
+# them came 1.2 ns after the AHB port registers at ss. Their mean sets the port budgets, and the input paths
+# lost that much. One clkbuf_16 at the gates' centroid now feeds them straight from the mux.
+set mux_net [[[$block findInst u_hclk_mux.u_cell] findITerm X] getNet]
+set gate_inputs {}
+set gate_buffers {}
+set nets [list $mux_net]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__s?dlclkp_} $master]} {
+            lappend gate_inputs $iterm
+        } elseif {[regexp {__clkbuf_} $master] && ![string match *_regs* [$inst getName]]} {
+            lappend gate_buffers $inst
+            lappend nets [[$inst findITerm X] getNet]
+        }
+    }
+}
+set feed_place [clear_of_macros [centroid [lmap iterm $gate_inputs { centre_of [$iterm getInst] }]]]
+set feed_net [add_clock_buffer clock_ahb_feed sky130_fd_sc_hd__clkbuf_16 $feed_place $mux_net]
+foreach iterm $gate_inputs {
+    $iterm disconnect
+    $iterm connect $feed_net
+}
+foreach inst [lreverse $gate_buffers] {
+    set net [[$inst findITerm X] getNet]
+    if {[llength [$net getITerms]] != 1} { error "clock: [$inst getName] still drives registers" }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+puts "clock: [llength $gate_inputs] hclk gates fed from one buffer, [llength $gate_buffers] tree buffers above them removed"
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 
