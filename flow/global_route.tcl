@@ -26,17 +26,25 @@ global_route -congestion_report_file $build/reports/6_congestion.rpt -verbose {*
 # repair on global routes
 # ROUTE_REPAIR=0 leaves it out, for a first pass to GDS whose misses are known to need a new placement.
 if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
+    # Slew and load first: with routed lengths a nor2_1 drove 0.38 pF to the shadow clock gate at a 10.6 ns
+    # slew, and timing repair then stalled on 704 endpoints at -11.7 ns.
     estimate_parasitics -global_routing
-    global_route -start_incremental
+    global_route -start_incremental {*}$route_options
+    repair_design
     repair_timing -setup -repair_tns 100
     repair_timing -hold -hold_margin 0.05
     global_connect
     set_placement_padding -masters $tie_cell -left 1 -right 1
     detailed_placement
-    global_route -end_incremental
+    global_route -end_incremental {*}$route_options
 }
 
-repair_antennas -iterations 5 -ratio_margin 30
+# ROUTE_ANTENNA_ITERATIONS sets the rounds of antenna repair (default 5). Each round routes again, which
+# takes 20 to 30 minutes while the route overflows, and 0 leaves the repair out.
+set antenna_iterations [expr {[info exists ::env(ROUTE_ANTENNA_ITERATIONS)] ? $::env(ROUTE_ANTENNA_ITERATIONS) : 5}]
+if {$antenna_iterations > 0} {
+    repair_antennas -iterations $antenna_iterations -ratio_margin 30
+}
 global_connect
 check_placement -verbose
 
