@@ -28,6 +28,8 @@ each run that decided something.
    route_fourth_   global route     -1.207     -27.825    0.105      0.100      202       not run  2.66 mm2, 54%
    place_fifth_    5_hold           -2.086     -29.208    0.105      0.098      not run   not run  2.71 mm2, 54%
    route_fifth_    global route     -82.691    -2474.7    not run    not run    55,208    not run  not measured
+   route_sixth_    GDS              -11.677    -1951.6    -2.585     -0.943     209       0        2.66 mm2, 53%
+   signoff_routed_ whole sign-off   -11.327    -2505      -3.605     -1.314     209       0        2.61 mm2, 52%
    ==============  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
@@ -43,3 +45,5 @@ each run that decided something.
 .. _route_fourth: route_fourth.rst
 .. _place_fifth: place_fifth.rst
 .. _route_fifth: route_fifth.rst
+.. _route_sixth: route_sixth.rst
+.. _signoff_routed: signoff_routed.rst

@@ -1,5 +1,7 @@
 include = "signoff/maule_trg.limits.toml"
 design = "design.json"
+# The flat block holds 115,000 instances and ten SRAMs, so each tool gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/maule_trg/1_synth.v"
