@@ -123,10 +123,12 @@ $(BUILD)/7_final.odb $(BUILD)/7_final.gds &: $(HASH)/final
 	$(call stage,flow/finish.tcl,7_final)
 	$(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOGS)/7_gds.log
 
-# ECO on the final database: make eco ECO=NAME runs eco/NAME.tcl
+# ECO on the final database: make eco ECO=NAME runs eco/NAME.tcl, with the parasitics of the last whole
+# sign-off run
 eco: $(BUILD)/7_final.odb
 	@test -n "$(ECO)" || { echo "set ECO to the name of a script in eco/"; exit 1; }
-	export ECO=$(ECO) && $(call stage,$(SETUP)/eco.tcl,eco_$(ECO))
+	export ECO=$(ECO) ECO_SPEF=$(SIGNOFF_SPEF) && $(call stage,$(SETUP)/eco.tcl,eco_$(ECO))
+	export ECO=$(ECO) && $(call stage,$(SETUP)/eco_route.tcl,eco_$(ECO)_route)
 
 # CI: placement checks in both modes and early sign-off on the globally placed design. From a clean
 # build this takes about 25 minutes on 8 threads, most of it in global placement.
@@ -174,8 +176,14 @@ fourstate:
 scan: $(BUILD)/7_final.odb
 	tests/scan/run.sh --odb $(BUILD)/7_final.odb
 
+# lane table on the parasitics that the last whole sign-off run extracted
+SIGNOFF_SPEF := build/signoff/$(DESIGN)/parasitics
+LANE_TABLE := CHECK_ODB=$(BUILD)/7_final.odb CHECK_OUT=build/checks \
+	CHECK_SPEF_SLOW=$(SIGNOFF_SPEF)/ss_100C_1v60.spef CHECK_SPEF_FAST=$(SIGNOFF_SPEF)/ff_n40C_1v95.spef \
+	$(OPENROAD) scripts/lane_table.tcl
+
 lane-table: $(BUILD)/7_final.odb
-	CHECK_ODB=$(BUILD)/7_final.odb CHECK_OUT=build/checks $(OPENROAD) scripts/lane_table.tcl
+	$(LANE_TABLE)
 
 targets: $(BUILD)/4_gplace.odb
 	TARGET_ODB=$(BUILD)/4_gplace.odb $(OPENROAD) scripts/check_targets.tcl
@@ -190,7 +198,7 @@ signoff: $(BUILD)/7_final.gds
 	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
 	tests/fourstate/run.sh || status=1; \
 	tests/scan/run.sh --odb $(BUILD)/7_final.odb || status=1; \
-	CHECK_ODB=$(BUILD)/7_final.odb CHECK_OUT=build/checks $(OPENROAD) scripts/lane_table.tcl || status=1; \
+	$(LANE_TABLE) || status=1; \
 	exit $$status
 
 # hand-off views, one corner per session

@@ -92,4 +92,8 @@ Views
    constraints         func.sdc and shift.sdc
    ==================  ===========================================================
 
-No routed database exists yet, so ``make views`` has not run.
+The views were first written from the routed database of run route_sixth,
+which still misses timing (runs/signoff_routed.rst). They show the block's
+pins and abstract as they will stand, but its timing models are not yet
+those of a signed-off block. The slow model gives ``hrdata[0]`` a
+clock-to-output of 2.36 ns and the fast model 0.82 ns.

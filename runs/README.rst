@@ -11,26 +11,27 @@ each run that decided something.
 
 .. table:: Flow runs
 
-   ==============  ===============  =========  =========  =========  =========  ========  =======  ==============
-   run             stage reached    setup      setup      hold WNS   hold WNS   overflow  DRC      area
-                                    WNS (ss)   TNS (ss)   (ss)       (ff)
-   ==============  ===============  =========  =========  =========  =========  ========  =======  ==============
-   place_first_    4_place (legal)  -0.674     -21.065    -0.225     -0.073     not run   not run  2.60 mm2, 52%
-   cts_first_      5_cts            -0.019     -0.044     0.118      0.096      not run   not run  2.66 mm2, 53%
-   route_first_    global route     not run    not run    not run    not run    19,177    not run  not measured
-   place_second_   4_place (legal)  0.267      0.000      -0.199     -0.062     not run   not run  2.61 mm2, 52%
-   place_fences_   global place     not run    not run    not run    not run    not run   not run  not measured
-   cts_trunk_      5_hold           0.055      0.000      0.115      0.098      not run   not run  2.65 mm2, 53%
-   route_second_   global route     not run    not run    not run    not run    10,107    not run  not measured
-   place_third_    4_place (legal)  -1.278     -3.283     -0.220     -0.071     not run   not run  2.60 mm2, 52%
-   route_third_    global route     not run    not run    not run    not run    26,556    not run  not measured
-   cts_third_      5_cts            0.023      not read   0.121      0.100      not run   not run  not measured
-   route_fourth_   global route     -1.207     -27.825    0.105      0.100      202       not run  2.66 mm2, 54%
-   place_fifth_    5_hold           -2.086     -29.208    0.105      0.098      not run   not run  2.71 mm2, 54%
-   route_fifth_    global route     -82.691    -2474.7    not run    not run    55,208    not run  not measured
-   route_sixth_    GDS              -11.677    -1951.6    -2.585     -0.943     209       0        2.66 mm2, 53%
-   signoff_routed_ whole sign-off   -11.327    -2505      -3.605     -1.314     209       0        2.61 mm2, 52%
-   ==============  ===============  =========  =========  =========  =========  ========  =======  ==============
+   ================  ===============  =========  =========  =========  =========  ========  =======  ==============
+   run               stage reached    setup      setup      hold WNS   hold WNS   overflow  DRC      area
+                                      WNS (ss)   TNS (ss)   (ss)       (ff)
+   ================  ===============  =========  =========  =========  =========  ========  =======  ==============
+   place_first_      4_place (legal)  -0.674     -21.065    -0.225     -0.073     not run   not run  2.60 mm2, 52%
+   cts_first_        5_cts            -0.019     -0.044     0.118      0.096      not run   not run  2.66 mm2, 53%
+   route_first_      global route     not run    not run    not run    not run    19,177    not run  not measured
+   place_second_     4_place (legal)  0.267      0.000      -0.199     -0.062     not run   not run  2.61 mm2, 52%
+   place_fences_     global place     not run    not run    not run    not run    not run   not run  not measured
+   cts_trunk_        5_hold           0.055      0.000      0.115      0.098      not run   not run  2.65 mm2, 53%
+   route_second_     global route     not run    not run    not run    not run    10,107    not run  not measured
+   place_third_      4_place (legal)  -1.278     -3.283     -0.220     -0.071     not run   not run  2.60 mm2, 52%
+   route_third_      global route     not run    not run    not run    not run    26,556    not run  not measured
+   cts_third_        5_cts            0.023      not read   0.121      0.100      not run   not run  not measured
+   route_fourth_     global route     -1.207     -27.825    0.105      0.100      202       not run  2.66 mm2, 54%
+   place_fifth_      5_hold           -2.086     -29.208    0.105      0.098      not run   not run  2.71 mm2, 54%
+   route_fifth_      global route     -82.691    -2474.7    not run    not run    55,208    not run  not measured
+   route_sixth_      GDS              -11.677    -1951.6    -2.585     -0.943     209       0        2.66 mm2, 53%
+   signoff_routed_   whole sign-off   -11.327    -2505      -3.605     -1.314     209       0        2.61 mm2, 52%
+   eco_timing_       ECO, routed      -13.872    -502.7     -3.536     -1.285     not run   0        not measured
+   ================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
 .. _cts_first: cts_first.rst
@@ -47,3 +48,4 @@ each run that decided something.
 .. _route_fifth: route_fifth.rst
 .. _route_sixth: route_sixth.rst
 .. _signoff_routed: signoff_routed.rst
+.. _eco_timing: eco_timing.rst

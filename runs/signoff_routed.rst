@@ -35,7 +35,7 @@ runs/signoff.csv. The figures below are the first run's.
    constraint
    checks
    power           pass      147.1 mW (SRAM power only as far as Liberty gives it)
-   ir              pass
+   ir              pass      0.36% (6.5 mV) at 147.1 mW
    drc             pass      density not checked, SRAM cells black boxes
    lvs             pass      SRAM cells black boxes
    goals           pass

@@ -13,7 +13,8 @@ width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
 
 # LEFs as the flow reads them: technology, cells, the run-time SRAM view
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "sky130hd", "lef")
-sram_lef = os.path.join("build", "maule_trg", "views", "sky130_sram_1kbyte_1rw1r_32x256_8.lef")
+# klayout reads LEF paths relative to the DEF, so this one is made absolute.
+sram_lef = os.path.abspath(os.path.join("build", "maule_trg", "views", "sky130_sram_1kbyte_1rw1r_32x256_8.lef"))
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = [
     os.path.join(platform, "sky130_fd_sc_hd.tlef"),

@@ -8,7 +8,7 @@ and sends a 16-bit trigger primitive. Ten 256x32 SRAMs hold the ring buffer
 that waits for the fit. The block is one flat level, `maule_trg`, with
 `N_HYP = 2` hypotheses.
 
-![Layout of run place_fifth after the clock tree: SRAM rows A (south) and B (north) with 110 um gaps, the centre band with the fit and sums between them, the south band with the lanes and pre-filters, and the AHB slave in the east strip](runs/layout.png)
+![Layout of run route_sixth after routing and fill: SRAM rows A (south) and B (north) with 110 um gaps, the centre band between them, the south and north bands, and the east strip](runs/layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
@@ -18,48 +18,69 @@ recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The design is **not signed off**. The one whole `signoff` run so far
-(runs/signoff_open.rst) ends in SIGNOFF OPEN, because no routed database
-exists and every layout, deck and timing check is open in
-[signoff/pending](signoff/pending).
+The design is **not signed off**. The block has been taken once from RTL to
+a routed database and GDS (run route_sixth), and the whole sign-off ran on
+it in both modes at every corner (runs/signoff_routed.rst). The checks that
+still fail are listed in [signoff/pending](signoff/pending).
 
-Closed: the specification, the reference model, the full-size RTL, the
-testbench with its coverage and mutant figures, the constraints of both
-modes, the flow through legal placement, the lane clock trees, the clk_core
-tree's insertion at both corners on placement parasitics, and the sign-off
-command's six logic checks on the clocked database
-(runs/logic_checks_clocked.rst). Open: setup on the AHB read path (the
-address decode and read mux miss by 1.07 ns after the tree and by 2.09 ns
-after the shift-mode hold repair, runs/place_fifth.rst), the clk_core skew at
-ss (0.640 ns against 0.6), global routing (202 overflow along the read edge
-of S2 with the slave where the placer puts it, and 55,208 with the slave held
-in the east strip, which the flow no longer does), and everything after it
-(detailed routing, GDS, hand-off views, DRC, LVS, IR drop, power, the lane
-table on routed data and the whole sign-off run on a routed database). The
-RTL is not frozen.
+Closed on the routed database: DRC, LVS, static IR drop, power, routing (no
+marker from the router's checker), placement, macros, the power grid,
+parasitics, corners, the constraint checks and every logic check (size,
+structure, equivalence, gate-level simulation, crossings, RTL), with the
+testbench, coverage and mutants. The scan shift simulation passes on all 16
+chains of the final netlist, and `make views` has written the hand-off
+views from it.
+
+Open: antenna (1,115 nets, since antenna repair was left out of this run),
+slew and capacitance (1,982 and 120 pins at ss), slack (setup -11.327 ns at
+ss on the AHB read path, hold -3.61 ns), clock port skew (hclk 2.85 ns, lanes
+0.60 to 0.73 ns, scan_clk 5.57 ns in shift) and the lane table's clk_core
+tree (4.211 ns insertion, 1.139 ns skew at ss). Nearly all of it comes from
+one cause: the AHB slave is spread round the SRAM rows, which block met1 to
+met4, and the flow repaired it on estimates that draw those nets straight
+across. Repair at global route (commit 3f25e3d) and a placement that keeps
+the slave and its clock tree on one side of the rows come next. A timing ECO
+on the routed database is scripted (`make eco ECO=timing`) and was tried
+once (runs/eco_timing.rst).
+
+Weaknesses found and not yet fixed: synthesis of unchanged RTL is not
+repeatable (two runs gave 63,750 and 63,823 cells), so a rebuild does not
+give exactly the recorded netlist. A script change that makes it repeatable
+costs 2.6% more cells and has not been taken. A shallower AHB read decode in
+the RTL gained 0.4 to 1 ns in four syntheses, within that spread, and was not
+taken either.
+
+The RTL is ready to freeze. Its synthesized cells take 481,955 um2, which with
+the ten SRAMs (1,907,126 um2) at 48% utilization in a 2:1 rectangle gives a
+core of 3,155.14 by 1,577.60 um and a die of 3,166.18 by 1,588.48 um
+(5,029,414 um2). That die area is the outline goal from here on. Any later
+RTL change needs a reason from a report, a review or a failing test.
 
 Each figure below names the run and the commit that produced it. The status
-above describes the flow as of commit c95f77c.
+above describes the flow as of commit 3f25e3d.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, sustained run | 100% | 100% | runs/signoff_open.rst, fb7725a |
-| latency, lane pin to primitive | at most 48 cycles | 24 cycles | runs/signoff_open.rst, fb7725a |
-| bench runs | all pass | 12 of 12 | `make bench`, f4e7f7c |
+| throughput, sustained run | 100% | 100% | runs/signoff_routed.rst, 3f25e3d |
+| latency, lane pin to primitive | at most 48 cycles | 24 cycles | runs/signoff_routed.rst, 3f25e3d |
+| bench runs | all pass | 12 of 12 | runs/signoff_routed.rst, 3f25e3d |
 | line and branch coverage | 90% each | 99.1% and 99.0% | `make mutants`, f4e7f7c |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `make mutants`, f4e7f7c |
 | synthesized cells | 38,000 planned, 114,000 at most | 64,019 at N_HYP = 2 | runs/route_fourth.rst, 24dfc5f |
 | SRAM area | at least 1,907,000 um2 | 1,907,125 um2 | runs/place_third.rst, 8b84243 |
-| starting utilization, outline | 48%, 2:1 | 48.0%, 3155 x 1578 um | runs/route_fourth.rst, 24dfc5f |
-| setup at ss after placement | -0.67 ns (13.333 ns clocks), -1.0 ns (hclk) | -0.470 ns (route_fourth); -1.452 ns on the AHB read path with the slave in the east strip (place_fifth) | runs/route_fourth.rst, 24dfc5f; runs/place_fifth.rst, 60f3f93 |
-| setup at ss after the tree | 0 | -1.067 ns, then -2.086 ns after the shift-mode hold repair, both on the AHB read path (missed) | runs/place_fifth.rst, 60f3f93 |
-| lane clocks at ss and ff | insertion 3.0 ns, capture skew 0.5 ns, pin setup and hold met | 2.85 ns, 0.14 ns, setup 2.72 ns, hold 0.105 ns (placement parasitics) | runs/place_fifth.rst, 60f3f93 |
-| clk_core tree at ss | insertion 3.5 ns, skew 0.6 ns | 2.84 to 3.48 ns, skew 0.640 ns (missed; placement parasitics) | runs/place_fifth.rst, 60f3f93 |
-| global-route overflow | 0 | 202 (route_fourth, 24dfc5f); 55,208 with the slave in the east strip (route_fifth, 60f3f93) (missed) | runs/route_fourth.rst, runs/route_fifth.rst |
-| hold at ff, IR drop, DRC, LVS, routed lane table | clean, 3% | not run | |
+| starting utilization, outline | 48%, 2:1 | 48.0%, core 3155 x 1578 um, die 5,029,414 um2 | runs/signoff_routed.rst, 3f25e3d |
+| setup at ss after the tree | 0 | +0.036 ns (placement parasitics) | runs/route_sixth.rst, 0eddf2e |
+| setup and hold, routed, every mode and corner | 0 | setup -11.327 ns at ss, hold -3.61 ns (missed) | runs/signoff_routed.rst, 3f25e3d |
+| lane clocks at ss and ff, routed | insertion 3.0 ns, capture skew 0.5 ns, pin setup and hold met | lanes 1 to 3 met; lane 0 3.168 ns and hold -0.139 ns at ss (missed) | runs/lane_table_routed.rst, 3f25e3d |
+| clk_core tree at ss, routed | insertion 3.5 ns, skew 0.6 ns | 4.211 ns, skew 1.139 ns (missed) | runs/lane_table_routed.rst, 3f25e3d |
+| global-route overflow | 0 | 209, cleared by the detailed router (missed) | runs/route_sixth.rst, 3f25e3d |
+| detailed-route markers, DRC, LVS | clean | clean | runs/signoff_routed.rst, 3f25e3d |
+| antenna | clean | 1,115 nets (missed) | runs/signoff_routed.rst, 3f25e3d |
+| static IR drop | 3% | 0.36% (6.5 mV) | runs/signoff_routed.rst, 3f25e3d |
+| power | reported | 147.1 mW | runs/signoff_routed.rst, 3f25e3d |
 
-The layout above comes from run place_fifth (commit 60f3f93), after the
-clock tree and the shift-mode hold repair.
+The layout above comes from run route_sixth (commit 3f25e3d) after routing
+and fill.
 
 ## Tools
 
@@ -84,4 +105,7 @@ included. It ends with a line `N passed, N failed`.
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
 whole sign-off with the project's own checks (the four-state simulation, the
 scan shift simulation and the per-lane table). `make views` writes the
-hand-off views. Neither has completed yet, because routing has not.
+hand-off views. Both stages ran on the database of route_sixth, by their
+commands rather than from a clean checkout: that run carried its placed
+database over from earlier stages, and its global route left antenna and
+timing repair out (`ROUTE_REPAIR=0`, `ROUTE_ANTENNA_ITERATIONS=0`).
