@@ -7,7 +7,8 @@ ss_100C_1v60 with maximum RC and hold at ff_n40C_1v95 with minimum RC, both with
 clocks are ideal. Overflow is the global router's, and DRC counts the detailed
 router's markers. Area is the placed standard-cell area reported by OpenROAD,
 SRAMs included, and its share of the core. A record beside this file explains
-each run that decided something.
+each run that decided something. runs/signoff.csv holds the main figures of
+the last whole sign-off run and is written by ``signoff run --record``.
 
 .. table:: Flow runs
 

@@ -9,8 +9,12 @@ passed failed on a stale row::
 
    fail pending/*: nothing fails under the pending row maule_trg:lvs: remove the row
 
-Those rows are gone. A second run with ``--record`` and the new list wrote
-runs/signoff.csv. The figures below are the first run's.
+Those rows are gone. A second run with ``--record`` and the new list ended
+in SIGNOFF OPEN, with every failure on the list, and wrote runs/signoff.csv::
+
+   SIGNOFF OPEN maule_trg (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures below are the first run's. The second gave the same.
 
 .. table:: Checks on the routed design
 
@@ -43,7 +47,7 @@ runs/signoff.csv. The figures below are the first run's.
    electrical      open      1,982 slew and 120 capacitance misses at ss
    slack           open      setup -11.327 ns, hold -3.61 ns
    clocks          open      port skew of hclk, the lanes and scan_clk, clock slew at tt
-   record          open      no runs/signoff.csv yet
+   record          open      no runs/signoff.csv yet (written by the second run)
    ==============  ========  ==================================================================
 
 The tool's lines for the open checks::

@@ -20,8 +20,9 @@ recorded in [runs/](runs/README.rst).
 
 The design is **not signed off**. The block has been taken once from RTL to
 a routed database and GDS (run route_sixth), and the whole sign-off ran on
-it in both modes at every corner (runs/signoff_routed.rst). The checks that
-still fail are listed in [signoff/pending](signoff/pending).
+it in both modes at every corner (runs/signoff_routed.rst). It ends in
+SIGNOFF OPEN: 25 checks pass, and antenna, slack, clocks and electrical
+fail and are listed in [signoff/pending](signoff/pending).
 
 Closed on the routed database: DRC, LVS, static IR drop, power, routing (no
 marker from the router's checker), placement, macros, the power grid,
