@@ -48,7 +48,7 @@ $(HASH)/synth: $(DESIGN_JSON) $(RTL) flow/synth.tcl flow/abc_delay.script $(SETU
 
 $(BUILD)/1_synth.v $(BUILD)/reports/synth_area.txt &: $(HASH)/synth
 	@mkdir -p $(LOGS)
-	$(YOSYS) flow/synth.tcl 2>&1 | tee $(LOGS)/1_synth.log
+	for stage in coarse fine; do SYNTH_STAGE=$$stage $(YOSYS) flow/synth.tcl || exit 1; done 2>&1 | tee $(LOGS)/1_synth.log
 
 # floorplan and power grid
 floorplan: $(BUILD)/2_floorplan.odb

@@ -21,20 +21,32 @@ if {[dict exists $manifest inc] && [dict get $manifest inc] ne "null"} {
     foreach dir [dict get $manifest inc] { lappend include_args -I $dir }
 }
 
-read_liberty -overwrite -setattr liberty_cell -lib $cell_lib
-read_liberty -overwrite -setattr liberty_cell -lib $sram_lib
-read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$include_args {*}$sources
-# Initial values mean nothing on these flops, and the slang front end leaves them on some registers.
-setattr -unset init
-hierarchy -check -top $top
+# Yosys numbers the nets that splitnets makes in the order of their memory addresses, and later passes
+# (the adder trees of maccmap) order bits by that number, so one process gave a different netlist on every
+# run. We sort the split design, write it out and go on in a new Yosys, which numbers every name from the file.
+set checkpoint $build/1_synth_coarse.il
+if {$::env(SYNTH_STAGE) eq "coarse"} {
+    read_liberty -overwrite -setattr liberty_cell -lib $cell_lib
+    read_liberty -overwrite -setattr liberty_cell -lib $sram_lib
+    read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$include_args {*}$sources
+    # Initial values mean nothing on these flops, and the slang front end leaves them on some registers.
+    setattr -unset init
+    hierarchy -check -top $top
 
-# generic synthesis
-# No adder map and no ABC here: the generic adders map better for delay in the ABC pass below.
+    # generic synthesis
+    # No adder map and no ABC here: the generic adders map better for delay in the ABC pass below.
+    synth -top $top -noabc -run :fine
+    splitnets
+    sort
+    write_rtlil $checkpoint
+    exit
+}
+
+read_rtlil $checkpoint
+
 # Flip-flops take their register's name inside its unit before the hierarchy is flattened, so that the
 # sign-off's comparison with the RTL pairs them by name. Named after the flat nets, most of them lost
 # their partner (3,445 of 10,474 registers).
-synth -top $top -noabc -run :fine
-splitnets
 yosys rename -wire {t:$*dff*}
 flatten
 synth -top $top -noabc -run fine:
