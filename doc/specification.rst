@@ -403,9 +403,9 @@ cells and SRAMs. Ten SRAMs of 479.78 by 397.5 um take 1.907 mm2, and the
 logic about 0.45 mm2, so the core is about 4.9 mm2, or 3,130 by 1,565 um. The
 outline is recomputed from the first synthesis and fixed at RTL freeze.
 
-The RTL is ready to freeze. Its synthesized cells take 481,955 um2, so the
-core is 3,155.14 by 1,577.60 um and the die 3,166.18 by 1,588.48 um
-(5,029,414 um2), which is the block's outline from now on. Later RTL changes
+The RTL is ready to freeze. Its synthesized cells take 485,841 um2, so the
+core is 3,157.90 by 1,580.32 um and the die 3,168.94 by 1,591.20 um
+(5,042,417 um2), which is the block's outline from now on. Later RTL changes
 need a reason from a report, a review or a failing test.
 
 ::

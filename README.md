@@ -44,21 +44,21 @@ the slave and its clock tree on one side of the rows come next. A timing ECO
 on the routed database is scripted (`make eco ECO=timing`) and was tried
 once (runs/eco_timing.rst).
 
-Weaknesses found and not yet fixed: synthesis of unchanged RTL is not
-repeatable (two runs gave 63,750 and 63,823 cells), so a rebuild does not
-give exactly the recorded netlist. A script change that makes it repeatable
-costs 2.6% more cells and has not been taken. A shallower AHB read decode in
-the RTL gained 0.4 to 1 ns in four syntheses, within that spread, and was not
-taken either.
+Synthesis of unchanged RTL was not repeatable (two runs gave 63,750 and
+63,823 cells), so the netlist of route_sixth cannot be rebuilt exactly.
+Commit e53bc74 makes it repeatable at 2.6% more cells
+(runs/synth_repeatable.rst). A shallower AHB read decode in the RTL gained
+0.4 to 1 ns in four syntheses, within the old spread, and was not taken.
 
-The RTL is ready to freeze. Its synthesized cells take 481,955 um2, which with
-the ten SRAMs (1,907,126 um2) at 48% utilization in a 2:1 rectangle gives a
-core of 3,155.14 by 1,577.60 um and a die of 3,166.18 by 1,588.48 um
-(5,029,414 um2). That die area is the outline goal from here on. Any later
-RTL change needs a reason from a report, a review or a failing test.
+The RTL is ready to freeze. With the repeatable synthesis its cells take
+485,841 um2 (65,462 cells), which with the ten SRAMs (1,907,126 um2) at 48%
+utilization in a 2:1 rectangle gives a core of 3,157.90 by 1,580.32 um and a
+die of 3,168.94 by 1,591.20 um (5,042,417 um2). That die area is the outline
+goal from here on. Any later RTL change needs a reason from a report, a
+review or a failing test.
 
 Each figure below names the run and the commit that produced it. The status
-above describes the flow as of commit 3f25e3d.
+above describes the flow as of commit e53bc74.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -67,9 +67,9 @@ above describes the flow as of commit 3f25e3d.
 | bench runs | all pass | 12 of 12 | runs/signoff_routed.rst, 3f25e3d |
 | line and branch coverage | 90% each | 99.1% and 99.0% | `make mutants`, f4e7f7c |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `make mutants`, f4e7f7c |
-| synthesized cells | 38,000 planned, 114,000 at most | 64,019 at N_HYP = 2 | runs/route_fourth.rst, 24dfc5f |
+| synthesized cells | 38,000 planned, 114,000 at most | 64,019 at N_HYP = 2 (route_sixth's netlist); 65,462 repeatable | runs/route_fourth.rst, 24dfc5f; runs/synth_repeatable.rst, e53bc74 |
 | SRAM area | at least 1,907,000 um2 | 1,907,125 um2 | runs/place_third.rst, 8b84243 |
-| starting utilization, outline | 48%, 2:1 | 48.0%, core 3155 x 1578 um, die 5,029,414 um2 | runs/signoff_routed.rst, 3f25e3d |
+| starting utilization, outline | 48%, 2:1 | 48.0%, core 3155 x 1578 um, die 5,029,414 um2 (route_sixth); 47.95%, core 3158 x 1580 um, die 5,042,417 um2 at freeze | runs/signoff_routed.rst, 3f25e3d; runs/synth_repeatable.rst, e53bc74 |
 | setup at ss after the tree | 0 | +0.036 ns (placement parasitics) | runs/route_sixth.rst, 0eddf2e |
 | setup and hold, routed, every mode and corner | 0 | setup -11.327 ns at ss, hold -3.61 ns (missed) | runs/signoff_routed.rst, 3f25e3d |
 | lane clocks at ss and ff, routed | insertion 3.0 ns, capture skew 0.5 ns, pin setup and hold met | lanes 1 to 3 met; lane 0 3.168 ns and hold -0.139 ns at ss (missed) | runs/lane_table_routed.rst, 3f25e3d |
