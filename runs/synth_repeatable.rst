@@ -37,3 +37,11 @@ At 485,841 um2 the floorplan sizes the core to 3,157.90 by 1,580.32 um
 sites) and the die to 3,168.94 by 1,591.20 um::
 
    floorplan: cells 485841 um2, SRAMs 1907125 um2, core 3157.90 x 1580.32 um (4.990 mm2), die 3168.94 x 1591.20 um
+
+Sign-off's ``size`` and ``equiv`` checks pass on the floorplan database of the
+repeatable netlist, so its registers still pair with the RTL's by name::
+
+   PASS  equiv        6 of 6 items passed, 17 s
+
+``structure`` was not judged there, because the scan ports are not yet
+stitched at that stage, and nothing later in the flow has run on this netlist.
