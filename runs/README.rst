@@ -32,6 +32,7 @@ the last whole sign-off run and is written by ``signoff run --record``.
    route_sixth_      GDS              -11.677    -1951.6    -2.585     -0.943     209       0        2.66 mm2, 53%
    signoff_routed_   whole sign-off   -11.327    -2505      -3.605     -1.314     209       0        2.61 mm2, 52%
    eco_timing_       ECO, routed      -13.872    -502.7     -3.536     -1.285     not run   0        not measured
+   route_seventh_    global repair    -6.925     -735.2     not run    not run    209       not run  not measured
    ================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
@@ -50,3 +51,4 @@ the last whole sign-off run and is written by ``signoff run --record``.
 .. _route_sixth: route_sixth.rst
 .. _signoff_routed: signoff_routed.rst
 .. _eco_timing: eco_timing.rst
+.. _route_seventh: route_seventh.rst

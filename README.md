@@ -39,8 +39,10 @@ ss on the AHB read path, hold -3.61 ns), clock port skew (hclk 2.85 ns, lanes
 tree (4.211 ns insertion, 1.139 ns skew at ss). Nearly all of it comes from
 one cause: the AHB slave is spread round the SRAM rows, which block met1 to
 met4, and the flow repaired it on estimates that draw those nets straight
-across. Repair at global route (commit 3f25e3d) and a placement that keeps
-the slave and its clock tree on one side of the rows come next. A timing ECO
+across. Repair at global route (commit 3f25e3d) mended the slew misses and
+took the worst slack from -11.677 to -6.925 ns, and then stopped inside the
+router (runs/route_seventh.rst). A placement that keeps the slave and its
+clock tree on one side of the rows comes next. A timing ECO
 on the routed database is scripted (`make eco ECO=timing`) and was tried
 once (runs/eco_timing.rst).
 
