@@ -34,7 +34,7 @@ No database was written.
    =======================================  ==========  ==========  ===========
    after global route (route_sixth)         -11.677     -1952.7     704
    after slew and load repair               -6.925      -735.2      515
-   after timing repair                      not reached
+   after timing repair                      none
    =======================================  ==========  ==========  ===========
 
 So repair at global route can take the slew misses, but not the AHB paths,
