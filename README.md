@@ -111,4 +111,7 @@ scan shift simulation and the per-lane table). `make views` writes the
 hand-off views. Both stages ran on the database of route_sixth, by their
 commands rather than from a clean checkout: that run carried its placed
 database over from earlier stages, and its global route left antenna and
-timing repair out (`ROUTE_REPAIR=0`, `ROUTE_ANTENNA_ITERATIONS=0`).
+timing repair out (`ROUTE_REPAIR=0`, `ROUTE_ANTENNA_ITERATIONS=0`,
+`ROUTE_ALLOW_CONGESTION=1`). With the default settings a build from a clean
+checkout stops in the repair at global route (runs/route_seventh.rst), so
+`make signoff` has not yet run from a clean checkout to its end.
