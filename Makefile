@@ -70,7 +70,7 @@ $(BUILD)/3_grid.odb: $(HASH)/grid
 gplace: $(BUILD)/4_gplace.odb
 place: $(BUILD)/4_place.odb
 
-$(HASH)/gplace: $(BUILD)/3_grid.odb flow/global_place.tcl flow/scan.tcl $(CONSTRAINTS) $(OPENROAD_SCRIPTS) FORCE
+$(HASH)/gplace: $(BUILD)/3_grid.odb flow/global_place.tcl $(wildcard $(SETUP)/gplace_setup.tcl) flow/scan.tcl $(CONSTRAINTS) $(OPENROAD_SCRIPTS) FORCE
 	@flow/hash.sh $@ $(filter-out FORCE,$^)
 
 $(BUILD)/4_gplace.odb: $(HASH)/gplace

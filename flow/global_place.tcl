@@ -8,8 +8,13 @@ set_dont_use $dont_use
 
 swap_scan_flops
 
+# A design hook may fix registers where they belong (seeded_insts); they are freed again for legalisation.
+set seeded_insts {}
+if {[file exists flow/$design/gplace_setup.tcl]} { source flow/$design/gplace_setup.tcl }
+
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -timing_driven -density $place_density
+foreach inst $seeded_insts { $inst setPlacementStatus PLACED }
 
 stitch_scan_chains $scan_chains
 global_connect
