@@ -292,45 +292,91 @@ foreach inst [$block getInsts] {
         if {$name ni $gate_nets} { lappend tree_nets $name }
     }
 }
+# Clock muxes at their pins
+# Placement left the lane 0 mux 570 um from rx_clk0, and the clock tree step moved the muxes further towards their
+# sinks (1,100 um for lane 0), so the port drove 0.21 pF and rx_clk0 reached its capture flops at 4.0 ns at ss.
+# Each mux now stands inside the core beside its functional clock pin, fixed, and drives its tree from there.
+foreach mux $clock_muxes {
+    set bterms [[[$mux findITerm A0] getNet] getBTerms]
+    if {[llength $bterms] != 1} { error "clock: [$mux getName] A0 is not on one port" }
+    set pin_box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set width [[$mux getMaster] getWidth]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - 3 * $width)}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 3 * $dbu)}]
+    $mux setLocation $x $y
+    $mux setPlacementStatus PLACED
+}
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+foreach mux $clock_muxes {
+    $mux setPlacementStatus FIRM
+    lassign [centre_of $mux] x y
+    puts [format "clock: %s fixed at %.1f %.1f" [$mux getName] $x $y]
+}
+
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable -apply_ndr none -clk_nets [join $tree_nets " "]
 
-# hclk gate feed
-# The tree builder hangs the hclk clock gates two buffer levels below the mux, so the 400 registers behind
-# them came 1.2 ns after the AHB port registers at ss. Their mean sets the port budgets, and the input paths
-# lost that much. One clkbuf_16 at the gates' centroid now feeds them straight from the mux.
-set mux_net [[[$block findInst u_hclk_mux.u_cell] findITerm X] getNet]
-set gate_inputs {}
-set gate_buffers {}
-set nets [list $mux_net]
-while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {__s?dlclkp_} $master]} {
-            lappend gate_inputs $iterm
-        } elseif {[regexp {__clkbuf_} $master] && ![string match *_regs* [$inst getName]]} {
-            lappend gate_buffers $inst
-            lappend nets [[$inst findITerm X] getNet]
+# Gate feeds below the clock muxes
+# The tree builder hangs the clock gates below a mux as sinks of its tree, level with the ungated registers,
+# so the registers behind the gates come a gate and a subtree later. For hclk the 400 registers behind its
+# gates came 1.2 ns after the AHB port registers at ss, and in each lane the eight ring words' registers
+# (eight ninths of the domain) came 0.6 to 0.7 ns after the capture flops at the pins (runs/signoff_routed.rst).
+# The domain's mean sets the port budgets, so the port registers lost that much. One clkbuf_16 at the gates'
+# centroid now feeds each mux's gates straight from the mux output, and tree buffers left without a load are
+# removed.
+foreach mux $clock_muxes {
+    set mux_net [[$mux findITerm X] getNet]
+    set gate_inputs {}
+    set tree_buffers {}
+    set nets [list $mux_net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {__s?dlclkp_} $master]} {
+                lappend gate_inputs $iterm
+            } elseif {[regexp {__clkbuf_} $master] && [[$inst findITerm X] getNet] ne "NULL"} {
+                lappend tree_buffers $inst
+                lappend nets [[$inst findITerm X] getNet]
+            }
         }
     }
+    if {![llength $gate_inputs]} continue
+    set feed_place [clear_of_macros [centroid [lmap iterm $gate_inputs { centre_of [$iterm getInst] }]]]
+    set feed_name clock_feed_[regsub -all {[^A-Za-z0-9]+} [$mux getName] _]
+    set feed_net [add_clock_buffer $feed_name sky130_fd_sc_hd__clkbuf_16 $feed_place $mux_net]
+    foreach iterm $gate_inputs {
+        $iterm disconnect
+        $iterm connect $feed_net
+    }
+    # The tree builder's dummy loads (buffers with no output net) go with a buffer that has nothing else left.
+    set removed 0
+    foreach inst [lreverse $tree_buffers] {
+        set net [[$inst findITerm X] getNet]
+        set dummies {}
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            set load [$iterm getInst]
+            if {[regexp {__clkbuf_} [[$load getMaster] getName]] && [[$load findITerm X] getNet] eq "NULL"} {
+                lappend dummies $load
+            } else {
+                incr loads
+            }
+        }
+        if {$loads} continue
+        foreach dummy $dummies { odb::dbInst_destroy $dummy }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    puts "clock: [llength $gate_inputs] gates below [$mux getName] fed from one buffer, $removed idle tree buffers removed"
 }
-set feed_place [clear_of_macros [centroid [lmap iterm $gate_inputs { centre_of [$iterm getInst] }]]]
-set feed_net [add_clock_buffer clock_ahb_feed sky130_fd_sc_hd__clkbuf_16 $feed_place $mux_net]
-foreach iterm $gate_inputs {
-    $iterm disconnect
-    $iterm connect $feed_net
-}
-foreach inst [lreverse $gate_buffers] {
-    set net [[$inst findITerm X] getNet]
-    if {[llength [$net getITerms]] != 1} { error "clock: [$inst getName] still drives registers" }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-}
-puts "clock: [llength $gate_inputs] hclk gates fed from one buffer, [llength $gate_buffers] tree buffers above them removed"
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 
@@ -361,6 +407,101 @@ set clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
 
+# Mux drive buffers
+# A mux2_2 at the pin drove the wire to its tree's root at the sinks' centroid, 0.23 pF for lane 0, in 1.5 ns
+# at ss, and the root buffer then took 0.7 ns on that slew. A clkbuf_16 beside each mux now drives the wire.
+foreach mux $clock_muxes {
+    set mux_net [[$mux findITerm X] getNet]
+    set loads [lmap iterm [$mux_net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    set name clock_drive_[regsub -all {[^A-Za-z0-9]+} [$mux getName] _]
+    set drive_net [add_clock_buffer $name sky130_fd_sc_hd__clkbuf_16 [centre_of $mux] $mux_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $drive_net
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Ungated registers below a mux
+# A domain's port budgets count from the mean arrival at its registers, and most of them sit behind the gates.
+# Where the registers on the mux's own tree lead that mean by more than 0.3 ns, their tree moves from the mux
+# output on to the gate feed, one clkbuf_16 later. At ss the AHB port registers led the hclk mean by 0.63 ns.
+proc mean_arrival {pins} {
+    set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {__clkbuf_} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} { lappend sinks {*}[tree_sinks $output] }
+        } elseif {![regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
+            lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $sinks
+}
+set moved_trees 0
+foreach mux $clock_muxes {
+    set mux_net [[[$block findInst clock_drive_[regsub -all {[^A-Za-z0-9]+} [$mux getName] _]] findITerm X] getNet]
+    set feed [$block findInst clock_feed_[regsub -all {[^A-Za-z0-9]+} [$mux getName] _]]
+    if {$feed eq "NULL"} continue
+    set port [[lindex [[[$mux findITerm A0] getNet] getBTerms] 0] getName]
+    set domain_mean [mean_arrival [all_registers -clock $port -clock_pins -edge_triggered]]
+    set roots [lmap iterm [$mux_net getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getInst] eq $feed} continue
+        set iterm
+    }]
+    set ungated {}
+    foreach iterm $roots {
+        set inst [$iterm getInst]
+        if {[regexp {__clkbuf_} [[$inst getMaster] getName]]} {
+            lappend ungated {*}[tree_sinks [[$inst findITerm X] getNet]]
+        } else {
+            lappend ungated "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    set ungated_mean [mean_arrival [lmap name $ungated { sta::find_pin $name }]]
+    set lead [expr {$domain_mean - $ungated_mean}]
+    if {$lead > 0.3} {
+        set feed_net [[$feed findITerm X] getNet]
+        foreach iterm $roots {
+            $iterm disconnect
+            $iterm connect $feed_net
+        }
+        incr moved_trees
+    }
+    puts [format "clock: %s ungated registers lead its mean by %.2f ns%s" $port $lead [expr {$lead > 0.3 ? ", tree moved on to the gate feed" : ""}]]
+}
+# clk_core gates. The gate with few registers (the 61 configuration registers on three leaves) drives them
+# 0.5 ns before the core's mean at ss, against a skew target of 0.6 ns. A gate whose registers lead that mean by
+# more than 0.3 ns gets one more clkbuf_16 below its buffer.
+set core_mean [mean_arrival [all_registers -clock clk_core -clock_pins -edge_triggered]]
+for {set index 0} {[set gate_buffer [$block findInst clock_core_gate$index]] ne "NULL"} {incr index} {
+    set gate_net [[$gate_buffer findITerm X] getNet]
+    set gated_mean [mean_arrival [lmap name [tree_sinks $gate_net] { sta::find_pin $name }]]
+    set lead [expr {$core_mean - $gated_mean}]
+    if {$lead > 0.3} {
+        set loads [lmap iterm [$gate_net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+        set delay_net [add_clock_buffer clock_core_gate${index}_delay sky130_fd_sc_hd__clkbuf_16 [centre_of $gate_buffer] $gate_net]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $delay_net
+        }
+    }
+    puts [format "clock: registers below clock_core_gate%d lead the clk_core mean by %.2f ns%s" $index $lead \
+        [expr {$lead > 0.3 ? ", one more buffer" : ""}]]
+}
+detailed_placement
+
+# The budgets follow the changed trees.
+read_constraints func
+estimate_parasitics -placement
+
 # Scan clock branch. In shift mode clk_core reaches each lane and hclk tree through its mux's A1 input, and
 # every domain must see it within about 0.5 ns of the core tree's mean. The core tree takes about 3 ns at
 # ss and each lane tree about 2 ns below its mux, so the A1 inputs must be reached as early as possible: each
@@ -368,10 +509,6 @@ estimate_parasitics -placement
 # reached at 3.2 ns, against 1.4 ns over one unrepeated wire.
 proc late_arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
-}
-proc mean_arrival {pins} {
-    set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
-    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 set index 0
 foreach iterm $test_inputs {
