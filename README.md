@@ -32,19 +32,42 @@ testbench, coverage and mutants. The scan shift simulation passes on all 16
 chains of the final netlist, and `make views` has written the hand-off
 views from it.
 
-Open: antenna (1,115 nets, since antenna repair was left out of this run),
-slew and capacitance (1,982 and 120 pins at ss), slack (setup -11.327 ns at
-ss on the AHB read path, hold -3.61 ns), clock port skew (hclk 2.85 ns, lanes
-0.60 to 0.73 ns, scan_clk 5.57 ns in shift) and the lane table's clk_core
-tree (4.211 ns insertion, 1.139 ns skew at ss). Nearly all of it comes from
-one cause: the AHB slave is spread round the SRAM rows, which block met1 to
-met4, and the flow repaired it on estimates that draw those nets straight
-across. Repair at global route (commit 3f25e3d) mended the slew misses and
-took the worst slack from -11.677 to -6.925 ns, and then stopped inside the
-router (runs/route_seventh.rst). A placement that keeps the slave and its
-clock tree on one side of the rows comes next. A timing ECO
-on the routed database is scripted (`make eco ECO=timing`) and was tried
-once (runs/eco_timing.rst).
+Open on that run: antenna (1,115 nets, since antenna repair was left out of
+it), slew and capacitance (1,982 and 120 pins at ss), slack (setup -11.327 ns
+at ss on the AHB read path, hold -3.61 ns), clock port skew (hclk 2.85 ns,
+lanes 0.60 to 0.73 ns, scan_clk 5.57 ns in shift) and the lane table's
+clk_core tree (4.211 ns insertion, 1.139 ns skew at ss). Nearly all of it
+came from one cause: the AHB slave was spread round the SRAM rows, which
+block met1 to met4, and the flow repaired it on estimates that draw those
+nets straight across.
+
+Run route_eighth (runs/route_eighth.rst, commits d37179b, d4c900a and
+5d0c14a) takes the repeatable netlist through a new placement and clock
+trees, and has reached detailed routing; no sign-off has run on it yet.
+
+* The slave's registers are seeded beside the AHB pins for global
+  placement, and its whole read cone then stays in the east strip. On global
+  routes no AHB path is among the worst any more: repair took the slack
+  from -2.539 to -0.439 ns, against -11.677 to -6.925 ns in route_seventh.
+* Each clock mux stands at its pin and drives its tree through a
+  clkbuf_16, every mux's gates hang on one feed, and registers that lead
+  their domain's mean by more than 0.3 ns get one buffer more. At ss on
+  placement parasitics the AHB port registers now sit 0.28 ns before the
+  hclk mean (2.85 ns in route_sixth's sign-off), lane 0's capture flops
+  0.27 ns before theirs (0.73), and rx_clk0 reaches them at 2.38 to 2.57 ns
+  (3.0 to 3.17 routed in route_sixth).
+* Still open there: the global route overflows 253 times in 93 GCells, 40
+  of them at SRAM corners with no free track, and the flow now carries it
+  on to detailed routing, which ended without a marker. After the
+  incremental route the stage report reads -2.759 ns at ss, from one net in
+  u_moment_fit that the incremental route made 1.01 pF long, and hold
+  -0.178 ns. The clk_core tree spreads 0.80 ns at ss before routing
+  (target 0.6). Antenna repair on the detailed routes (2,217 violations,
+  8,128 diodes) makes the detailed router start again from the beginning,
+  so a round costs about 40 minutes.
+
+A timing ECO on the routed database is scripted (`make eco ECO=timing`) and
+was tried once, on route_sixth (runs/eco_timing.rst).
 
 Synthesis of unchanged RTL was not repeatable (two runs gave 63,750 and
 63,823 cells), so the netlist of route_sixth cannot be rebuilt exactly.
@@ -60,7 +83,8 @@ goal from here on. Any later RTL change needs a reason from a report, a
 review or a failing test.
 
 Each figure below names the run and the commit that produced it. The status
-above describes the flow as of commit e53bc74.
+above describes the flow as of commit 5d0c14a; the figures of the last whole
+sign-off run still come from route_sixth.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -72,11 +96,11 @@ above describes the flow as of commit e53bc74.
 | synthesized cells | 38,000 planned, 114,000 at most | 64,019 at N_HYP = 2 (route_sixth's netlist); 65,462 repeatable | runs/route_fourth.rst, 24dfc5f; runs/synth_repeatable.rst, e53bc74 |
 | SRAM area | at least 1,907,000 um2 | 1,907,125 um2 | runs/place_third.rst, 8b84243 |
 | starting utilization, outline | 48%, 2:1 | 48.0%, core 3155 x 1578 um, die 5,029,414 um2 (route_sixth); 47.95%, core 3158 x 1580 um, die 5,042,417 um2 at freeze | runs/signoff_routed.rst, 3f25e3d; runs/synth_repeatable.rst, e53bc74 |
-| setup at ss after the tree | 0 | +0.036 ns (placement parasitics) | runs/route_sixth.rst, 0eddf2e |
+| setup at ss after the tree | 0 | +0.036 ns (placement parasitics); +0.255 ns in route_eighth | runs/route_sixth.rst, 0eddf2e; runs/route_eighth.rst, d4c900a |
 | setup and hold, routed, every mode and corner | 0 | setup -11.327 ns at ss, hold -3.61 ns (missed) | runs/signoff_routed.rst, 3f25e3d |
 | lane clocks at ss and ff, routed | insertion 3.0 ns, capture skew 0.5 ns, pin setup and hold met | lanes 1 to 3 met; lane 0 3.168 ns and hold -0.139 ns at ss (missed) | runs/lane_table_routed.rst, 3f25e3d |
 | clk_core tree at ss, routed | insertion 3.5 ns, skew 0.6 ns | 4.211 ns, skew 1.139 ns (missed) | runs/lane_table_routed.rst, 3f25e3d |
-| global-route overflow | 0 | 209, cleared by the detailed router (missed) | runs/route_sixth.rst, 3f25e3d |
+| global-route overflow | 0 | 209, cleared by the detailed router (missed); 253 in route_eighth, cleared by the detailed router (missed) | runs/route_sixth.rst, 3f25e3d; runs/route_eighth.rst, 5d0c14a |
 | detailed-route markers, DRC, LVS | clean | clean | runs/signoff_routed.rst, 3f25e3d |
 | antenna | clean | 1,115 nets (missed) | runs/signoff_routed.rst, 3f25e3d |
 | static IR drop | 3% | 0.36% (6.5 mV) | runs/signoff_routed.rst, 3f25e3d |
@@ -111,7 +135,8 @@ scan shift simulation and the per-lane table). `make views` writes the
 hand-off views. Both stages ran on the database of route_sixth, by their
 commands rather than from a clean checkout: that run carried its placed
 database over from earlier stages, and its global route left antenna and
-timing repair out (`ROUTE_REPAIR=0`, `ROUTE_ANTENNA_ITERATIONS=0`,
-`ROUTE_ALLOW_CONGESTION=1`). With the default settings a build from a clean
-checkout stops in the repair at global route (runs/route_seventh.rst), so
+timing repair out. Since commit 5d0c14a the defaults carry an overflowing
+global route on to detailed routing and repair antennas there; route_eighth
+ran those stages with the same settings, each from the database of the stage
+before, but
 `make signoff` has not yet run from a clean checkout to its end.
