@@ -33,7 +33,8 @@ the last whole sign-off run and is written by ``signoff run --record``.
    signoff_routed_   whole sign-off   -11.327    -2505      -3.605     -1.314     209       0        2.61 mm2, 52%
    eco_timing_       ECO, routed      -13.872    -502.7     -3.536     -1.285     not run   0        not measured
    route_seventh_    global repair    -6.925     -735.2     not run    not run    209       not run  not measured
-   route_eighth_     detailed route   -2.759     -12.891    -0.178     -0.097     253       0        2.66 mm2, 53%
+   route_eighth_     GDS              -2.766     -13.055    -0.178     -0.097     253       0        2.66 mm2, 53%
+   signoff_eighth_   whole sign-off   -3.606     -12.13     -0.927     -0.418     253       0        2.66 mm2, 53%
    ================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
@@ -54,3 +55,4 @@ the last whole sign-off run and is written by ``signoff run --record``.
 .. _eco_timing: eco_timing.rst
 .. _route_seventh: route_seventh.rst
 .. _route_eighth: route_eighth.rst
+.. _signoff_eighth: signoff_eighth.rst

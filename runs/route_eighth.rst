@@ -148,7 +148,20 @@ inserted 8,128 diodes::
 The detailed routing that follows did not reroute the changed nets alone:
 its first iteration found 64,480 markers in 7.5 minutes, as the first pass
 had found 51,280 in 6.4.
-With the two rounds that flow/route.tcl allows, the stage takes about two
-hours. A second build of the same global route runs detailed routing
-without antenna repair (``ROUTE_DRT_ANTENNA_ITERATIONS=0``), so that the
-rest of the sign-off can be read sooner.
+The two rounds that flow/route.tcl allows took the stage to about two
+hours. The first round left 419 violations, the second put in 1,961 more
+diodes, and the check after it counted::
+
+   [INFO ANT-0002] Found 70 net violations.
+   [INFO ANT-0001] Found 80 pin violations.
+   6_route slow setup_wns -0.433 setup_tns -1.089 hold_wns 0.079
+   6_route fast setup_wns 3.584 setup_tns 0.000 hold_wns -0.062
+
+Sign-off has not run on that build yet. A second build of the same global
+route ran detailed routing without antenna repair
+(``ROUTE_DRT_ANTENNA_ITERATIONS=0``), so that the rest of the sign-off could
+be read sooner. Its detailed routing repeated the first pass above (no
+marker), and the whole sign-off ran on it (signoff_eighth)::
+
+   6_route slow setup_wns -2.766 setup_tns -13.055 hold_wns -0.178
+   6_route fast setup_wns 3.675 setup_tns 0.000 hold_wns -0.097

@@ -8,7 +8,7 @@ and sends a 16-bit trigger primitive. Ten 256x32 SRAMs hold the ring buffer
 that waits for the fit. The block is one flat level, `maule_trg`, with
 `N_HYP = 2` hypotheses.
 
-![Layout of run route_sixth after routing and fill: SRAM rows A (south) and B (north) with 110 um gaps, the centre band between them, the south and north bands, and the east strip](runs/layout.png)
+![Layout of run route_eighth (build without antenna repair) after routing and fill: SRAM rows A (south) and B (north) with 110 um gaps, the centre band between them, the south and north bands, and the east strip](runs/layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
@@ -18,53 +18,46 @@ recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The design is **not signed off**. The block has been taken once from RTL to
-a routed database and GDS (run route_sixth), and the whole sign-off ran on
-it in both modes at every corner (runs/signoff_routed.rst). It ends in
+The design is **not signed off**. The last whole sign-off run
+(runs/signoff_eighth.rst) ran in both modes at every corner on run
+route_eighth, the build of commit 5d0c14a without antenna repair. It ends in
 SIGNOFF OPEN: 25 checks pass, and antenna, slack, clocks and electrical
 fail and are listed in [signoff/pending](signoff/pending).
 
-Closed on the routed database: DRC, LVS, static IR drop, power, routing (no
+Closed on that database: DRC, LVS, static IR drop, power, routing (no
 marker from the router's checker), placement, macros, the power grid,
 parasitics, corners, the constraint checks and every logic check (size,
 structure, equivalence, gate-level simulation, crossings, RTL), with the
-testbench, coverage and mutants. The scan shift simulation passes on all 16
-chains of the final netlist, and `make views` has written the hand-off
-views from it.
+testbench, coverage and mutants. Recovery, AHB output hold and the port skew
+of hclk, the four lanes and scan_clk now pass as well. The scan shift
+simulation passes on all 16 chains of the final netlist, and the lane table
+meets every lane item at ss and ff (runs/lane_table_eighth.rst).
 
-Open on that run: antenna (1,115 nets, since antenna repair was left out of
-it), slew and capacitance (1,982 and 120 pins at ss), slack (setup -11.327 ns
-at ss on the AHB read path, hold -3.61 ns), clock port skew (hclk 2.85 ns,
-lanes 0.60 to 0.73 ns, scan_clk 5.57 ns in shift) and the lane table's
-clk_core tree (4.211 ns insertion, 1.139 ns skew at ss). Nearly all of it
-came from one cause: the AHB slave was spread round the SRAM rows, which
-block met1 to met4, and the flow repaired it on estimates that draw those
-nets straight across.
+Open there:
 
-Run route_eighth (runs/route_eighth.rst, commits d37179b, d4c900a and
-5d0c14a) takes the repeatable netlist through a new placement and clock
-trees, and has reached detailed routing; no sign-off has run on it yet.
+* antenna: 1,394 nets, since this build left antenna repair out. A second
+  build of the same global route with two rounds of repair on the detailed
+  routes left 70 nets by OpenROAD's count; sign-off has not yet run on it.
+* slack: setup -3.606 ns at ss on 8 endpoints, all in u_moment_fit; hold
+  -0.266 ns in function on one register and -0.927 ns in shift on 80.
+* electrical: 706 slew and 31 capacitance misses at ss. The worst is one
+  net in u_moment_fit that the incremental global route after repair made
+  1.01 pF long; the SRAMs' dout1 pins of banks 1 and 2 carry 69 fF against
+  27.6 fF.
+* clocks: clk_core port skew 0.970 ns at ss, and clock slew 285.9 ps at tt
+  on 247 pins. The lane table gives clk_core 4.944 ns insertion and 1.840 ns
+  skew at ss, against 3.5 and 0.6.
+* global route: 253 overflows in 93 GCells, cleared by the detailed router.
 
-* The slave's registers are seeded beside the AHB pins for global
-  placement, and its whole read cone then stays in the east strip. On global
-  routes no AHB path is among the worst any more: repair took the slack
-  from -2.539 to -0.439 ns, against -11.677 to -6.925 ns in route_seventh.
-* Each clock mux stands at its pin and drives its tree through a
-  clkbuf_16, every mux's gates hang on one feed, and registers that lead
-  their domain's mean by more than 0.3 ns get one buffer more. At ss on
-  placement parasitics the AHB port registers now sit 0.28 ns before the
-  hclk mean (2.85 ns in route_sixth's sign-off), lane 0's capture flops
-  0.27 ns before theirs (0.73), and rx_clk0 reaches them at 2.38 to 2.57 ns
-  (3.0 to 3.17 routed in route_sixth).
-* Still open there: the global route overflows 253 times in 93 GCells, 40
-  of them at SRAM corners with no free track, and the flow now carries it
-  on to detailed routing, which ended without a marker. After the
-  incremental route the stage report reads -2.759 ns at ss, from one net in
-  u_moment_fit that the incremental route made 1.01 pF long, and hold
-  -0.178 ns. The clk_core tree spreads 0.80 ns at ss before routing
-  (target 0.6). Antenna repair on the detailed routes (2,217 violations,
-  8,128 diodes) makes the detailed router start again from the beginning,
-  so a round costs about 40 minutes.
+What changed since route_sixth (runs/route_eighth.rst): the AHB slave's
+registers are seeded beside the AHB pins for global placement, which keeps
+its read cone in the east strip (commit d37179b), and the clock muxes stand
+at their pins with buffered drives, gate feeds and delay levels from
+measured leads (commit d4c900a). Setup at ss went from -11.327 ns on 521
+endpoints to -3.606 ns on 8, and the slew misses from 1,982 to 706.
+Antenna repair moved to the detailed routes (commit 5d0c14a), since a round
+on the overflowing global route had not ended in an hour; on the detailed
+routes each round restarts the detailed router, about 40 minutes.
 
 A timing ECO on the routed database is scripted (`make eco ECO=timing`) and
 was tried once, on route_sixth (runs/eco_timing.rst).
@@ -83,31 +76,31 @@ goal from here on. Any later RTL change needs a reason from a report, a
 review or a failing test.
 
 Each figure below names the run and the commit that produced it. The status
-above describes the flow as of commit 5d0c14a; the figures of the last whole
-sign-off run still come from route_sixth.
+above describes the flow as of commit 5d0c14a, and the last whole sign-off
+run is signoff_eighth, on route_eighth.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, sustained run | 100% | 100% | runs/signoff_routed.rst, 3f25e3d |
-| latency, lane pin to primitive | at most 48 cycles | 24 cycles | runs/signoff_routed.rst, 3f25e3d |
-| bench runs | all pass | 12 of 12 | runs/signoff_routed.rst, 3f25e3d |
+| throughput, sustained run | 100% | 100% | runs/signoff_eighth.rst, 5d0c14a |
+| latency, lane pin to primitive | at most 48 cycles | 24 cycles | runs/signoff_eighth.rst, 5d0c14a |
+| bench runs | all pass | 12 of 12 | runs/signoff_routed.rst, 3f25e3d; bench check passed again in signoff_eighth |
 | line and branch coverage | 90% each | 99.1% and 99.0% | `make mutants`, f4e7f7c |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `make mutants`, f4e7f7c |
-| synthesized cells | 38,000 planned, 114,000 at most | 64,019 at N_HYP = 2 (route_sixth's netlist); 65,462 repeatable | runs/route_fourth.rst, 24dfc5f; runs/synth_repeatable.rst, e53bc74 |
+| synthesized cells | 38,000 planned, 114,000 at most | 65,462 at N_HYP = 2 | runs/signoff_eighth.rst, 5d0c14a |
 | SRAM area | at least 1,907,000 um2 | 1,907,125 um2 | runs/place_third.rst, 8b84243 |
-| starting utilization, outline | 48%, 2:1 | 48.0%, core 3155 x 1578 um, die 5,029,414 um2 (route_sixth); 47.95%, core 3158 x 1580 um, die 5,042,417 um2 at freeze | runs/signoff_routed.rst, 3f25e3d; runs/synth_repeatable.rst, e53bc74 |
+| starting utilization, outline | 48%, 2:1 | 47.95%, core 3158 x 1580 um, die 5,042,417 um2 | runs/synth_repeatable.rst, e53bc74; runs/signoff_eighth.rst, 5d0c14a |
 | setup at ss after the tree | 0 | +0.036 ns (placement parasitics); +0.255 ns in route_eighth | runs/route_sixth.rst, 0eddf2e; runs/route_eighth.rst, d4c900a |
-| setup and hold, routed, every mode and corner | 0 | setup -11.327 ns at ss, hold -3.61 ns (missed) | runs/signoff_routed.rst, 3f25e3d |
-| lane clocks at ss and ff, routed | insertion 3.0 ns, capture skew 0.5 ns, pin setup and hold met | lanes 1 to 3 met; lane 0 3.168 ns and hold -0.139 ns at ss (missed) | runs/lane_table_routed.rst, 3f25e3d |
-| clk_core tree at ss, routed | insertion 3.5 ns, skew 0.6 ns | 4.211 ns, skew 1.139 ns (missed) | runs/lane_table_routed.rst, 3f25e3d |
+| setup and hold, routed, every mode and corner | 0 | setup -3.606 ns at ss, hold -0.927 ns in shift (missed) | runs/signoff_eighth.rst, 5d0c14a |
+| lane clocks at ss and ff, routed | insertion 3.0 ns, capture skew 0.5 ns, pin setup and hold met | met on every lane; lane 0 2.710 ns, skew 0.214 ns, hold +0.273 ns at ss | runs/lane_table_eighth.rst, 5d0c14a |
+| clk_core tree at ss, routed | insertion 3.5 ns, skew 0.6 ns | 4.944 ns, skew 1.840 ns (missed) | runs/lane_table_eighth.rst, 5d0c14a |
 | global-route overflow | 0 | 209, cleared by the detailed router (missed); 253 in route_eighth, cleared by the detailed router (missed) | runs/route_sixth.rst, 3f25e3d; runs/route_eighth.rst, 5d0c14a |
-| detailed-route markers, DRC, LVS | clean | clean | runs/signoff_routed.rst, 3f25e3d |
-| antenna | clean | 1,115 nets (missed) | runs/signoff_routed.rst, 3f25e3d |
-| static IR drop | 3% | 0.36% (6.5 mV) | runs/signoff_routed.rst, 3f25e3d |
-| power | reported | 147.1 mW | runs/signoff_routed.rst, 3f25e3d |
+| detailed-route markers, DRC, LVS | clean | clean | runs/signoff_eighth.rst, 5d0c14a |
+| antenna | clean | 1,394 nets, build without antenna repair (missed) | runs/signoff_eighth.rst, 5d0c14a |
+| static IR drop | 3% | 0.36% (6.4 mV) | runs/signoff_eighth.rst, 5d0c14a |
+| power | reported | 151.8 mW | runs/signoff_eighth.rst, 5d0c14a |
 
-The layout above comes from run route_sixth (commit 3f25e3d) after routing
-and fill.
+The layout above comes from run route_eighth (commit 5d0c14a, the build
+without antenna repair) after routing and fill.
 
 ## Tools
 
