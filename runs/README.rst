@@ -35,6 +35,7 @@ the last whole sign-off run and is written by ``signoff run --record``.
    route_seventh_    global repair    -6.925     -735.2     not run    not run    209       not run  not measured
    route_eighth_     GDS              -2.766     -13.055    -0.178     -0.097     253       0        2.66 mm2, 53%
    signoff_eighth_   whole sign-off   -3.606     -12.13     -0.927     -0.418     253       0        2.66 mm2, 53%
+   signoff_antenna_  whole sign-off   -0.305     -0.305     met        -0.046     253       0        2.66 mm2, 53%
    ================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
@@ -56,3 +57,4 @@ the last whole sign-off run and is written by ``signoff run --record``.
 .. _route_seventh: route_seventh.rst
 .. _route_eighth: route_eighth.rst
 .. _signoff_eighth: signoff_eighth.rst
+.. _signoff_antenna: signoff_antenna.rst

@@ -157,8 +157,8 @@ diodes, and the check after it counted::
    6_route slow setup_wns -0.433 setup_tns -1.089 hold_wns 0.079
    6_route fast setup_wns 3.584 setup_tns 0.000 hold_wns -0.062
 
-Sign-off has not run on that build yet. A second build of the same global
-route ran detailed routing without antenna repair
+The whole sign-off ran on that build afterwards (signoff_antenna). A second
+build of the same global route ran detailed routing without antenna repair
 (``ROUTE_DRT_ANTENNA_ITERATIONS=0``), so that the rest of the sign-off could
 be read sooner. Its detailed routing repeated the first pass above (no
 marker), and the whole sign-off ran on it (signoff_eighth)::

@@ -20,7 +20,7 @@ and netlist of route_eighth's build without antenna repair (commit 5d0c14a,
    drc, lvs        pass      SRAM cells black boxes                       the same
    power           pass      151.8 mW                                     147.1 mW
    ir              pass      0.36% (6.4 mV)                               0.36% (6.5 mV)
-   antenna         open      1,394 nets (no antenna repair in this build) 1,115 nets
+   antenna         open      1,394 nets, no antenna repair in this build  1,115 nets
    electrical      open      706 slew and 31 capacitance misses at ss     1,982 and 120
    slack           open      setup -3.606 ns on 8 endpoints, hold         setup -11.327 ns on 521, hold
                              -0.266 ns in function, -0.927 ns in shift    -3.42 ns and -3.61 ns

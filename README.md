@@ -8,7 +8,7 @@ and sends a 16-bit trigger primitive. Ten 256x32 SRAMs hold the ring buffer
 that waits for the fit. The block is one flat level, `maule_trg`, with
 `N_HYP = 2` hypotheses.
 
-![Layout of run route_eighth (build without antenna repair) after routing and fill: SRAM rows A (south) and B (north) with 110 um gaps, the centre band between them, the south and north bands, and the east strip](runs/layout.png)
+![Layout of run route_eighth after routing and fill: SRAM rows A (south) and B (north) with 110 um gaps, the centre band between them, the south and north bands, and the east strip](runs/layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
@@ -19,34 +19,34 @@ recorded in [runs/](runs/README.rst).
 ## Status
 
 The design is **not signed off**. The last whole sign-off run
-(runs/signoff_eighth.rst) ran in both modes at every corner on run
-route_eighth, the build of commit 5d0c14a without antenna repair. It ends in
-SIGNOFF OPEN: 25 checks pass, and antenna, slack, clocks and electrical
-fail and are listed in [signoff/pending](signoff/pending).
+(runs/signoff_antenna.rst) ran in both modes at every corner on run
+route_eighth, built with the defaults of commit 5d0c14a, which repair
+antennas in two rounds on the detailed routes. It ends in SIGNOFF OPEN: 25
+checks pass, and antenna, slack, clocks and electrical fail and are listed
+in [signoff/pending](signoff/pending). A run just before it, on a build of
+the same global route without antenna repair, is recorded in
+runs/signoff_eighth.rst.
 
 Closed on that database: DRC, LVS, static IR drop, power, routing (no
 marker from the router's checker), placement, macros, the power grid,
 parasitics, corners, the constraint checks and every logic check (size,
 structure, equivalence, gate-level simulation, crossings, RTL), with the
-testbench, coverage and mutants. Recovery, AHB output hold and the port skew
-of hclk, the four lanes and scan_clk now pass as well. The scan shift
-simulation passes on all 16 chains of the final netlist, and the lane table
-meets every lane item at ss and ff (runs/lane_table_eighth.rst).
+testbench, coverage and mutants. Recovery, AHB output hold, hold in the
+function mode, and the port skew of hclk, the four lanes and scan_clk pass
+as well. The scan shift simulation passes on all 16 chains of the final
+netlist, and the lane table meets every lane item at ss and ff
+(runs/lane_table_eighth_antenna.rst).
 
 Open there:
 
-* antenna: 1,394 nets, since this build left antenna repair out. A second
-  build of the same global route with two rounds of repair on the detailed
-  routes left 70 nets by OpenROAD's count; sign-off has not yet run on it.
-* slack: setup -3.606 ns at ss on 8 endpoints, all in u_moment_fit; hold
-  -0.266 ns in function on one register and -0.927 ns in shift on 80.
-* electrical: 706 slew and 31 capacitance misses at ss. The worst is one
-  net in u_moment_fit that the incremental global route after repair made
-  1.01 pF long; the SRAMs' dout1 pins of banks 1 and 2 carry 69 fF against
-  27.6 fF.
-* clocks: clk_core port skew 0.970 ns at ss, and clock slew 285.9 ps at tt
-  on 247 pins. The lane table gives clk_core 4.944 ns insertion and 1.840 ns
-  skew at ss, against 3.5 and 0.6.
+* antenna: 70 nets, after two rounds of repair that began at 2,217.
+* slack: setup -0.305 ns at ss on one endpoint (a fit_delay register);
+  hold -0.046 ns in shift at ff on 19 endpoints.
+* electrical: 1,395 slew misses at ss (worst 3.0 ns) and 27 capacitance
+  misses, the SRAMs' dout1 pins among them.
+* clocks: clk_core port skew 0.580 ns at ss (0.5 allowed), and clock slew
+  296.0 ps at tt on 300 pins (150 allowed). The lane table gives clk_core
+  4.344 ns insertion and 1.348 ns skew at ss, against 3.5 and 0.6.
 * global route: 253 overflows in 93 GCells, cleared by the detailed router.
 
 What changed since route_sixth (runs/route_eighth.rst): the AHB slave's
@@ -54,7 +54,8 @@ registers are seeded beside the AHB pins for global placement, which keeps
 its read cone in the east strip (commit d37179b), and the clock muxes stand
 at their pins with buffered drives, gate feeds and delay levels from
 measured leads (commit d4c900a). Setup at ss went from -11.327 ns on 521
-endpoints to -3.606 ns on 8, and the slew misses from 1,982 to 706.
+endpoints to -0.305 ns on 1 (-3.606 ns on 8 in the build without antenna
+repair).
 Antenna repair moved to the detailed routes (commit 5d0c14a), since a round
 on the overflowing global route had not ended in an hour; on the detailed
 routes each round restarts the detailed router, about 40 minutes.
@@ -77,30 +78,30 @@ review or a failing test.
 
 Each figure below names the run and the commit that produced it. The status
 above describes the flow as of commit 5d0c14a, and the last whole sign-off
-run is signoff_eighth, on route_eighth.
+run is signoff_antenna, on route_eighth.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, sustained run | 100% | 100% | runs/signoff_eighth.rst, 5d0c14a |
-| latency, lane pin to primitive | at most 48 cycles | 24 cycles | runs/signoff_eighth.rst, 5d0c14a |
+| throughput, sustained run | 100% | 100% | runs/signoff_antenna.rst, 5d0c14a |
+| latency, lane pin to primitive | at most 48 cycles | 24 cycles | runs/signoff_antenna.rst, 5d0c14a |
 | bench runs | all pass | 12 of 12 | runs/signoff_routed.rst, 3f25e3d; bench check passed again in signoff_eighth |
 | line and branch coverage | 90% each | 99.1% and 99.0% | `make mutants`, f4e7f7c |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `make mutants`, f4e7f7c |
-| synthesized cells | 38,000 planned, 114,000 at most | 65,462 at N_HYP = 2 | runs/signoff_eighth.rst, 5d0c14a |
+| synthesized cells | 38,000 planned, 114,000 at most | 65,462 at N_HYP = 2 | runs/signoff_antenna.rst, 5d0c14a |
 | SRAM area | at least 1,907,000 um2 | 1,907,125 um2 | runs/place_third.rst, 8b84243 |
-| starting utilization, outline | 48%, 2:1 | 47.95%, core 3158 x 1580 um, die 5,042,417 um2 | runs/synth_repeatable.rst, e53bc74; runs/signoff_eighth.rst, 5d0c14a |
+| starting utilization, outline | 48%, 2:1 | 47.95%, core 3158 x 1580 um, die 5,042,417 um2 | runs/synth_repeatable.rst, e53bc74; runs/signoff_antenna.rst, 5d0c14a |
 | setup at ss after the tree | 0 | +0.036 ns (placement parasitics); +0.255 ns in route_eighth | runs/route_sixth.rst, 0eddf2e; runs/route_eighth.rst, d4c900a |
-| setup and hold, routed, every mode and corner | 0 | setup -3.606 ns at ss, hold -0.927 ns in shift (missed) | runs/signoff_eighth.rst, 5d0c14a |
-| lane clocks at ss and ff, routed | insertion 3.0 ns, capture skew 0.5 ns, pin setup and hold met | met on every lane; lane 0 2.710 ns, skew 0.214 ns, hold +0.273 ns at ss | runs/lane_table_eighth.rst, 5d0c14a |
-| clk_core tree at ss, routed | insertion 3.5 ns, skew 0.6 ns | 4.944 ns, skew 1.840 ns (missed) | runs/lane_table_eighth.rst, 5d0c14a |
+| setup and hold, routed, every mode and corner | 0 | setup -0.305 ns at ss, hold -0.046 ns in shift (missed) | runs/signoff_antenna.rst, 5d0c14a |
+| lane clocks at ss and ff, routed | insertion 3.0 ns, capture skew 0.5 ns, pin setup and hold met | met on every lane; lane 0 2.707 ns, skew 0.215 ns, hold +0.336 ns at ss | runs/lane_table_eighth_antenna.rst, 5d0c14a |
+| clk_core tree at ss, routed | insertion 3.5 ns, skew 0.6 ns | 4.344 ns, skew 1.348 ns (missed) | runs/lane_table_eighth_antenna.rst, 5d0c14a |
 | global-route overflow | 0 | 209, cleared by the detailed router (missed); 253 in route_eighth, cleared by the detailed router (missed) | runs/route_sixth.rst, 3f25e3d; runs/route_eighth.rst, 5d0c14a |
-| detailed-route markers, DRC, LVS | clean | clean | runs/signoff_eighth.rst, 5d0c14a |
-| antenna | clean | 1,394 nets, build without antenna repair (missed) | runs/signoff_eighth.rst, 5d0c14a |
-| static IR drop | 3% | 0.36% (6.4 mV) | runs/signoff_eighth.rst, 5d0c14a |
-| power | reported | 151.8 mW | runs/signoff_eighth.rst, 5d0c14a |
+| detailed-route markers, DRC, LVS | clean | clean | runs/signoff_antenna.rst, 5d0c14a |
+| antenna | clean | 70 nets (missed) | runs/signoff_antenna.rst, 5d0c14a |
+| static IR drop | 3% | 0.35% (6.39 mV) | runs/signoff_antenna.rst, 5d0c14a |
+| power | reported | 151.6 mW | runs/signoff_antenna.rst, 5d0c14a |
 
-The layout above comes from run route_eighth (commit 5d0c14a, the build
-without antenna repair) after routing and fill.
+The layout above comes from run route_eighth (commit 5d0c14a) after routing
+and fill, from its build without antenna repair.
 
 ## Tools
 
