@@ -113,22 +113,50 @@ $(HASH)/route: $(BUILD)/6_global.odb flow/route.tcl $(CONSTRAINTS) $(OPENROAD_SC
 $(BUILD)/6_route.odb: $(HASH)/route
 	$(call stage,flow/route.tcl,6_route)
 
+# ECO on the routed database: parasitics extracted at each corner, the analyses that need a session of
+# their own, repair with an incremental global route, then detailed routing and antenna repair
+eco: $(BUILD)/6_eco_route.odb
+ECO_SETUP := $(SETUP)/eco_setup.tcl
+ECO_SPEF := $(BUILD)/eco/slow.spef $(BUILD)/eco/typical.spef $(BUILD)/eco/fast.spef
+ECO_LISTS := $(BUILD)/eco/shift.tcl $(BUILD)/eco/clock_slew.tcl
+
+$(HASH)/extract: $(BUILD)/6_route.odb flow/extract.tcl $(ECO_SETUP) $(OPENROAD_SCRIPTS) FORCE
+	@flow/hash.sh $@ $(filter-out FORCE,$^)
+
+$(ECO_SPEF) &: $(HASH)/extract
+	for corner in slow typical fast; do \
+	    export EXTRACT_CORNER=$$corner && $(call stage,flow/extract.tcl,6_extract_$$corner) || exit 1; \
+	done
+
+$(HASH)/eco_analysis: $(ECO_SPEF) flow/eco_analysis.tcl $(ECO_SETUP) constraints/shift.sdc $(CONSTRAINTS) $(OPENROAD_SCRIPTS) FORCE
+	@flow/hash.sh $@ $(filter-out FORCE,$^)
+
+$(ECO_LISTS) &: $(HASH)/eco_analysis
+	for analysis in shift clock_slew; do \
+	    export ECO_ANALYSIS=$$analysis && $(call stage,flow/eco_analysis.tcl,6_eco_$$analysis) || exit 1; \
+	done
+
+$(HASH)/eco: $(BUILD)/6_route.odb $(ECO_SPEF) $(ECO_LISTS) $(SETUP)/eco.tcl $(ECO_SETUP) $(CONSTRAINTS) $(OPENROAD_SCRIPTS) FORCE
+	@flow/hash.sh $@ $(filter-out FORCE,$^)
+
+$(BUILD)/6_eco.odb: $(HASH)/eco
+	$(call stage,$(SETUP)/eco.tcl,6_eco)
+
+$(HASH)/eco_route: $(BUILD)/6_eco.odb flow/eco_route.tcl $(ECO_SETUP) $(CONSTRAINTS) $(OPENROAD_SCRIPTS) FORCE
+	@flow/hash.sh $@ $(filter-out FORCE,$^)
+
+$(BUILD)/6_eco_route.odb: $(HASH)/eco_route
+	$(call stage,flow/eco_route.tcl,6_eco_route)
+
 # finish
 final gds: $(BUILD)/7_final.gds
 
-$(HASH)/final: $(BUILD)/6_route.odb flow/finish.tcl flow/gds.py $(OPENROAD_SCRIPTS) FORCE
+$(HASH)/final: $(BUILD)/6_eco_route.odb flow/finish.tcl flow/gds.py $(OPENROAD_SCRIPTS) FORCE
 	@flow/hash.sh $@ $(filter-out FORCE,$^)
 
 $(BUILD)/7_final.odb $(BUILD)/7_final.gds &: $(HASH)/final
 	$(call stage,flow/finish.tcl,7_final)
 	$(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOGS)/7_gds.log
-
-# ECO on the final database: make eco ECO=NAME runs eco/NAME.tcl, with the parasitics of the last whole
-# sign-off run
-eco: $(BUILD)/7_final.odb
-	@test -n "$(ECO)" || { echo "set ECO to the name of a script in eco/"; exit 1; }
-	export ECO=$(ECO) ECO_SPEF=$(SIGNOFF_SPEF) && $(call stage,$(SETUP)/eco.tcl,eco_$(ECO))
-	export ECO=$(ECO) && $(call stage,$(SETUP)/eco_route.tcl,eco_$(ECO)_route)
 
 # CI: placement checks in both modes and early sign-off on the globally placed design. From a clean
 # build this takes about 25 minutes on 8 threads, most of it in global placement.

@@ -36,6 +36,8 @@ the last whole sign-off run and is written by ``signoff run --record``.
    route_eighth_     GDS              -2.766     -13.055    -0.178     -0.097     253       0        2.66 mm2, 53%
    signoff_eighth_   whole sign-off   -3.606     -12.13     -0.927     -0.418     253       0        2.66 mm2, 53%
    signoff_antenna_  whole sign-off   -0.305     -0.305     met        -0.046     253       0        2.66 mm2, 53%
+   route_rebuild_    6_route          -0.433     -1.089     0.079      -0.062     253       0        not measured
+   eco_stage_        ECO, global      -6.566     -344.8     0.166      -0.021     not read  not run  not measured
    ================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
@@ -58,3 +60,5 @@ the last whole sign-off run and is written by ``signoff run --record``.
 .. _route_eighth: route_eighth.rst
 .. _signoff_eighth: signoff_eighth.rst
 .. _signoff_antenna: signoff_antenna.rst
+.. _route_rebuild: route_rebuild.rst
+.. _eco_stage: eco_stage.rst

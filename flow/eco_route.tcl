@@ -1,0 +1,65 @@
+# Detailed routing after the ECO stage: the nets that it changed, then rounds of antenna repair on the
+# detailed routes. In the ECO session itself the router refused the guides of the overflowing incremental
+# route (DRT-0352), so this runs in a session of its own.
+source flow/open.tcl
+source flow/$::env(BLOCK)/eco_setup.tcl
+read_stage 6_eco.odb
+set clock_tree_built 1
+read_constraints func
+free_test_controls
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Guides that wander. Around the SRAM read edges the routes already fill the GCells, and the incremental
+# global router sent some ECO nets on detours of up to 9.7 mm for a box of 431 um, whose loads then broke
+# setup by up to 20 ns. The guides of a net to be routed that are longer than three times its box plus
+# 300 um give way to the box itself, grown by a GCell and on every layer from met1 to met4, so that the
+# detailed router finds the way inside the box.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set grid_step 6900
+set layers {li1 met1 met2 met3 met4}
+set replaced 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} continue
+    set length 0
+    foreach guide $guides {
+        set box [$guide getBox]
+        set length [expr {$length + max([$box dx], [$box dy])}]
+    }
+    set box [$net getTermBBox]
+    set span [expr {[$box dx] + [$box dy]}]
+    if {$length <= 3 * $span + 300000} continue
+    set x0 [expr {max(0, ([$box xMin] / $grid_step - 1) * $grid_step)}]
+    set y0 [expr {max(0, ([$box yMin] / $grid_step - 1) * $grid_step)}]
+    set x1 [expr {([$box xMax] / $grid_step + 2) * $grid_step}]
+    set y1 [expr {([$box yMax] / $grid_step + 2) * $grid_step}]
+    set die [$block getDieArea]
+    set x1 [expr {min($x1, [$die xMax])}]
+    set y1 [expr {min($y1, [$die yMax])}]
+    $net clearGuides
+    set rect [odb::Rect]
+    $rect init $x0 $y0 $x1 $y1
+    for {set index 0} {$index < [llength $layers]} {incr index} {
+        set layer [$tech findLayer [lindex $layers $index]]
+        if {$index > 0} { odb::dbGuide_create $net $layer $layer $rect 0 }
+        if {$index + 1 < [llength $layers]} {
+            odb::dbGuide_create $net $layer [$tech findLayer [lindex $layers [expr {$index + 1}]]] $rect 0
+        }
+    }
+    incr replaced
+}
+puts "eco_route: guides of $replaced nets replaced by their boxes"
+
+detailed_route -output_drc $build/reports/6_eco_route_drc.rpt -verbose 1
+for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
+    if {![repair_antennas -ratio_margin 30]} break
+    detailed_route -output_drc $build/reports/6_eco_route_drc.rpt -verbose 1
+    puts "eco_route: antenna round $round done"
+}
+check_antennas -report_file $build/reports/6_eco_antenna.rpt
+
+estimate_parasitics -global_routing
+report_corners 6_eco_route
+write_db $build/6_eco_route.odb

@@ -27,6 +27,14 @@ in [signoff/pending](signoff/pending). A run just before it, on a build of
 the same global route without antenna repair, is recorded in
 runs/signoff_eighth.rst.
 
+Since then (runs/route_rebuild.rst, runs/eco_stage.rst): the flow's stages
+rebuilt route_eighth's database from an empty build folder with every
+figure equal, through detailed routing; and an ECO stage on the routed
+database, part of `make signoff`, ran its extraction, analyses and repair on
+that build, but its detailed routing had not ended when the work landed, so
+none of the open items below has a new sign-off figure. The figures and the
+pending list still come from signoff_antenna.
+
 Closed on that database: DRC, LVS, static IR drop, power, routing (no
 marker from the router's checker), placement, macros, the power grid,
 parasitics, corners, the constraint checks and every logic check (size,
@@ -60,8 +68,17 @@ Antenna repair moved to the detailed routes (commit 5d0c14a), since a round
 on the overflowing global route had not ended in an hour; on the detailed
 routes each round restarts the detailed router, about 40 minutes.
 
-A timing ECO on the routed database is scripted (`make eco ECO=timing`) and
-was tried once, on route_sixth (runs/eco_timing.rst).
+An ECO stage on the routed database (`make eco`, part of `make signoff`)
+extracts parasitics at ss, tt and ff with the kit's OpenRCX rules, lists the
+shift-mode hold endpoints and the clock leaf buffers over the clock slew
+limit at tt (each analysis in a session of its own), and then pads those
+endpoints with delay cells, splits those leaves, moves port registers that
+come more than 0.40 ns after their clock's mean onto a buffer of their own,
+and repairs slew, capacitance, long wires, setup and hold on the extracted
+parasitics. Unchanged cells are locked while the new ones are legalised, the
+changed nets are routed again, globally and then in detail, and antennas get
+two more rounds of repair. An earlier, manual timing ECO was tried once, on
+route_sixth (runs/eco_timing.rst).
 
 Synthesis of unchanged RTL was not repeatable (two runs gave 63,750 and
 63,823 cells), so the netlist of route_sixth cannot be rebuilt exactly.
@@ -132,5 +149,7 @@ database over from earlier stages, and its global route left antenna and
 timing repair out. Since commit 5d0c14a the defaults carry an overflowing
 global route on to detailed routing and repair antennas there; route_eighth
 ran those stages with the same settings, each from the database of the stage
-before, but
-`make signoff` has not yet run from a clean checkout to its end.
+before. From an empty build folder, `make route` rebuilt that database
+exactly (runs/route_rebuild.rst), and `make signoff` then ran into the ECO
+stage's detailed routing, but `make signoff` has not yet run from a clean
+checkout to its end.
