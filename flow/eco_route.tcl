@@ -1,4 +1,4 @@
-# Detailed routing after the ECO stage: the nets that it changed, then rounds of antenna repair on the
+# Detailed routing after the ECO stage: the whole block on its guides, then rounds of antenna repair on the
 # detailed routes. In the ECO session itself the router refused the guides of the overflowing incremental
 # route (DRT-0352), so this runs in a session of its own.
 source flow/open.tcl
@@ -51,6 +51,23 @@ foreach net [$block getNets] {
     incr replaced
 }
 puts "eco_route: guides of $replaced nets replaced by their boxes"
+
+# The whole block is routed again on its guides. With only the changed nets unrouted, the detailed router
+# was still at 1,600 to 3,000 markers an iteration when the run had to stop (runs/eco_stage.rst), while
+# the full route of the same guides ended without a marker in 12 iterations and 34 minutes
+# (runs/route_eighth.rst). A net without guides keeps its wires, and the count is printed.
+set cleared 0
+set kept 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+    if {[llength [$net getGuides]] == 0} {
+        incr kept
+        continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+}
+puts "eco_route: wires of $cleared nets removed for routing again, $kept nets without guides keep theirs"
 
 detailed_route -output_drc $build/reports/6_eco_route_drc.rpt -verbose 1
 for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {

@@ -8,10 +8,12 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 detailed_route -output_drc $build/reports/6_route_drc.rpt -verbose 1
 
-# Antenna repair on the detailed routes, then detailed routing of the changed nets. On the global routes
-# a round of repair routed the changed nets again through the overflowing GCells and had not ended after an
-# hour. ROUTE_DRT_ANTENNA_ITERATIONS sets the rounds here (default 2, 0 leaves it out).
-set antenna_rounds [expr {[info exists ::env(ROUTE_DRT_ANTENNA_ITERATIONS)] ? $::env(ROUTE_DRT_ANTENNA_ITERATIONS) : 2}]
+# Antenna repair on the detailed routes, then detailed routing again. On the global routes a round of repair
+# routed the changed nets again through the overflowing GCells and had not ended after an hour. Each round
+# here routes the whole block again (about 40 minutes), and the ECO stage routes the whole block once more
+# after its repair and repairs antennas there (flow/eco_route.tcl), so by default no round runs here.
+# ROUTE_DRT_ANTENNA_ITERATIONS sets the rounds (default 0).
+set antenna_rounds [expr {[info exists ::env(ROUTE_DRT_ANTENNA_ITERATIONS)] ? $::env(ROUTE_DRT_ANTENNA_ITERATIONS) : 0}]
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
     if {![repair_antennas -ratio_margin 30]} break
     detailed_route -output_drc $build/reports/6_route_drc.rpt -verbose 1
