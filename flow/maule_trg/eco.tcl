@@ -106,6 +106,12 @@ global_route -start_incremental -allow_congestion
 # 1. Shift-mode hold: a delay cell on the pin of each endpoint that flow/eco_analysis.tcl found
 set padded 0
 dict for {name slack} $eco_shift {
+    # An output port's hold is left as it is and printed: the pad would stand between the port's buffer
+    # and the pin, which the sign-off's electrical check wants driven by a buffer.
+    if {[get_ports -quiet $name] ne ""} {
+        puts [format "eco: output port %s left with %.3f ns of shift-mode hold slack" $name $slack]
+        continue
+    }
     set iterm [db_pin $name]
     set net [$iterm getNet]
     set output [add_buffer eco_hold_pad$padded $eco_shift_hold_cell [location_of [$iterm getInst]] $net SIGNAL]
