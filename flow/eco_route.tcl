@@ -69,12 +69,32 @@ foreach net [$block getNets] {
 }
 puts "eco_route: wires of $cleared nets removed for routing again, $kept nets without guides keep theirs"
 
-detailed_route -output_drc $build/reports/6_eco_route_drc.rpt -verbose 1
-for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
+# Detailed routing of the whole block after the ECO stops after at most this many iterations. The main route
+# ends clean in 12. After the ECO of route_ninth the markers fell from 66,983 to 2,976 in 10 iterations and
+# then by about 3% an iteration, about 2 minutes each (runs/eco_full_route.rst).
+set eco_route_iterations 20
+# The router stops after that, and its markers stay in the report and go to the
+# sign-off's routing and DRC checks as misses. Antenna rounds run only on a route without markers, since each
+# routes the whole block again.
+proc eco_detailed_route {} {
+    global build eco_route_iterations
+    detailed_route -output_drc $build/reports/6_eco_route_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
+    set count 0
+    set handle [open $build/reports/6_eco_route_drc.rpt]
+    while {[gets $handle line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} { incr count }
+    }
+    close $handle
+    puts "eco_route: $count markers after detailed routing"
+    return $count
+}
+set markers [eco_detailed_route]
+for {set round 1} {$round <= $eco_antenna_rounds && $markers == 0} {incr round} {
     if {![repair_antennas -ratio_margin 30]} break
-    detailed_route -output_drc $build/reports/6_eco_route_drc.rpt -verbose 1
+    set markers [eco_detailed_route]
     puts "eco_route: antenna round $round done"
 }
+if {$markers > 0} { puts "eco_route: antenna repair left out, since the route has $markers markers" }
 check_antennas -report_file $build/reports/6_eco_antenna.rpt
 
 estimate_parasitics -global_routing

@@ -38,6 +38,8 @@ the last whole sign-off run and is written by ``signoff run --record``.
    signoff_antenna_  whole sign-off   -0.305     -0.305     met        -0.046     253       0        2.66 mm2, 53%
    route_rebuild_    6_route          -0.433     -1.089     0.079      -0.062     253       0        not measured
    eco_stage_        ECO, global      -6.566     -344.8     0.166      -0.021     not read  not run  not measured
+   route_ninth_      6_route          -2.766     -13.055    -0.178     -0.097     253       0        not measured
+   eco_full_route_   ECO, global      -15.370    -654.6     0.170      -0.017     not read  2,318    not measured
    ================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
@@ -62,3 +64,5 @@ the last whole sign-off run and is written by ``signoff run --record``.
 .. _signoff_antenna: signoff_antenna.rst
 .. _route_rebuild: route_rebuild.rst
 .. _eco_stage: eco_stage.rst
+.. _route_ninth: route_ninth.rst
+.. _eco_full_route: eco_full_route.rst
