@@ -39,6 +39,7 @@ the last whole sign-off run and is written by ``signoff run --record``.
    route_rebuild_    6_route          -0.433     -1.089     0.079      -0.062     253       0        not measured
    eco_stage_        ECO, global      -6.566     -344.8     0.166      -0.021     not read  not run  not measured
    route_ninth_      6_route          -2.766     -13.055    -0.178     -0.097     253       0        not measured
+   cts_gaps_         6_route          -1.132     -9.249     0.238      0.052      213       0        not measured
    eco_full_route_   ECO, global      -15.370    -654.6     0.170      -0.017     not read  2,318    not measured
    ================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
@@ -66,3 +67,4 @@ the last whole sign-off run and is written by ``signoff run --record``.
 .. _eco_stage: eco_stage.rst
 .. _route_ninth: route_ninth.rst
 .. _eco_full_route: eco_full_route.rst
+.. _cts_gaps: cts_gaps.rst

@@ -63,3 +63,6 @@ The build of route_eighth with antenna rounds routed the whole block again
 after each round, and there the same tree gave 4.344 ns at most
 (runs/lane_table_eighth_antenna.rst): the detour depends on the router's
 luck, and the tree does not guard against it.
+A trial that led the south and north arms through the SRAM gaps
+(runs/cts_gaps.rst) showed that the detours come from the global router's
+guides and move to other long tree nets when the tree changes.
