@@ -40,6 +40,7 @@ the last whole sign-off run and is written by ``signoff run --record``.
    eco_stage_        ECO, global      -6.566     -344.8     0.166      -0.021     not read  not run  not measured
    route_ninth_      6_route          -2.766     -13.055    -0.178     -0.097     253       0        not measured
    cts_gaps_         6_route          -1.132     -9.249     0.238      0.052      213       0        not measured
+   route_boxes_      detailed route   not run    not run    not run    not run    253       96       not measured
    eco_full_route_   ECO, global      -15.370    -654.6     0.170      -0.017     not read  2,318    not measured
    ================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
@@ -68,3 +69,4 @@ the last whole sign-off run and is written by ``signoff run --record``.
 .. _route_ninth: route_ninth.rst
 .. _eco_full_route: eco_full_route.rst
 .. _cts_gaps: cts_gaps.rst
+.. _route_boxes: route_boxes.rst
