@@ -18,67 +18,70 @@ recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run
-(runs/signoff_antenna.rst) ran in both modes at every corner on run
-route_eighth, built with the defaults of commit 5d0c14a, which repair
-antennas in two rounds on the detailed routes. It ends in SIGNOFF OPEN: 25
-checks pass, and antenna, slack, clocks and electrical fail and are listed
-in [signoff/pending](signoff/pending). A run just before it, on a build of
-the same global route without antenna repair, is recorded in
-runs/signoff_eighth.rst.
+The design is **not signed off**. Two whole sign-off runs matter now:
 
-Since then (runs/route_rebuild.rst, runs/eco_stage.rst): the flow's stages
-rebuilt route_eighth's database from an empty build folder with every
-figure equal, through detailed routing; and an ECO stage on the routed
-database, part of `make signoff`, ran its extraction, analyses and repair on
-that build, but its detailed routing had not ended when the work landed, so
-none of the open items below has a new sign-off figure. The figures and the
-pending list still come from signoff_antenna.
+* The last one (runs/signoff_eco.rst) is the first run of `make signoff`
+  from an empty build folder to its end, with the flow of commit 3b38fd3:
+  the main route without antenna rounds, then the ECO stage, which routes
+  the whole block again and stops its detailed routing after 20 iterations.
+  It ends in **SIGNOFF FAIL**: 21 checks pass; routing, DRC, LVS and record
+  fail, and antenna, slack, clocks and electrical are open. Its misses are
+  in [signoff/pending](signoff/pending). The ECO's route ended with 2,134
+  markers, most of them ECO wires over SRAMs, where the stage's box guides
+  let the router go, so this database is worse than the one below in every
+  check.
+* The best so far is signoff_antenna (runs/signoff_antenna.rst), on
+  route_eighth with two antenna rounds in the main route and no ECO (commit
+  5d0c14a): SIGNOFF OPEN, 25 passed, with setup -0.305 ns, shift-mode hold
+  -0.046 ns, 70 antenna nets, 1,395 slew misses and the clk_core port skew
+  open. The present defaults do not rebuild it: they leave the main route's
+  antenna rounds to the ECO stage, which does not yet end clean.
 
-Closed on that database: DRC, LVS, static IR drop, power, routing (no
-marker from the router's checker), placement, macros, the power grid,
-parasitics, corners, the constraint checks and every logic check (size,
-structure, equivalence, gate-level simulation, crossings, RTL), with the
-testbench, coverage and mutants. Recovery, AHB output hold, hold in the
-function mode, and the port skew of hclk, the four lanes and scan_clk pass
-as well. The scan shift simulation passes on all 16 chains of the final
-netlist, and the lane table meets every lane item at ss and ff
-(runs/lane_table_eighth_antenna.rst).
+Found this time (runs/route_ninth.rst, runs/cts_gaps.rst): the clk_core
+tree's late groups come from the global router's detours on its long nets.
+One arm of 711 um was routed over 2,982 um round SRAM row A, which made 800
+registers 1.0 ns late and caused the shift-mode hold misses in the
+prefilters. A tree whose south and north arms pass through the SRAM gaps
+removed that detour, but the router then sent the longer trunk and another
+arm round, and every register came later, so it was not taken; box guides
+for the clock nets (runs/route_boxes.rst) stopped the detailed router. The
+fix has to come at global route.
 
-Open there:
+Closed in signoff_eco as in signoff_antenna: placement, macros, the power
+grid, parasitics, corners, the constraint checks, IR drop, power and every
+logic check (size, structure, equivalence, gate-level simulation, crossings,
+RTL), with the testbench, coverage and mutants. The scan shift simulation
+passes on all 16 chains and the four-state simulation passes. Every lane
+item of the lane table is met at ss and ff (runs/lane_table_ninth_eco.rst).
 
-* antenna: 70 nets, after two rounds of repair that began at 2,217.
-* slack: setup -0.305 ns at ss on one endpoint (a fit_delay register);
-  hold -0.046 ns in shift at ff on 19 endpoints.
-* electrical: 1,395 slew misses at ss (worst 3.0 ns) and 27 capacitance
-  misses, the SRAMs' dout1 pins among them.
-* clocks: clk_core port skew 0.580 ns at ss (0.5 allowed), and clock slew
-  296.0 ps at tt on 300 pins (150 allowed). The lane table gives clk_core
-  4.344 ns insertion and 1.348 ns skew at ss, against 3.5 and 0.6.
-* global route: 253 overflows in 93 GCells, cleared by the detailed router.
+Open in signoff_eco:
 
-What changed since route_sixth (runs/route_eighth.rst): the AHB slave's
-registers are seeded beside the AHB pins for global placement, which keeps
-its read cone in the east strip (commit d37179b), and the clock muxes stand
-at their pins with buffered drives, gate feeds and delay levels from
-measured leads (commit d4c900a). Setup at ss went from -11.327 ns on 521
-endpoints to -0.305 ns on 1 (-3.606 ns on 8 in the build without antenna
-repair).
-Antenna repair moved to the detailed routes (commit 5d0c14a), since a round
-on the overflowing global route had not ended in an hour; on the detailed
-routes each round restarts the detailed router, about 40 minutes.
+* routing, DRC, LVS: 2,213 rule violations and 141 shorts, spacing misses
+  in DRC, and 6,842 wires touching SRAM met1 in LVS, all from the ECO's
+  unfinished route.
+* antenna: 1,330 nets, since antenna repair runs only on a clean route.
+* slack: setup -6.711 ns at ss on 188 endpoints; shift-mode hold -0.702 ns
+  at ss on 69.
+* electrical: 1,443 slew and 313 capacitance misses at ss.
+* clocks: clk_core port skew 0.940 ns at ss; 15 clock pins over 150 ps at
+  tt (300 in signoff_antenna). The lane table gives clk_core 4.972 ns
+  insertion and 1.853 ns skew at ss, against 3.5 and 0.6.
+* record: the figures differ from runs/signoff.csv, which keeps
+  signoff_antenna's.
+* global route: 253 overflows, cleared by the detailed router.
 
-An ECO stage on the routed database (`make eco`, part of `make signoff`)
-extracts parasitics at ss, tt and ff with the kit's OpenRCX rules, lists the
-shift-mode hold endpoints and the clock leaf buffers over the clock slew
-limit at tt (each analysis in a session of its own), and then pads those
-endpoints with delay cells, splits those leaves, moves port registers that
-come more than 0.40 ns after their clock's mean onto a buffer of their own,
-and repairs slew, capacitance, long wires, setup and hold on the extracted
-parasitics. Unchanged cells are locked while the new ones are legalised, the
-changed nets are routed again, globally and then in detail, and antennas get
-two more rounds of repair. An earlier, manual timing ECO was tried once, on
-route_sixth (runs/eco_timing.rst).
+The ECO stage (`make eco`, part of `make signoff`) extracts parasitics at
+ss, tt and ff with the kit's OpenRCX rules, lists the shift-mode hold
+endpoints and the clock leaf buffers over the clock slew limit at tt (each
+analysis in a session of its own), and then pads those endpoints with delay
+cells, splits those leaves, moves port registers that come more than
+0.40 ns after their clock's mean onto a buffer of their own, and repairs
+slew, capacitance, long wires, setup and hold on the extracted parasitics,
+with unchanged cells locked while new ones are legalised. It then removes
+every wire and routes the whole block again on its guides: routing only the
+changed nets had not converged (runs/eco_stage.rst), and the full route
+stalls at about 2,000 markers (runs/eco_full_route.rst). Next: no guide
+over a macro, and fewer changes where the routes are full.
 
 Synthesis of unchanged RTL was not repeatable (two runs gave 63,750 and
 63,823 cells), so the netlist of route_sixth cannot be rebuilt exactly.
@@ -94,8 +97,9 @@ goal from here on. Any later RTL change needs a reason from a report, a
 review or a failing test.
 
 Each figure below names the run and the commit that produced it. The status
-above describes the flow as of commit 5d0c14a, and the last whole sign-off
-run is signoff_antenna, on route_eighth.
+above describes the flow as of commit 3b38fd3; the last whole sign-off run is
+signoff_eco, on route_ninth after the ECO stage, and the best is
+signoff_antenna, on route_eighth.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -108,14 +112,14 @@ run is signoff_antenna, on route_eighth.
 | SRAM area | at least 1,907,000 um2 | 1,907,125 um2 | runs/place_third.rst, 8b84243 |
 | starting utilization, outline | 48%, 2:1 | 47.95%, core 3158 x 1580 um, die 5,042,417 um2 | runs/synth_repeatable.rst, e53bc74; runs/signoff_antenna.rst, 5d0c14a |
 | setup at ss after the tree | 0 | +0.036 ns (placement parasitics); +0.255 ns in route_eighth | runs/route_sixth.rst, 0eddf2e; runs/route_eighth.rst, d4c900a |
-| setup and hold, routed, every mode and corner | 0 | setup -0.305 ns at ss, hold -0.046 ns in shift (missed) | runs/signoff_antenna.rst, 5d0c14a |
-| lane clocks at ss and ff, routed | insertion 3.0 ns, capture skew 0.5 ns, pin setup and hold met | met on every lane; lane 0 2.707 ns, skew 0.215 ns, hold +0.336 ns at ss | runs/lane_table_eighth_antenna.rst, 5d0c14a |
-| clk_core tree at ss, routed | insertion 3.5 ns, skew 0.6 ns | 4.344 ns, skew 1.348 ns (missed) | runs/lane_table_eighth_antenna.rst, 5d0c14a |
+| setup and hold, routed, every mode and corner | 0 | setup -6.711 ns at ss, hold -0.702 ns in shift at ss (missed); best: setup -0.305 ns, hold -0.046 ns | runs/signoff_eco.rst, 3b38fd3; runs/signoff_antenna.rst, 5d0c14a |
+| lane clocks at ss and ff, routed | insertion 3.0 ns, capture skew 0.5 ns, pin setup and hold met | met on every lane; lane 0 2.889 ns, skew 0.421 ns, hold +0.273 ns at ss | runs/lane_table_ninth_eco.rst, 3b38fd3 |
+| clk_core tree at ss, routed | insertion 3.5 ns, skew 0.6 ns | 4.972 ns, skew 1.853 ns (missed); 4.344 ns, 1.348 ns in signoff_antenna | runs/lane_table_ninth_eco.rst, 3b38fd3; runs/lane_table_eighth_antenna.rst, 5d0c14a |
 | global-route overflow | 0 | 209, cleared by the detailed router (missed); 253 in route_eighth, cleared by the detailed router (missed) | runs/route_sixth.rst, 3f25e3d; runs/route_eighth.rst, 5d0c14a |
-| detailed-route markers, DRC, LVS | clean | clean | runs/signoff_antenna.rst, 5d0c14a |
-| antenna | clean | 70 nets (missed) | runs/signoff_antenna.rst, 5d0c14a |
+| detailed-route markers, DRC, LVS | clean | 2,134 markers after the ECO, DRC and LVS failed (missed); clean in signoff_antenna | runs/signoff_eco.rst, 3b38fd3; runs/signoff_antenna.rst, 5d0c14a |
+| antenna | clean | 1,330 nets, no repair after the ECO (missed); 70 in signoff_antenna | runs/signoff_eco.rst, 3b38fd3; runs/signoff_antenna.rst, 5d0c14a |
 | static IR drop | 3% | 0.35% (6.39 mV) | runs/signoff_antenna.rst, 5d0c14a |
-| power | reported | 151.6 mW | runs/signoff_antenna.rst, 5d0c14a |
+| power | reported | 152.76 mW; 151.6 mW in signoff_antenna | runs/signoff_eco.rst, 3b38fd3; runs/signoff_antenna.rst, 5d0c14a |
 
 The layout above comes from run route_eighth (commit 5d0c14a) after routing
 and fill, from its build without antenna repair.
@@ -143,13 +147,10 @@ included. It ends with a line `N passed, N failed`.
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
 whole sign-off with the project's own checks (the four-state simulation, the
 scan shift simulation and the per-lane table). `make views` writes the
-hand-off views. Both stages ran on the database of route_sixth, by their
-commands rather than from a clean checkout: that run carried its placed
-database over from earlier stages, and its global route left antenna and
-timing repair out. Since commit 5d0c14a the defaults carry an overflowing
-global route on to detailed routing and repair antennas there; route_eighth
-ran those stages with the same settings, each from the database of the stage
-before. From an empty build folder, `make route` rebuilt that database
-exactly (runs/route_rebuild.rst), and `make signoff` then ran into the ECO
-stage's detailed routing, but `make signoff` has not yet run from a clean
-checkout to its end.
+hand-off views. `make signoff` ran from an empty build folder to its end
+with the flow of commit 3b38fd3, at 8 threads, in 4 hours 52 minutes
+(runs/signoff_eco.rst; the build was started by `make route` on commit
+7b448c3, and `make signoff` was restarted twice on the fixes of commits
+e94a0e7 and 3b38fd3, each time from the stage that changed). It returns a
+failure, since the sign-off and the lane table fail. `make views` last ran
+on the database of route_sixth, by its command, not on this build.
