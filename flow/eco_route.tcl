@@ -19,6 +19,13 @@ set tech [ord::get_db_tech]
 set grid_step 6900
 set layers {li1 met1 met2 met3 met4}
 set replaced 0
+set kept_guides 0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
     set guides [$net getGuides]
@@ -38,6 +45,17 @@ foreach net [$block getNets] {
     set die [$block getDieArea]
     set x1 [expr {min($x1, [$die xMax])}]
     set y1 [expr {min($y1, [$die yMax])}]
+    # A box over an SRAM let the router lay 1,871 wires over the macro's own met1 to met4 (runs/signoff_eco.rst),
+    # so such a net keeps its global router's guides.
+    set over_macro 0
+    foreach macro $macro_boxes {
+        lassign $macro mx0 my0 mx1 my1
+        if {$x0 < $mx1 && $mx0 < $x1 && $y0 < $my1 && $my0 < $y1} { set over_macro 1; break }
+    }
+    if {$over_macro} {
+        incr kept_guides
+        continue
+    }
     $net clearGuides
     set rect [odb::Rect]
     $rect init $x0 $y0 $x1 $y1
@@ -50,7 +68,7 @@ foreach net [$block getNets] {
     }
     incr replaced
 }
-puts "eco_route: guides of $replaced nets replaced by their boxes"
+puts "eco_route: guides of $replaced nets replaced by their boxes, $kept_guides kept since their box covers an SRAM"
 
 # The whole block is routed again on its guides. With only the changed nets unrouted, the detailed router
 # was still at 1,600 to 3,000 markers an iteration when the run had to stop (runs/eco_stage.rst), while

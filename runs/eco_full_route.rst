@@ -59,3 +59,23 @@ flow/eco_route.tcl now bounds the detailed routing after the ECO at 20
 iterations and runs the antenna rounds only on a route without markers, so
 that ``make signoff`` always runs to its end and the markers go to the
 sign-off's routing and DRC checks as misses.
+
+Guides kept where the box covers an SRAM
+----------------------------------------
+
+The sign-off of this route (runs/signoff_eco.rst) showed most of its
+markers to be ECO wires over SRAMs, which the box guides allowed. Since the
+commit after it, flow/eco_route.tcl keeps the global router's guides for a
+net whose box would cover an SRAM. On the same ECO database (the run was
+started at 21:47 and was still routing when this was written, so its end,
+its markers after 20 iterations and its timing are not known)::
+
+   eco_route: guides of 282 nets replaced by their boxes, 89 kept since their box covers an SRAM
+
+and the markers of its first eight iterations, against the run above::
+
+   kept guides  57674, 31543, 28042, 9352, 2667, 1243, 882, 647
+   run above    66983, 40814, 37545, 16819, 7116, 4576, 3806, 3546
+
+so the ECO route now falls nearly as the main route did (51,280, 27,020,
+25,865, 7,854, 1,988, 763, 282, 141). No sign-off has run on it.
