@@ -80,8 +80,11 @@ slew, capacitance, long wires, setup and hold on the extracted parasitics,
 with unchanged cells locked while new ones are legalised. It then removes
 every wire and routes the whole block again on its guides: routing only the
 changed nets had not converged (runs/eco_stage.rst), and the full route
-stalls at about 2,000 markers (runs/eco_full_route.rst). Next: no guide
-over a macro, and fewer changes where the routes are full.
+stalled at about 2,000 markers (runs/eco_full_route.rst), most of them
+wires over SRAMs that the stage's box guides allowed. Since commit e5bb1af a
+net whose box would cover an SRAM keeps its global guides; on the same ECO
+database the route then fell to 647 markers by its eighth iteration, as the
+main route falls, but its end and a sign-off on it were not reached.
 
 Synthesis of unchanged RTL was not repeatable (two runs gave 63,750 and
 63,823 cells), so the netlist of route_sixth cannot be rebuilt exactly.
@@ -97,7 +100,8 @@ goal from here on. Any later RTL change needs a reason from a report, a
 review or a failing test.
 
 Each figure below names the run and the commit that produced it. The status
-above describes the flow as of commit 3b38fd3; the last whole sign-off run is
+above describes the flow as of commit 3b38fd3 (and e5bb1af for the ECO's
+guides over SRAMs); the last whole sign-off run is
 signoff_eco, on route_ninth after the ECO stage, and the best is
 signoff_antenna, on route_eighth.
 
