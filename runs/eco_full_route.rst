@@ -66,16 +66,24 @@ Guides kept where the box covers an SRAM
 The sign-off of this route (runs/signoff_eco.rst) showed most of its
 markers to be ECO wires over SRAMs, which the box guides allowed. Since the
 commit after it, flow/eco_route.tcl keeps the global router's guides for a
-net whose box would cover an SRAM. On the same ECO database (the run was
-started at 21:47 and was still routing when this was written, so its end,
-its markers after 20 iterations and its timing are not known)::
+net whose box would cover an SRAM. On the same ECO database (``make eco``, started at 21:47, routing ended
+at 22:34)::
 
    eco_route: guides of 282 nets replaced by their boxes, 89 kept since their box covers an SRAM
 
-and the markers of its first eight iterations, against the run above::
+and the markers by iteration, against the run above::
 
-   kept guides  57674, 31543, 28042, 9352, 2667, 1243, 882, 647
-   run above    66983, 40814, 37545, 16819, 7116, 4576, 3806, 3546
+   kept guides  57674, 31543, 28042, 9352, 2667, 1243, 882, 647, 553, 475,
+                356, 303, 237, 222, 220, 206, 203, 311, 263, 255, 202
+   run above    66983, 40814, 37545, 16819, 7116, 4576, 3806, 3546, 3299,
+                2976, 2779, 2586, 2522, 2463, 2379
 
-so the ECO route now falls nearly as the main route did (51,280, 27,020,
-25,865, 7,854, 1,988, 763, 282, 141). No sign-off has run on it.
+   eco_route: 202 markers after detailed routing
+   eco_route: antenna repair left out, since the route has 202 markers
+
+The last iteration's markers were 185 shorts (met1 64, met2 36, met3 70,
+met4 15) and 17 spacing misses on met3 and met4. The route falls as the
+main route did for eight iterations (51,280, 27,020, 25,865, 7,854, 1,988,
+763, 282, 141) but then stalls at about 200 instead of reaching 0, so the
+ECO still adds more than the crowded GCells hold. No sign-off has run on
+this route, and its slack was not read.

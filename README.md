@@ -83,8 +83,8 @@ changed nets had not converged (runs/eco_stage.rst), and the full route
 stalled at about 2,000 markers (runs/eco_full_route.rst), most of them
 wires over SRAMs that the stage's box guides allowed. Since commit e5bb1af a
 net whose box would cover an SRAM keeps its global guides; on the same ECO
-database the route then fell to 647 markers by its eighth iteration, as the
-main route falls, but its end and a sign-off on it were not reached.
+database the route then ended at its bound with 202 markers (2,134 before),
+so antenna repair was still left out; no sign-off ran on it.
 
 Synthesis of unchanged RTL was not repeatable (two runs gave 63,750 and
 63,823 cells), so the netlist of route_sixth cannot be rebuilt exactly.
