@@ -101,13 +101,21 @@ $(BUILD)/5_hold.odb: $(HASH)/hold
 global: $(BUILD)/6_global.odb
 route: $(BUILD)/6_route.odb
 
-$(HASH)/global: $(BUILD)/5_hold.odb flow/global_route.tcl $(CONSTRAINTS) $(OPENROAD_SCRIPTS) FORCE
+$(HASH)/global: $(BUILD)/5_hold.odb flow/global_route.tcl flow/global_route_setup.tcl $(CONSTRAINTS) $(OPENROAD_SCRIPTS) FORCE
 	@flow/hash.sh $@ $(filter-out FORCE,$^)
 
 $(BUILD)/6_global.odb: $(HASH)/global
 	$(call stage,flow/global_route.tcl,6_global)
 
-$(HASH)/route: $(BUILD)/6_global.odb flow/route.tcl $(CONSTRAINTS) $(OPENROAD_SCRIPTS) FORCE
+$(HASH)/detour_guides: $(BUILD)/6_global.odb flow/detour_guides.tcl flow/detour_guides_apply.tcl flow/global_route_setup.tcl \
+		$(OPENROAD_SCRIPTS) FORCE
+	@flow/hash.sh $@ $(filter-out FORCE,$^)
+
+$(BUILD)/detour_guides.txt: $(HASH)/detour_guides
+	$(call stage,flow/detour_guides.tcl,6_detour_guides)
+
+$(HASH)/route: $(BUILD)/6_global.odb $(BUILD)/detour_guides.txt flow/route.tcl flow/detour_guides_apply.tcl $(CONSTRAINTS) \
+		$(OPENROAD_SCRIPTS) FORCE
 	@flow/hash.sh $@ $(filter-out FORCE,$^)
 
 $(BUILD)/6_route.odb: $(HASH)/route
@@ -149,13 +157,17 @@ $(BUILD)/6_eco_route.odb: $(HASH)/eco_route
 	$(call stage,flow/eco_route.tcl,6_eco_route)
 
 # finish
+# The ECO stage does not yet end on a clean route (runs/signoff_eco.rst), so the finished block comes from
+# the main route unless ECO=1 is given.
+ECO ?= 0
+ROUTED := $(if $(filter 1,$(ECO)),6_eco_route.odb,6_route.odb)
 final gds: $(BUILD)/7_final.gds
 
-$(HASH)/final: $(BUILD)/6_eco_route.odb flow/finish.tcl flow/gds.py $(OPENROAD_SCRIPTS) FORCE
+$(HASH)/final: $(BUILD)/$(ROUTED) flow/finish.tcl flow/gds.py $(OPENROAD_SCRIPTS) FORCE
 	@flow/hash.sh $@ $(filter-out FORCE,$^)
 
 $(BUILD)/7_final.odb $(BUILD)/7_final.gds &: $(HASH)/final
-	$(call stage,flow/finish.tcl,7_final)
+	export FINAL_SOURCE=$(ROUTED) && $(call stage,flow/finish.tcl,7_final)
 	$(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOGS)/7_gds.log
 
 # CI: placement checks in both modes and early sign-off on the globally placed design. From a clean

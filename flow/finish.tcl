@@ -1,6 +1,10 @@
 # Filler cells, final database and DEF for the GDS
 source flow/open.tcl
-read_stage 6_eco_route.odb
+# FINAL_SOURCE names the routed database: 6_route.odb from the main route, or 6_eco_route.odb after the ECO.
+if {![info exists ::env(FINAL_SOURCE)] || $::env(FINAL_SOURCE) ni {6_route.odb 6_eco_route.odb}} {
+    error "finish: FINAL_SOURCE must be 6_route.odb or 6_eco_route.odb"
+}
+read_stage $::env(FINAL_SOURCE)
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect

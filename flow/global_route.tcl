@@ -10,13 +10,7 @@ set_dont_use $dont_use
 estimate_parasitics -placement
 report_corners 6_global_start
 
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-# Reserve part of the lower layers for pin access, which crowds them most in the bands beside the SRAMs.
-# Less on met2 and met4 (0.25 and 0.10) raised the overflow from 202 to 324.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.15
+source flow/global_route_setup.tcl
 # The route overflows in about 90 GCells, 40 of them at SRAM corners and read edges where a GCell has no
 # free track on the layer, and the detailed router has cleared such overflow before (runs/route_sixth.rst).
 # So the route goes on to detailed routing by default, and its overflow stays in the report and the run
@@ -32,7 +26,9 @@ if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
     # slew, and timing repair then stalled on 704 endpoints at -11.7 ns.
     estimate_parasitics -global_routing
     global_route -start_incremental {*}$route_options
-    repair_design
+    # On route_ninth's extracted routes 704 pins broke the 0.75 ns slew limit at ss, 587 of them by less than
+    # 0.15 ns, where the global routes' estimate had passed them: repair keeps a margin of 20%.
+    repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -repair_tns 100
     repair_timing -hold -hold_margin 0.05
     global_connect

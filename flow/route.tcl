@@ -5,15 +5,18 @@ set clock_tree_built 1
 read_constraints func
 free_test_controls
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+# Nets that the global route sent the long way round take the guides of flow/detour_guides.tcl.
+source flow/detour_guides_apply.tcl
+apply_detour_guides $build/detour_guides.txt
 
 detailed_route -output_drc $build/reports/6_route_drc.rpt -verbose 1
 
 # Antenna repair on the detailed routes, then detailed routing again. On the global routes a round of repair
 # routed the changed nets again through the overflowing GCells and had not ended after an hour. Each round
-# here routes the whole block again (about 40 minutes), and the ECO stage routes the whole block once more
-# after its repair and repairs antennas there (flow/eco_route.tcl), so by default no round runs here.
-# ROUTE_DRT_ANTENNA_ITERATIONS sets the rounds (default 0).
-set antenna_rounds [expr {[info exists ::env(ROUTE_DRT_ANTENNA_ITERATIONS)] ? $::env(ROUTE_DRT_ANTENNA_ITERATIONS) : 0}]
+# here routes the whole block again (about 40 minutes). Two rounds left 70 nets in signoff_antenna against
+# 1,394 without (runs/signoff_antenna.rst). ROUTE_DRT_ANTENNA_ITERATIONS sets the rounds (default 2); with
+# ECO=1 the ECO stage routes the whole block again and repairs antennas there, so 0 serves.
+set antenna_rounds [expr {[info exists ::env(ROUTE_DRT_ANTENNA_ITERATIONS)] ? $::env(ROUTE_DRT_ANTENNA_ITERATIONS) : 2}]
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
     if {![repair_antennas -ratio_margin 30]} break
     detailed_route -output_drc $build/reports/6_route_drc.rpt -verbose 1

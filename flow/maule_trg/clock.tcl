@@ -50,7 +50,7 @@ puts "clock: clk_core has [llength $sinks] sinks, [llength $test_inputs] mux tes
 # Core tree. The tree builder splits in two at every level, and at ss each clkbuf_16 costs 0.35 to 0.5 ns,
 # so its tree from the east pin reached 4.5 ns. This one is five buffers deep from the pin to every register:
 # a root at the pin, a buffer for each half on the trunk from the pin to the sinks' centroid, then half,
-# branch and leaf buffers of about 26 flops.
+# branch and leaf buffers of about 20 flops.
 proc centroid {points} {
     set sum_x 0.0
     set sum_y 0.0
@@ -147,7 +147,9 @@ proc move_sinks {group net} {
     }
 }
 
-set flops_per_leaf 26
+# With 26 flops a leaf, 39 leaves drove their flops' clock pins at 0.136 to 0.193 ns at tt on route_ninth's
+# extracted routes (flow/eco_analysis.tcl), and the sign-off allows 0.15 ns: leaves now take 20.
+set flops_per_leaf 20
 set leaves_per_branch 8
 set branches_per_half 4
 set branch_span 600.0
