@@ -27,8 +27,9 @@ if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
     estimate_parasitics -global_routing
     global_route -start_incremental {*}$route_options
     # On route_ninth's extracted routes 704 pins broke the 0.75 ns slew limit at ss, 587 of them by less than
-    # 0.15 ns, where the global routes' estimate had passed them: repair keeps a margin of 20%.
-    repair_design -slew_margin 20 -cap_margin 10
+    # 0.15 ns. With -slew_margin 20 -cap_margin 10 here, repair_design had not ended after 50 minutes on the
+    # clocked database of commit 99a455e, where plain repair took a few minutes (runs/detour_guides.rst).
+    repair_design
     repair_timing -setup -repair_tns 100
     repair_timing -hold -hold_margin 0.05
     global_connect
