@@ -43,6 +43,7 @@ the last whole sign-off run and is written by ``signoff run --record``.
    route_boxes_      detailed route   not run    not run    not run    not run    253       96       not measured
    eco_full_route_   ECO, global      -15.370    -654.6     0.170      -0.017     not read  2,318    not measured
    signoff_eco_      whole sign-off   -6.711     -203.5     -0.702     -0.344     253       2,134    2.63 mm2, 53%
+   detour_guides_    6_route          -0.458     -4.113     0.320      0.103      253       0        not measured
    ================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
@@ -72,3 +73,4 @@ the last whole sign-off run and is written by ``signoff run --record``.
 .. _cts_gaps: cts_gaps.rst
 .. _route_boxes: route_boxes.rst
 .. _signoff_eco: signoff_eco.rst
+.. _detour_guides: detour_guides.rst
