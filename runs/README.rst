@@ -44,6 +44,8 @@ the last whole sign-off run and is written by ``signoff run --record``.
    eco_full_route_   ECO, global      -15.370    -654.6     0.170      -0.017     not read  2,318    not measured
    signoff_eco_      whole sign-off   -6.711     -203.5     -0.702     -0.344     253       2,134    2.63 mm2, 53%
    detour_guides_    6_route          -0.458     -4.113     0.320      0.103      253       0        not measured
+   route_tenth_      GDS              -0.196     -0.296     0.151      -0.028     291       0        not measured
+   signoff_tenth_    whole sign-off   0.258      0.000      -0.109     -0.078     291       0        not measured
    ================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
@@ -74,3 +76,5 @@ the last whole sign-off run and is written by ``signoff run --record``.
 .. _route_boxes: route_boxes.rst
 .. _signoff_eco: signoff_eco.rst
 .. _detour_guides: detour_guides.rst
+.. _route_tenth: route_tenth.rst
+.. _signoff_tenth: signoff_tenth.rst
