@@ -105,6 +105,16 @@ committed.
 Second run with the renewed pending list
 ----------------------------------------
 
-``signoff run signoff/maule_trg.toml --out build/signoff/rerun`` was started
-on the same database at 03:52 with the renewed list. Its verdict is not in
-this record yet.
+``signoff run signoff/maule_trg.toml --out build/signoff/rerun`` ran on the
+same database from 03:52 to 04:28 with the renewed list (its lane_table row
+then still held signoff_eco's figures; the sign-off does not read that row).
+Every figure equals the first run's, the record check passed against the
+runs/signoff.csv that the first run wrote, and the verdict is::
+
+   PASS  routing      6 of 6 items passed, 490 s
+   PASS  lvs          10 of 10 items passed, 1236 s
+   PASS  drc          3 of 3 items passed, 2082 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN maule_trg (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every miss is on signoff/pending; the design is not signed off.

@@ -59,8 +59,12 @@ ss (1.873 ns, 1.5 allowed) and 72 clock pins over 150 ps at tt, the worst
 on the lane 0 reset synchronizers' tree. The lane table meets every lane
 item and misses the clk_core tree's targets at ss (insertion 3.972 ns, skew
 0.992 ns, against 3.5 and 0.6; runs/lane_table_tenth.rst). The four-state
-simulation and the scan shift simulation (16 chains) pass. A second sign-off run on the same database with the renewed pending list
-was started; its verdict is not in this commit.
+simulation and the scan shift simulation (16 chains) pass.
+
+A second sign-off run on the same database with the renewed pending list
+ended in **SIGNOFF OPEN**, 25 passed (routing, DRC, LVS and record among
+them), open: antenna, slack, clocks and electrical. Every figure above is
+from that database; the design is not signed off.
 
 The last whole sign-off runs before this flow:
 
