@@ -3,7 +3,7 @@
 kind = "block"
 kit = "sky130hd"
 
-# Ceiling on synthesized cells: twice the planned 38,000
+# Planned size for the size check, which allows 1.5 times it: twice the first estimate of 38,000 cells
 cells = 76000
 
 [limits]
@@ -89,3 +89,9 @@ min = 100
 [[goal]]
 figure = "bench_latency_cycles"
 max = 48
+
+# RTL-freeze outline: 48% utilization of the synthesized cells and the ten SRAMs in a 2:1 rectangle,
+# die 3,168.94 by 1,591.20 um
+[[goal]]
+figure = "die_area_um2"
+max = 5042500
