@@ -193,7 +193,7 @@ FORCE:
 # ---------------------------------------------------------------------------
 # Verification, models and sign-off
 
-.PHONY: ci model cases bench mutants fourstate scan lane-table targets signoff views
+.PHONY: ci model cases bench mutants fourstate scan lane-table targets signoff views pictures
 
 # reference model and the committed cases
 model:
@@ -240,6 +240,14 @@ signoff: $(BUILD)/7_final.gds
 	tests/scan/run.sh --odb $(BUILD)/7_final.odb || status=1; \
 	$(LANE_TABLE) || status=1; \
 	exit $$status
+
+# layout, clock tree and congestion pictures of the routed block
+PICTURES := $(BUILD)/pictures
+pictures: $(BUILD)/6_route.odb
+	@mkdir -p $(PICTURES)
+	PICTURE_ODB=$(BUILD)/6_route.odb PICTURE_OUT=$(PICTURES)/shapes.txt $(OPENROAD) scripts/layout_shapes.tcl
+	for picture in layout clock; do $(PYTHON_EXE) scripts/layout_png.py $(PICTURES)/shapes.txt $(PICTURES)/$$picture.png $$picture || exit 1; done
+	$(PYTHON_EXE) scripts/layout_png.py $(PICTURES)/shapes.txt $(PICTURES)/congestion.png congestion $(BUILD)/reports/6_congestion.rpt
 
 # hand-off views, one corner per session
 views: $(BUILD)/7_final.odb $(BUILD)/7_final.gds

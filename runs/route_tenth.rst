@@ -49,8 +49,26 @@ The first round's route took 23 iterations and about 80 minutes, the second
 route_eighth (2,217 violations there). The route stage ran from 00:15 to
 03:22. After two rounds check_antennas still finds 66 nets (route_eighth: 70
 by the sign-off). The layout picture in the README comes from this run's
-final DEF.
+routed database.
 
 The flow's report on the global-route parasitics gives -0.196 ns of setup at
 ss, against -2.766 ns on route_ninth; the sign-off on this database is
 signoff_tenth (runs/signoff_tenth.rst).
+
+Pictures
+--------
+
+``make pictures`` draws the routed database without fill, taps and diodes.
+The clock tree (``route_tenth_clock.png``) shows the clk_core trunk in red,
+its branches in orange, every other clock net in blue and the clock buffers
+in black. The long blue net along the south edge and up the east side is
+the scan clock branch to the lane muxes.
+
+.. image:: route_tenth_clock.png
+
+The congestion map (``route_tenth_congestion.png``) marks in red the GCells
+that the global router's congestion report lists as overflowing: along the
+read edges of SRAM row A facing the centre band, at the south edge of the
+east SRAM of that row, and at the clk_core pin on the east edge.
+
+.. image:: route_tenth_congestion.png

@@ -8,7 +8,7 @@ and sends a 16-bit trigger primitive. Ten 256x32 SRAMs hold the ring buffer
 that waits for the fit. The block is one flat level, `maule_trg`, with
 `N_HYP = 2` hypotheses.
 
-![Layout of run route_tenth after routing and fill: SRAM rows A (south) and B (north) with 110 um gaps, the centre band between them, the south and north bands, and the east strip](runs/layout.png)
+![Layout of run route_tenth without fill: SRAM rows A (south) and B (north) in grey, logic in light blue, flip-flops in blue, the clk_core trunk in red and its branches in orange, and the lanes with their clock trees along the south edge](runs/layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
@@ -135,8 +135,8 @@ whole run is signoff_tenth, on route_tenth (commit 068d7f5).
 | static IR drop | 3% | 0.36% (6.43 mV) | runs/signoff_tenth.rst, 068d7f5 |
 | power | reported | 152.95 mW | runs/signoff_tenth.rst, 068d7f5 |
 
-The layout above comes from run route_tenth (commit 068d7f5) after routing,
-antenna repair and fill.
+The layout above comes from run route_tenth (commit 068d7f5) after routing
+and antenna repair, drawn by `make pictures` without fill, taps and diodes.
 
 ## Tools
 
