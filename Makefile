@@ -193,7 +193,7 @@ FORCE:
 # ---------------------------------------------------------------------------
 # Verification, models and sign-off
 
-.PHONY: ci model cases bench mutants fourstate scan lane-table targets signoff views pictures
+.PHONY: ci model cases bench mutants fourstate scan lane-table sustained targets signoff views pictures
 
 # reference model and the committed cases
 model:
@@ -225,6 +225,10 @@ LANE_TABLE := CHECK_ODB=$(BUILD)/7_final.odb CHECK_OUT=build/checks \
 lane-table: $(BUILD)/7_final.odb
 	$(LANE_TABLE)
 
+# sustained workload on RTL and on the routed netlist: throughput and latency
+sustained: $(BUILD)/7_final.odb
+	scripts/sustained.sh both --netlist $(BUILD)/7_final.v
+
 targets: $(BUILD)/4_gplace.odb
 	TARGET_ODB=$(BUILD)/4_gplace.odb $(OPENROAD) scripts/check_targets.tcl
 
@@ -239,6 +243,7 @@ signoff: $(BUILD)/7_final.gds
 	tests/fourstate/run.sh || status=1; \
 	tests/scan/run.sh --odb $(BUILD)/7_final.odb || status=1; \
 	$(LANE_TABLE) || status=1; \
+	scripts/sustained.sh both --netlist $(BUILD)/7_final.v || status=1; \
 	exit $$status
 
 # layout, clock tree and congestion pictures of the routed block

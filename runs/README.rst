@@ -78,3 +78,8 @@ the last whole sign-off run and is written by ``signoff run --record``.
 .. _detour_guides: detour_guides.rst
 .. _route_tenth: route_tenth.rst
 .. _signoff_tenth: signoff_tenth.rst
+
+The project's own checks on a run have records of their own:
+lane_table_tenth.rst (the lane table of route_tenth) and sustained_tenth.rst
+(the sustained workload on RTL and on route_tenth's routed netlist, written
+by ``make sustained``).

@@ -115,8 +115,8 @@ whole run is signoff_tenth, on route_tenth (commit 068d7f5).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, sustained run | 100% | 100% | runs/signoff_tenth.rst, 068d7f5 |
-| latency, lane pin to primitive | at most 48 cycles | 24 cycles | runs/signoff_tenth.rst, 068d7f5 |
+| throughput, sustained run | 100% | 100% on RTL and on route_tenth's routed netlist | runs/sustained_tenth.rst, 068d7f5 |
+| latency, lane pin to primitive | at most 48 cycles | 24 cycles on RTL and on route_tenth's routed netlist | runs/sustained_tenth.rst, 068d7f5 |
 | bench runs | all pass | 12 of 12 | runs/signoff_tenth.rst (bench check, 20 of 20 items), 068d7f5 |
 | line and branch coverage | 90% each | 99.1% and 99.0% | `make mutants`, f4e7f7c |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `make mutants`, f4e7f7c |
