@@ -193,7 +193,7 @@ FORCE:
 # ---------------------------------------------------------------------------
 # Verification, models and sign-off
 
-.PHONY: ci model cases bench mutants fourstate scan lane-table sustained targets signoff views pictures
+.PHONY: ci model cases bench mutants fourstate scan lane-table sustained targets signoff views model-compare pictures
 
 # reference model and the committed cases
 model:
@@ -237,13 +237,14 @@ ci:
 	scripts/ci.sh
 
 # the whole sign-off from a clean build, with the project's own checks
-signoff: $(BUILD)/7_final.gds
+signoff: $(BUILD)/7_final.gds views
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
 	tests/fourstate/run.sh || status=1; \
 	tests/scan/run.sh --odb $(BUILD)/7_final.odb || status=1; \
 	$(LANE_TABLE) || status=1; \
 	scripts/sustained.sh both --netlist $(BUILD)/7_final.v || status=1; \
+	$(OPENROAD) scripts/model_compare.tcl || status=1; \
 	exit $$status
 
 # layout, clock tree and congestion pictures of the routed block
@@ -254,10 +255,22 @@ pictures: $(BUILD)/6_route.odb
 	for picture in layout clock; do $(PYTHON_EXE) scripts/layout_png.py $(PICTURES)/shapes.txt $(PICTURES)/$$picture.png $$picture || exit 1; done
 	$(PYTHON_EXE) scripts/layout_png.py $(PICTURES)/shapes.txt $(PICTURES)/congestion.png congestion $(BUILD)/reports/6_congestion.rpt
 
-# hand-off views, one corner per session
+# hand-off views: abstract and netlist, then a timing model for each corner and mode and the constraints of
+# each mode, every one in a session of its own
 views: $(BUILD)/7_final.odb $(BUILD)/7_final.gds
+	export VIEW_STEP=abstract && $(call stage,flow/views.tcl,views_abstract)
 	for corner in slow fast typical; do \
-	    VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log || exit 1; \
+	    for mode in func shift; do \
+	        export VIEW_STEP=model VIEW_CORNER=$$corner VIEW_MODE=$$mode && \
+	            $(call stage,flow/views.tcl,views_$${corner}_$$mode) || exit 1; \
+	    done; \
+	done
+	for mode in func shift; do \
+	    export VIEW_STEP=constraints VIEW_CORNER=slow VIEW_MODE=$$mode && \
+	        $(call stage,flow/views.tcl,views_$${mode}_constraints) || exit 1; \
 	done
 	cp $(BUILD)/7_final.gds $(BUILD)/handoff/maule_trg.gds
-	cp constraints/func.sdc constraints/shift.sdc $(BUILD)/handoff/
+
+# the timing models against the block at ss and ff, after make views
+model-compare:
+	$(OPENROAD) scripts/model_compare.tcl

@@ -1,99 +1,338 @@
 Integration notes
 =================
 
-``maule_trg`` is one flat hard block with its own power grid up to met5.
-Signals use met1 to met4 inside it, so the top level can route over it on
-met5 only. This page is for the owner of the chip's top level. The ports and
-registers are in the interface description, and the processing in the
-specification.
+``maule_trg`` is one flat hard block of 3,168.94 by 1,591.20 um. Its signals
+use met1 to met4 and its power grid uses met4 and met5, with met5 straps
+across the whole block, so the abstract obstructs met1 to met5 everywhere
+and the top level routes round the block. The lanes enter on the south edge,
+the trigger primitive leaves on the north edge, and the clocks, the AHB-Lite
+port, the reset and the test port are on the east edge. The supplies are
+picked up at the strap ends on all four edges.
 
-Placement and pins
-------------------
+This page is for the owner of the chip's top level. The ports and registers
+are in the interface description and the processing in the specification.
+Figures come from run route_tenth and its sign-off run signoff_tenth (flow of
+commit 068d7f5), and the model figures from the comparison of
+runs/model_compare_tenth.rst on the same database. The block is not signed
+off, and the open items that concern the top level are listed at the end.
 
-The lanes enter on the south edge, west to east in lane order. Each lane is
-one group of pins at a 3.68 um pitch with its ``rx_clkN`` pin in the middle
-of the group (lane 0 is about 420 um wide, the others about 250 um). The
-deserializers of the top level should sit south of these groups, so that the
-lane wires stay short and of similar length. ``trig_out`` leaves on the north
-edge. ``clk_core``, ``rst_n``, the AHB port and the test port are on the
-east edge. Pins are on met2 (south and north) and met3 (east).
+Pins
+----
 
-The block's supplies are ``vccd1`` and ``vssd1``. The met4 straps end on the
-south and north edges and the met5 straps on the east and west edges, and the
-top level's core ring should join them there. Those strap ends are the feed
-points of the block's own IR-drop analysis.
+Pin positions are the pin centres, measured from the block's lower left
+corner. Pins on the south and north edges are met2 rectangles of 0.28 by
+1.0 um at a pitch of 3.68 um. Pins on the east edge are met3 rectangles of
+1.0 by 0.3 um at a pitch of 3.40 um.
+
+.. table:: Pin groups
+
+   ========  =====  ======================  ===============================================
+   group     edge   span (um)               order, west to east or south to north
+   ========  =====  ======================  ===============================================
+   lane 0    south  x 159.85 to 579.37      ``lane0_data[0]`` to ``[55]``, ``lane0_valid``,
+                                            ``rx_clk0`` at x 369.61, ``lane0_frame``,
+                                            ``lane0_data[56]`` to ``[111]``
+   lane 1    south  x 976.35 to 1,219.23    as lane 0 with 32 data bits on each side,
+                                            ``rx_clk1`` at x 1,097.79
+   lane 2    south  x 1,704.53 to 1,947.41  ``rx_clk2`` at x 1,825.97
+   lane 3    south  x 2,432.71 to 2,675.59  ``rx_clk3`` at x 2,554.15
+   trigger   north  x 1,470.85 to 1,526.05  ``trig_out[15]`` to ``trig_out[0]``
+   test      east   y 666.74 to 788.46      ``test_mode``, ``scan_en``, then ``scan_in[i]``
+                                            and ``scan_out[i]`` for i = 0 to 15
+   core      east   y 793.90 and 797.30     ``rst_n``, ``clk_core``
+   AHB       east   y 802.74 to 1,123.02    ``hclk``, ``hresetn``, ``hsel``, ``hwrite``,
+                                            ``hready``, ``hreadyout``, ``hresp``, then
+                                            ``haddr``, ``htrans``, ``hsize``, ``hwdata``
+                                            and ``hrdata``, each bus from bit 0
+   ========  =====  ======================  ===============================================
+
+Each lane's forwarded clock sits in the middle of its own group, so the
+deserializers of the top level should sit south of these groups and keep the
+lane wires short and of equal length. Lane 0 is about 420 um wide and the
+other lanes about 245 um.
+
+Supplies
+--------
+
+The supplies are ``vccd1`` and ``vssd1``. The met4 straps end on the south
+and north edges and the met5 straps on the east and west edges, and each end
+is a pin of 1.6 um width. The top level's core ring must join every one of
+them, because the block's own IR-drop analysis is fed at exactly these
+points.
+
+.. table:: Supply pins
+
+   ======  =====  ===========  ==========================  ====================
+   net     layer  edges        positions (um)              pins on each edge
+   ======  =====  ===========  ==========================  ====================
+   vccd1   met4   south north  x = 32.66 + 27.14 k         116
+   vssd1   met4   south north  x = 19.09 + 27.14 k         116
+   vccd1   met5   west east    y = 32.64 + 27.2 k          58
+   vssd1   met5   west east    y = 19.04 + 27.2 k          58
+   ======  =====  ===========  ==========================  ====================
+
+The chip's static IR-drop limit is shared between the levels, because their
+drops add. The block's share is 3% of the supply per rail (54 mV at 1.8 V),
+counted from the strap ends. signoff_tenth measured 6.43 mV (0.36%) at the
+typical corner with the workload's 152.95 mW, which is about 85 mA per rail.
+The drop from the chip's supply pads to the strap ends comes on top of this
+and must fit the top level's own share.
+
+Clocks
+------
+
+``clk_core`` and the four ``rx_clkN`` run at 75 MHz from one camera
+reference, with free phases between them. ``hclk`` runs at 50 MHz and is
+asynchronous to all of them. Each lane's capture flip-flops sit on a short
+tree of their own, close to the lane's pins.
+
+The top level balances its own trees against the block's insertion, which is
+the delay from the clock pin to the block's registers. We give the mean
+arrival at the registers, since every port budget below counts from it, and
+for the lanes and ``clk_core`` also the spread from the earliest to the
+latest register. For example, a top-level register that talks to
+``trig_out`` is balanced with the block when its clock arrives 3.30 ns after
+the ``clk_core`` edge at the block's pin (ss).
+
+.. table:: Clock insertion in function mode, ns (signoff_tenth; spread from runs/lane_table_tenth.rst)
+
+   ==========  ==========  ==============  ==========  ==============
+   clock       mean at ss  spread at ss    mean at ff  spread at ff
+   ==========  ==========  ==============  ==========  ==============
+   clk_core    3.301       2.980 to 3.972  1.220       1.084 to 1.471
+   hclk        2.310                       0.836
+   rx_clk0     2.739       2.602 to 2.811  0.994       0.964 to 1.055
+   rx_clk1     2.248       2.178 to 2.243  0.817       0.805 to 0.834
+   rx_clk2     2.134       2.071 to 2.134  0.773       0.770 to 0.798
+   rx_clk3     2.011       1.982 to 2.003  0.727       0.738 to 0.746
+   ==========  ==========  ==============  ==========  ==============
+
+The lane spreads are those of the capture flip-flops alone, which is why a
+mean over all of a lane's registers can lie outside them. In shift mode
+``scan_clk`` reaches the registers at 3.538 ns (ss) and 1.294 ns (ff) on
+average. The timing models also give each clock pin a smallest and a largest
+insertion (``min_clock_tree_path`` and ``max_clock_tree_path``) as
+``write_timing_model`` finds them, without derates. A timer uses them only
+while the clocks are ideal.
 
 Port timing
 -----------
 
-.. table:: Port budgets at the block pins
+Every budget below counts from the mean arrival of the clock at the block's
+registers, except the lanes, which count from the ``rx_clkN`` edge at the
+pin. The timing models state the same timing as arcs from the clock pins, so
+the top level times the block through the model with its own propagated
+clocks and needs none of the block's constraints.
 
-   ===================  =============  ===================================================
-   ports                clock          budget
-   ===================  =============  ===================================================
-   laneN_*              rx_clkN pin    data stable from 4.5 ns before to 1.0 ns after
-                                       the rising edge (input delay 8.833 ns max,
-                                       1.0 ns min, against the clock at the pin)
-   trig_out             clk_core       6.0 ns output delay, from the clock's mean arrival
-                                       at the block's registers
-   AHB inputs, hresetn  hclk           9.0 ns input delay, from the mean arrival
-   AHB outputs          hclk           9.0 ns output delay, from the mean arrival
-   rst_n                asynchronous   bounded to 13.333 ns, released through synchronizers
-   ===================  =============  ===================================================
+.. table:: Port budgets, ns
 
-The block's timing model assumes a ``sky130_fd_sc_hd__buf_2`` driving each
-input and 20 fF on each output. The lane clocks are timed at the pins, so the
-top level must keep each lane's data and clock wires matched to within the
-margin that the per-lane table in runs/ leaves.
+   ==========================  =====  ============  ========================================
+   ports                       mode   clock         budget
+   ==========================  =====  ============  ========================================
+   ``laneN_*``                 func   ``rx_clkN``   data stable from 4.5 before to 1.0 after
+                                                    the edge at the pin (input delay 8.833
+                                                    max, 1.0 min)
+   ``trig_out``                func   ``clk_core``  output delay 6.0 max, 0.0 min
+   AHB inputs, ``hresetn``     func   ``hclk``      input delay 9.0 max, 0.0 min
+   AHB outputs                 func   ``hclk``      output delay 9.0 max, 0.0 min
+   ``scan_in``, ``scan_out``   func   chain domain  4.0 max, 0.0 min
+   ``rst_n``                   func   none          asynchronous, at most 13.333 from the
+                                                    pin to every synchronizer, no hold check
+   ``test_mode``               both   none          static, 0 in function and 1 in test
+   every other port            shift  ``scan_clk``  20.0 max, 0.0 min in and out
+   ==========================  =====  ============  ========================================
+
+In function mode ``scan_en`` is held at 0. In shift mode ``scan_clk`` has a
+period of 50 ns and is applied at ``clk_core``, and ``scan_en`` is timed as
+an ordinary input.
+
+Counted from the pin instead, the budgets of the other interfaces give the
+slacks below (model comparison, block side). They show how far the top
+level's clock may move against the block's. For example, an AHB input that
+changes right at the ``hclk`` edge at the pin misses hold inside the block
+by 1.90 ns at ss. The mean arrival of 2.31 ns, which the budget includes, is
+what covers it.
+
+.. table:: Worst slack with the budget counted from the clock pin, ns
+
+   ===========  ===========  ==========  ===========  ==========
+   interface    setup at ss  hold at ss  setup at ff  hold at ff
+   ===========  ===========  ==========  ===========  ==========
+   trig_out     0.264        3.745       4.591        1.334
+   AHB inputs   5.723        -1.898      9.058        -0.693
+   AHB outputs  5.580        3.179       8.807        1.107
+   ===========  ===========  ==========  ===========  ==========
 
 Lane skew
 ---------
 
-The lanes may arrive up to 3 words apart at the pins, counted from the
-earliest to the latest lane and including the phase of their clocks. At 4
-words the early lane overflows its 8-word ring on every attempt to align, its
-OVERFLOW bit is set, and the block never aligns. The front end must send
-frame markers on all four lanes at the same sample index, at least 8 words
-apart.
+Requirement 9 holds at the block's pins, so a lane's data must be stable
+from 4.5 ns before to 1.0 ns after each rising edge of its ``rx_clkN`` there.
+Any skew that the top level adds between a lane's data wires and its clock
+wire is taken from the deserializer's window. Beyond the requirement, the
+block leaves the margin below, which is the limit on that skew: a lane's
+clock may reach its pin later than its data by at most the hold margin, and
+its data later than its clock by at most the setup margin.
 
-Resets and clocks
------------------
+.. table:: Skew limits between a lane's data and its rx_clk at the pins, ns (runs/lane_table_tenth.rst)
 
-``rst_n`` resets the core and the four lane domains, each through its own
-reset synchronizer. ``hresetn`` must be released on an ``hclk`` edge by the
-AHB system, because the block uses it directly. Either reset may come alone.
-The outcome of each is given in the specification (Resets).
+   ====  ========================  ========================  =============
+   lane  data later (setup, ss)    clock later (hold, ss)    hold at ff
+   ====  ========================  ========================  =============
+   0     2.538                     0.253                     0.628
+   1     2.933                     0.173                     0.621
+   2     3.097                     0.344                     0.676
+   3     3.228                     0.453                     0.719
+   ====  ========================  ========================  =============
 
-``clk_core`` and the four ``rx_clkN`` must have one frequency (75 MHz from one
-camera reference). Their phases are free. ``hclk`` (50 MHz) is asynchronous
-to all of them.
+For example, a deserializer that meets exactly 4.5 and 1.0 ns at its outputs
+may drive lane 1 through wires on which ``rx_clk1`` is at most 0.173 ns
+slower than the slowest data bit. The timing models carry the setup and hold
+of every lane bit against its own ``rx_clkN``, so the top level can also
+time its lane wires directly. Their values hold for an ideal edge at the
+pin, while this table, like the sign-off, drives every pin with a
+``sky130_fd_sc_hd__buf_2``. The two differ by up to 0.02 ns (lane 0 hold at
+ss is 0.234 ns in the models).
 
-In scan test, ``test_mode`` is 1 and ``clk_core`` carries the 20 MHz test
-clock to every domain. The 16 chains run from ``scan_in[i]`` to
-``scan_out[i]``.
+The lanes may also arrive up to 3 words apart from each other at the pins,
+counted from the earliest to the latest lane and including the phase of
+their clocks. At 4 words the early lane overflows its 8-word ring on every
+attempt to align, its OVERFLOW bit is set, and the block never aligns. The
+front end must send frame markers on all four lanes at the same sample
+index, at least 8 words apart.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through a reset
+synchronizer in the core and in each lane domain. It alone resets the lanes
+and the core: the rings stop writing, alignment is lost, the applied
+configuration returns to the defaults and ``trig_out`` is 0. No lane word is
+written until the second ``rx_clkN`` edge after ``rst_n`` rises. The AHB
+registers keep their values, and when the core leaves reset the ``hclk``
+side applies the last configuration again by itself. While the core is in
+reset, status reads 0 and an APPLY, CLEAR_STATUS or REALIGN gets an ERROR
+response.
+
+``hresetn`` must be asserted asynchronously and released on an ``hclk``
+edge by the AHB system, because the block uses it directly and times it as
+an AHB input. It alone returns the AHB registers to their defaults while
+the core keeps its applied configuration and keeps running. A transfer in
+the first ``hclk`` cycle after its release is taken. During ``hresetn`` the
+outputs are ``hreadyout = 1``, ``hresp = 0`` and ``hrdata = 0``. The
+specification (Resets) gives every outcome, and the interface description
+the cases where requests meet.
+
+Test mode
+---------
+
+``test_mode`` is a static input, 0 in function and 1 in scan test. With it
+set, a clock mux switches every ``rx_clkN`` and ``hclk`` root to
+``clk_core``, so the tester's clock on ``clk_core`` shifts every chain, and
+the reset synchronizers are bypassed so that the tester controls the resets.
+``scan_en`` at 1 shifts the chains and opens every clock gate. Shift runs at
+20 MHz. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and none
+crosses a clock domain. The chain lengths below come from the scan shift
+simulation of signoff_tenth, which flushed every chain.
+
+.. table:: Scan chains
+
+   ========  ==========  ===============
+   chains    domain      flip-flops each
+   ========  ==========  ===============
+   0, 1      rx_clk0     517
+   2 to 4    rx_clk1..3  602
+   5         hclk        517
+   6 to 15   clk_core    699 or 700
+   ========  ==========  ===============
+
+That is 10,349 flip-flops, and a load takes 700 shift cycles (35 us at
+20 MHz). The 51 flip-flops on no chain are synchronizer stages.
 
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/maule_trg/handoff/``.
+``make views`` writes the hand-off views from the final routed database
+(``build/maule_trg/7_final.odb``) into ``build/maule_trg/handoff/``. Each
+timing model is written in a session with its one corner loaded, so that the
+fast model cannot take the slow corner's delays. The LEF and the Liberty
+files are small and are also committed under ``views/``. After a change of
+the layout they are copied there from the hand-off folder, and the sign-off
+compares the committed copies with the rebuilt ones.
 
 .. table:: Hand-off views
 
-   ==================  ===========================================================
-   view                file
-   ==================  ===========================================================
-   layout              maule_trg.gds
-   abstract            maule_trg.lef
-   timing models       maule_trg_ss_100C_1v60.lib, maule_trg_ff_n40C_1v95.lib and
-                       maule_trg_tt_025C_1v80.lib, each written in a session with
-                       its one corner loaded and without port drivers
-   netlist             maule_trg.v
-   parasitics          maule_trg_ss_100C_1v60.spef and the other two corners
-   constraints         func.sdc and shift.sdc
-   ==================  ===========================================================
+   ===============  ==================================  =============================================
+   view             file                                notes
+   ===============  ==================================  =============================================
+   layout           maule_trg.gds                       cells and the ten SRAMs merged
+   abstract         maule_trg.lef                       also in views/
+   timing models    maule_trg_func_ss_100C_1v60.lib,    also in views/
+                    maule_trg_shift_ss_100C_1v60.lib,
+                    and the same at ff_n40C_1v95 and
+                    tt_025C_1v80
+   netlist          maule_trg.v
+   parasitics       maule_trg_ss_100C_1v60.spef and     OpenRCX with the kit's rules, max, min and
+                    the other two corners               nominal
+   constraints      maule_trg_func.sdc,                 the block's SDC as read on the layout at ss,
+                    maule_trg_shift.sdc                 for timing the netlist with its SPEF
+   ===============  ==================================  =============================================
 
-The views were first written from the routed database of run route_sixth,
-which still misses timing (runs/signoff_routed.rst). They show the block's
-pins and abstract as they will stand, but its timing models are not yet
-those of a signed-off block. The slow model gives ``hrdata[0]`` a
-clock-to-output of 2.36 ns and the fast model 0.82 ns.
+The abstract gives every signal pin its antenna areas, computed from the
+database: an input gets the gate area of the cell inputs on its net and an
+output the diffusion area of its driver, and diodes on a net add their
+diffusion area. The 19 inputs that the block does not read reach no cell and
+get a gate area of 0. The clock pins are marked ``USE CLOCK``.
+
+The SPEF files were extracted with the kit's cut resistances and equal the
+parasitics of signoff_tenth apart from their date. The constraints files
+have no port drivers, because the top level drives the ports with its own
+cells, and their reference pins are the registers nearest each clock's mean
+arrival at ss.
+
+The models are written by OpenSTA's ``write_timing_model`` and then
+corrected, because that command leaves out the 5% timing derates and gives
+each output a single arc for both the late and the early arrival. Each
+setup and hold value is moved by what the derates change at its port, and
+each output gets a late and an early arc from its clock, both fitted to the
+block's arrival at 20 fF. The early arc carries the mode's ``test_mode``
+value as its condition, so that a reader keeps both arcs. A timer then takes
+the late arc for setup and the early arc for hold.
+
+``make model-compare`` (scripts/model_compare.tcl) checks the function-mode
+models at ss and ff against the block. For every lane, trigger and AHB port
+it compares the slack of the model in a wrapper with that of the block with
+its SPEF, rise and fall apart, under the same budgets, and it fails on any
+difference above 3 ps. On route_tenth every pair agreed within 0.01 ps,
+the rounding of the Liberty values (runs/model_compare_tenth.rst). As
+``write_timing_model`` wrote them, before the corrections, the models were
+up to 0.48 ns optimistic at ss. The shift-mode and typical models were not
+compared.
+
+Estimates
+---------
+
+The SRAM macro has only a typical timing view, which the constraints derate
+by 10% at every corner. Figures that rest on it are estimates: the slack of
+the paths that start or end at an SRAM pin at ss and ff, and the arrival at
+the SRAM clock pins within the ``clk_core`` spread. The power and IR-drop
+figures are estimates too, since each SRAM is taken as 6 mW. No timed path
+runs from a data input to an SRAM or from an SRAM to an output, so the port
+budgets, the lane margins and the timing models do not rest on that view.
+
+Open items
+----------
+
+The block is not signed off. These items of signoff/pending concern the top
+level:
+
+* ``clk_core`` insertion is up to 3.972 ns at ss, and its skew 0.992 ns,
+  against targets of 3.5 and 0.6 ns. Port timing is met, since the port
+  registers lie within 0.454 ns of the mean.
+* In shift mode, hold misses by up to 0.198 ns (tt) from ``lane0_data`` into
+  lane 0's capture flip-flops, so the tester must hold those inputs that much
+  longer after ``scan_clk``. ``scan_clk`` port skew is 1.873 ns at ss against
+  1.5 ns.
+* 66 nets inside the block break an antenna rule. The pins themselves carry
+  their antenna areas in the abstract, so the top level's own check covers
+  the wires outside.

@@ -81,6 +81,15 @@ reason = "the slave takes word transfers only (haddr[1:0] ignored), needs only h
 
 # Feed points where the top level's core ring meets the strap ends, written by 'make power-sources'
 # (flow/power_sources.tcl) from the grid database.
+# Hand-off views committed under views/, written by make views
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/maule_trg/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/maule_trg/handoff/*.lib"
+
 [power]
 sources.vccd1 = [
     ["met4", 1009.700, 1587.680],

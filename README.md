@@ -158,15 +158,22 @@ the four-state reset simulation, the flow through global placement with the
 early sign-off, and the floorplan and scan target check, each bad-input check
 included. It ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds the block from a clean checkout to GDS and runs the
-whole sign-off with the project's own checks (the four-state simulation, the
-scan shift simulation and the per-lane table). `make views` writes the
-hand-off views. The last build (route_tenth, flow of commit 068d7f5, 8
+`make signoff` rebuilds the block from a clean checkout to GDS, writes the
+hand-off views and runs the whole sign-off with the project's own checks
+(the four-state simulation, the scan shift simulation, the per-lane table,
+the sustained workload on RTL and on the routed netlist, and the comparison
+of the timing models with the block). `make views` writes the hand-off views
+alone: GDS, the LEF abstract with antenna areas, a Liberty model for each
+corner and mode, the netlist, SPEF and the SDC of each mode. The last build (route_tenth, flow of commit 068d7f5, 8
 threads) started at the clock trees in a build folder whose earlier stages
 matched, took its global route from a side run of the same flow, and ran
 from the clock trees to the GDS from 23:17 to 03:23 by the logs' times,
 3 hours 7 minutes of it in the route stage with its two antenna rounds; its sign-off
 steps were then run by hand with `--record` (runs/route_tenth.rst,
 runs/signoff_tenth.rst). `make signoff` has not yet run from an empty build
-folder with this flow. The views were written on route_tenth's database by
-the commands of `make views`, one corner per session, and not committed.
+folder with this flow. The LEF and Liberty views under views/ were
+written by `make views` on route_tenth's database, one corner per session,
+and the models agree with the block's own timing at ss and ff within
+0.01 ps (runs/model_compare_tenth.rst). A clean rebuild of commit f9ecb2b
+gave the same synthesized netlist and the same databases through global
+placement, byte for byte, as route_tenth.
