@@ -121,12 +121,13 @@ $(HASH)/route: $(BUILD)/6_global.odb $(BUILD)/detour_guides.txt flow/route.tcl f
 $(BUILD)/6_route.odb: $(HASH)/route
 	$(call stage,flow/route.tcl,6_route)
 
-# ECO on the routed database: parasitics extracted at each corner, the analyses that need a session of
-# their own, repair with an incremental global route, then detailed routing and antenna repair
+# ECO on the routed database: parasitics extracted at each corner, the shift-mode hold analysis in a session
+# of its own, local repairs with an incremental global route, then detailed routing of the changed nets and
+# antenna rounds
 eco: $(BUILD)/6_eco_route.odb
 ECO_SETUP := $(SETUP)/eco_setup.tcl
 ECO_SPEF := $(BUILD)/eco/slow.spef $(BUILD)/eco/typical.spef $(BUILD)/eco/fast.spef
-ECO_LISTS := $(BUILD)/eco/shift.tcl $(BUILD)/eco/clock_slew.tcl
+ECO_LISTS := $(BUILD)/eco/shift.tcl
 
 $(HASH)/extract: $(BUILD)/6_route.odb flow/extract.tcl $(ECO_SETUP) $(OPENROAD_SCRIPTS) FORCE
 	@flow/hash.sh $@ $(filter-out FORCE,$^)
@@ -139,10 +140,8 @@ $(ECO_SPEF) &: $(HASH)/extract
 $(HASH)/eco_analysis: $(ECO_SPEF) flow/eco_analysis.tcl $(ECO_SETUP) constraints/shift.sdc $(CONSTRAINTS) $(OPENROAD_SCRIPTS) FORCE
 	@flow/hash.sh $@ $(filter-out FORCE,$^)
 
-$(ECO_LISTS) &: $(HASH)/eco_analysis
-	for analysis in shift clock_slew; do \
-	    export ECO_ANALYSIS=$$analysis && $(call stage,flow/eco_analysis.tcl,6_eco_$$analysis) || exit 1; \
-	done
+$(ECO_LISTS): $(HASH)/eco_analysis
+	$(call stage,flow/eco_analysis.tcl,6_eco_shift)
 
 $(HASH)/eco: $(BUILD)/6_route.odb $(ECO_SPEF) $(ECO_LISTS) $(SETUP)/eco.tcl $(ECO_SETUP) $(CONSTRAINTS) $(OPENROAD_SCRIPTS) FORCE
 	@flow/hash.sh $@ $(filter-out FORCE,$^)
@@ -157,8 +156,8 @@ $(BUILD)/6_eco_route.odb: $(HASH)/eco_route
 	$(call stage,flow/eco_route.tcl,6_eco_route)
 
 # finish
-# The ECO stage does not yet end on a clean route (runs/signoff_eco.rst), so the finished block comes from
-# the main route unless ECO=1 is given.
+# The incremental ECO has not yet ended clean with its antenna rounds (runs/eco_incremental.rst), so the
+# finished block comes from the main route unless ECO=1 is given.
 ECO ?= 0
 ROUTED := $(if $(filter 1,$(ECO)),6_eco_route.odb,6_route.odb)
 final gds: $(BUILD)/7_final.gds

@@ -1,5 +1,4 @@
-# Parasitics of the routed database for the ECO stage, one corner per session: EXTRACT_CORNER names a
-# corner of the ECO stage's list, and the SPEF goes to build/DESIGN/eco/CORNER.spef.
+# Parasitics of the routed database for the ECO, one corner (EXTRACT_CORNER) per session
 source flow/open.tcl
 source flow/$::env(BLOCK)/eco_setup.tcl
 set corner $::env(EXTRACT_CORNER)

@@ -46,6 +46,9 @@ the last whole sign-off run and is written by ``signoff run --record``.
    detour_guides_    6_route          -0.458     -4.113     0.320      0.103      253       0        not measured
    route_tenth_      GDS              -0.196     -0.296     0.151      -0.028     291       0        not measured
    signoff_tenth_    whole sign-off   0.258      0.000      -0.109     -0.078     291       0        not measured
+   place_sixth_      global route     -0.632     -6.034     not read   0.042      360       not run  not measured
+   cts_fourth_       global, unrep.   not read   not read   not read   not read   236       not run  not measured
+   eco_incremental_  ECO, routed      0.249      0.000      not read   0.047      not read  0        not measured
    ================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
@@ -78,6 +81,9 @@ the last whole sign-off run and is written by ``signoff run --record``.
 .. _detour_guides: detour_guides.rst
 .. _route_tenth: route_tenth.rst
 .. _signoff_tenth: signoff_tenth.rst
+.. _place_sixth: place_sixth.rst
+.. _cts_fourth: cts_fourth.rst
+.. _eco_incremental: eco_incremental.rst
 
 The project's own checks on a run have records of their own:
 lane_table_tenth.rst (the lane table of route_tenth) and sustained_tenth.rst

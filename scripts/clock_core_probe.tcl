@@ -6,7 +6,7 @@
 # PROBE_STAGE is a database in build/BLOCK. With PROBE_SPEF, the slow corner reads those parasitics;
 # without it the placement estimate is used. Arrivals are late, at the slow corner, with the constraints'
 # derates. One 'probe:' line per trunk tap gives its registers' arrivals, and one 'tap:' line per trunk tap,
-# half and clock gate buffer the arrival at its input and output.
+# half, clock gate and scan spine buffer the arrival at its input and output.
 source flow/open.tcl
 read_stage $::env(PROBE_STAGE)
 set clock_tree_built 1
@@ -53,7 +53,7 @@ foreach key [lsort [dict keys $groups]] {
         [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
 }
 foreach inst [lsort -dictionary [lmap inst [$block getInsts] { $inst getName }]] {
-    if {![regexp {^clock_core_(root|centre|feed|half|gate)\d*$} $inst]} continue
+    if {![regexp {^(clock_core_(root|centre|feed|half|gate)|scan_clock_(root|spine|delay))\d*$} $inst]} continue
     set box [[$block findInst $inst] getBBox]
     puts [format "tap: %-24s at %7.1f %7.1f  A %.3f X %.3f" $inst [expr {[$box xMin] / double($dbu)}] \
         [expr {[$box yMin] / double($dbu)}] [get_property [get_pins $inst/A] arrival_max_rise] \

@@ -1,4 +1,4 @@
-"""Routed length against half-perimeter of the clk_core tree's nets (a measurement, not a check).
+"""Routed length against half-perimeter of the clk_core tree's and scan spine's nets (a measurement, not a check).
 
     PROBE_DB=build/maule_trg/6_route.odb openroad -python -no_init -exit scripts/clock_core_wires.py
 
@@ -23,7 +23,7 @@ for net in block.getNets():
     if not drivers:
         continue
     name = drivers[0].getInst().getName()
-    if not re.match(r"clock_core_(root|centre|half|branch|feed|gate|leaf)", name):
+    if not re.match(r"clock_core_(root|centre|half|branch|feed|gate|leaf)|scan_clock_(root|spine)", name):
         continue
     box = net.getTermBBox()
     hpwl = (box.dx() + box.dy()) / dbu
@@ -36,7 +36,8 @@ if not rows:
 rows.sort(reverse=True)
 for ratio, name, pins, hpwl, length in rows[:25]:
     print(f"wire: {name:<28} pins {pins:3d} hpwl {hpwl:7.1f} routed {length:7.1f} ratio {ratio:.2f}")
-for kind in ("root", "centre", "half", "branch", "leaf"):
-    chosen = [row for row in rows if re.match(f"clock_core_{kind}\\d*$", row[1])]
+for kind in ("root", "centre", "half", "branch", "leaf", "spine"):
+    pattern = r"scan_clock_(root|spine\d+)$" if kind == "spine" else f"clock_core_{kind}\\d*$"
+    chosen = [row for row in rows if re.match(pattern, row[1])]
     if chosen:
         print(f"wire: {kind:<8} {len(chosen):4d} nets hpwl {sum(r[3] for r in chosen):9.0f} routed {sum(r[4] for r in chosen):9.0f}")

@@ -22,6 +22,16 @@ proc add_clock_buffer {name master location input} {
     return $output
 }
 
+proc centroid {points} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
 proc centre_of {object} {
     global dbu
     set box [$object getBBox]
@@ -46,20 +56,62 @@ foreach iterm [$clock_net getITerms] {
 }
 foreach iterm [concat $test_inputs $sram_clocks] { $iterm disconnect }
 puts "clock: clk_core has [llength $sinks] sinks, [llength $test_inputs] mux test inputs and [llength $sram_clocks] SRAM clock pins"
+set clock_muxes [lmap iterm $test_inputs { $iterm getInst }]
+
+# Reset synchronizers
+# Placement pulled each lane's synchronizer towards rst_n at the east pin, up to 1,100 um from the lane, and
+# the stock tree below the lane's mux then reached it over a long leaf (298 ps of slew at tt on route_tenth).
+# Every synchronizer on a clock mux's net now moves to the centroid of the registers whose reset pins its
+# stages reach, before any tree is built.
+proc released_registers {insts} {
+    set found {}
+    set nets [lmap inst $insts { [$inst findITerm Q] getNet }]
+    set seen {}
+    while {[llength $nets] && [dict size $seen] < 500} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential]} {
+                if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} { lappend found $inst }
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    return $found
+}
+
+set mux_nets [lmap mux $clock_muxes { [$mux findITerm X] getNet }]
+set synchronizers {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(.*reset.*)\.stage_q} [$inst getName] -> prefix]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] ni $mux_nets} continue
+    dict lappend synchronizers $prefix $inst
+}
+dict for {prefix stages} $synchronizers {
+    # one that releases no register carries a level into another domain, and stays
+    set released [released_registers $stages]
+    if {![llength $released]} continue
+    lassign [centroid [lmap inst $released { centre_of $inst }]] x y
+    lassign [centre_of [lindex $stages 0]] old_x old_y
+    foreach inst $stages {
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+    }
+    puts [format "clock: %s moved %.0f um to %.1f %.1f, beside the %d registers it releases" \
+        $prefix [expr {abs($x - $old_x) + abs($y - $old_y)}] $x $y [llength $released]]
+}
 
 # Core tree. The tree builder splits in two at every level, and at ss each clkbuf_16 costs 0.35 to 0.5 ns,
 # so its tree from the east pin reached 4.5 ns. This one is five buffers deep from the pin to every register:
-# a root at the pin, a buffer for each half on the trunk from the pin to the sinks' centroid, then half,
-# branch and leaf buffers of about 20 flops.
-proc centroid {points} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach point $points {
-        set sum_x [expr {$sum_x + [lindex $point 0]}]
-        set sum_y [expr {$sum_y + [lindex $point 1]}]
-    }
-    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
-}
+# a root at the pin, a buffer for each half on the trunk that runs west from the pin, then half, branch and
+# leaf buffers of 20 flops or fewer.
 
 # Split points into count groups of nearly equal size, cutting across the longer side each time.
 proc partition {points count} {
@@ -77,6 +129,25 @@ proc partition {points count} {
 
 proc groups_of {points size} {
     return [partition $points [expr {int(ceil(double([llength $points]) / $size))}]]
+}
+
+proc extent {points} {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Halve every group whose half-perimeter is over span.
+proc compact {groups span} {
+    set result {}
+    foreach group $groups {
+        if {[llength $group] > 1 && [extent $group] > $span} {
+            lappend result {*}[compact [partition $group 2] $span]
+        } else {
+            lappend result $group
+        }
+    }
+    return $result
 }
 
 # Groups of places {x y index}, each with its centroid and the indices in it. With a span given, no group
@@ -150,10 +221,13 @@ proc move_sinks {group net} {
 # With 26 flops a leaf, 39 leaves drove their flops' clock pins at 0.136 to 0.193 ns at tt on route_ninth's
 # extracted routes (flow/eco_analysis.tcl), and the sign-off allows 0.15 ns: leaves now take 20.
 set flops_per_leaf 20
+# Three leaves joined flops beside SRAM row B to flops in the north band, over 551 to 1,066 um, and their
+# clock pins reached 0.16 to 0.27 ns of slew at tt on route_tenth.
+set leaf_span 200.0
 set leaves_per_branch 8
 set branches_per_half 4
-set branch_span 600.0
-set half_span 1200.0
+set branch_span 400.0
+set half_span 800.0
 set arm_length 700.0
 
 set points {}
@@ -174,7 +248,7 @@ set branches {}
 set halves {}
 foreach band [by_band $points] {
     set leaf_places {}
-    foreach group [groups_of $band $flops_per_leaf] {
+    foreach group [compact [groups_of $band $flops_per_leaf] $leaf_span] {
         set place [clear_of_macros [centroid $group]]
         lappend leaf_places [concat $place [llength $leaves]]
         lappend leaves [list $place $group]
@@ -188,18 +262,26 @@ foreach band [by_band $points] {
 }
 
 # Trunk taps
-# The root drives a trunk from the pin to the sinks' centroid, and every half and clock gate has a buffer of
-# its own on it. From the centroid alone, the arms ran from 0.2 to 1.3 mm and the near halves arrived 0.4 ns
-# before the far ones. A tap is therefore moved east along the trunk until its arm is 700 um, a little more
-# than the drop from the trunk to a half in the south band. This adds hardly any wire to the root net, and
-# arms that are longer already keep the nearest tap.
+# The root drives a trunk from the pin to the west, and every half and clock gate has a buffer of its own on
+# it. Each half's tap sits where its arm is closest to 700 um without being shorter, a little more than the
+# drop from the trunk to a half in the south band. A half beside the pin then takes a tap 700 um west of it,
+# where it had an arm of 190 um and came 0.4 ns before the core's mean on route_tenth. The trunk used to end
+# at the sinks' centroid, and the far west halves had arms of 1.2 to 1.5 mm and came 0.3 to 0.5 ns after the
+# others (centre3 at 3.97 ns on route_tenth). It now reaches west until the farthest half's arm is 700 um. A
+# clock gate's feed takes the nearest tap, because the gate and its own buffer already add a level.
 lassign [centre_of [lindex [[$block findBTerm clk_core] getBPins] 0]] pin_x pin_y
 set trunk_east [list [expr {$pin_x - 25.0}] $pin_y]
-set trunk_west [clear_of_macros [centroid $points]]
+lassign [clear_of_macros [centroid $points]] west_x west_y
+foreach half $halves {
+    lassign [lindex $half 0] x y
+    set west_x [expr {min($west_x, $x + max(0.0, $arm_length - abs($y - $west_y)))}]
+}
+set trunk_west [list $west_x $west_y]
 set trunk [add_clock_buffer clock_core_root sky130_fd_sc_hd__clkbuf_16 $trunk_east $clock_net]
+puts [format "clock: trunk from %.0f to %.0f um" [lindex $trunk_east 0] $west_x]
 
-proc trunk_tap {target} {
-    global trunk_west trunk_east arm_length
+proc trunk_tap {target minimum} {
+    global trunk_west trunk_east
     lassign $trunk_west west_x west_y
     lassign $trunk_east east_x east_y
     lassign $target target_x target_y
@@ -208,9 +290,9 @@ proc trunk_tap {target} {
         set y [expr {$west_y + ($x - $west_x) * ($east_y - $west_y) / ($east_x - $west_x)}]
         lappend taps [list [expr {abs($x - $target_x) + abs($y - $target_y)}] $x $y]
     }
-    set nearest [lindex [lsort -real -index 0 $taps] 0]
+    set taps [lsort -real -index 0 $taps]
     foreach tap $taps {
-        if {[lindex $tap 1] >= [lindex $nearest 1] && [lindex $tap 0] >= $arm_length} { return [lrange $tap 1 2] }
+        if {[lindex $tap 0] >= $minimum} { return [lrange $tap 1 2] }
     }
     return [lrange [lindex $taps end] 1 2]
 }
@@ -220,7 +302,7 @@ set registers {}
 set half_index 0
 foreach half $halves {
     lassign $half place half_branches
-    set centre_net [add_clock_buffer clock_core_centre$half_index sky130_fd_sc_hd__clkbuf_16 [trunk_tap $place] $trunk]
+    set centre_net [add_clock_buffer clock_core_centre$half_index sky130_fd_sc_hd__clkbuf_16 [trunk_tap $place $arm_length] $trunk]
     set half_net [add_clock_buffer clock_core_half$half_index sky130_fd_sc_hd__clkbuf_16 $place $centre_net]
     incr half_index
     foreach branch_index $half_branches {
@@ -229,7 +311,7 @@ foreach half $halves {
         foreach leaf_index $branch_leaves {
             lassign [lindex $leaves $leaf_index] place group
             move_sinks $group [add_clock_buffer clock_core_leaf$leaf_index sky130_fd_sc_hd__clkbuf_16 $place $branch_net]
-            foreach point $group { lappend registers [list {*}[lrange $point 0 1] $branch_net] }
+            foreach point $group { lappend registers [list {*}$point $branch_net] }
         }
     }
 }
@@ -251,11 +333,11 @@ foreach iterm $gate_clocks {
         if {[$sink getInst] ne $gate} { lappend gated [concat [centre_of [$sink getInst]] [list $sink]] }
     }
     $iterm disconnect
-    $iterm connect [add_clock_buffer clock_core_feed$gate_index sky130_fd_sc_hd__clkbuf_16 [trunk_tap [centre_of $gate]] $trunk]
+    $iterm connect [add_clock_buffer clock_core_feed$gate_index sky130_fd_sc_hd__clkbuf_16 [trunk_tap [centre_of $gate] 0.0] $trunk]
     set gate_net [add_clock_buffer clock_core_gate$gate_index sky130_fd_sc_hd__clkbuf_16 [centre_of $gate] $gated_net]
     set places {}
     foreach band [by_band $gated] {
-        foreach group [groups_of $band $flops_per_leaf] {
+        foreach group [compact [groups_of $band $flops_per_leaf] $leaf_span] {
             lappend places [concat [clear_of_macros [centroid $group]] [list $group]]
         }
     }
@@ -383,21 +465,20 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 
 # SRAM clocks
-# Each SRAM clock pin gets a clkbuf_8 of its own beside it, on the branch net that clocks most of the 32
-# flops nearest to the pin. That lightly loaded buffer is faster than a leaf buffer, so the pin stays just
-# ahead of the flops round it. Hung straight on a branch net, the pins were a whole level early and set the
-# tree's minimum.
+# Each SRAM clock pin gets a clkbuf_16 of its own beside it, on the branch net that clocks most of the 32
+# flops nearest to the pin, so that it comes at about the time of those flops. Hung straight on a branch net,
+# the pins were a whole level early and set the tree's minimum.
 set sram_index 0
 foreach iterm $sram_clocks {
     lassign [centre_of $iterm] x y
     set ranked [lsort -real -index 0 [lmap register $registers {
-        lassign $register register_x register_y net
+        lassign $register register_x register_y flop net
         list [expr {hypot($register_x - $x, $register_y - $y)}] $net
     }]]
     set votes {}
     foreach entry [lrange $ranked 0 31] { dict incr votes [lindex $entry 1] }
     set nearest [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-    $iterm connect [add_clock_buffer clock_core_sram$sram_index sky130_fd_sc_hd__clkbuf_8 [clear_of_macros [list $x $y]] $nearest]
+    $iterm connect [add_clock_buffer clock_core_sram$sram_index sky130_fd_sc_hd__clkbuf_16 [clear_of_macros [list $x $y]] $nearest]
     incr sram_index
 }
 puts "clock: [llength $sram_clocks] SRAM clock pins on buffers of their own"
@@ -408,6 +489,59 @@ detailed_placement
 set clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
+
+# SRAM clock lead
+# With leaves of 20 flops or fewer, a leaf can be faster than an SRAM's own buffer, and one SRAM pin came
+# 0.06 ns after the flops round it on the placement estimate. A pin less than 0.05 ns ahead of its 32 nearest
+# flops is fed instead from the half net above its branch, through two more clkbuf_8 in front of its buffer.
+# Where it is still not 0.05 ns ahead, one of those buffers goes in each round. Its buffer alone on the half
+# net is about 0.5 ns early, so that is the last step.
+proc pin_of {iterm} {
+    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc sram_lead {iterm} {
+    global registers
+    lassign [centre_of $iterm] x y
+    set ranked [lsort -real -index 0 [lmap register $registers {
+        lassign $register register_x register_y flop
+        list [expr {hypot($register_x - $x, $register_y - $y)}] $flop
+    }]]
+    set near [lmap entry [lrange $ranked 0 31] { get_property [pin_of [lindex $entry 1]] arrival_max_rise }]
+    return [expr {[get_property [pin_of $iterm] arrival_max_rise] - [tcl::mathop::+ {*}$near] / [llength $near]}]
+}
+set feeds {}
+for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    foreach iterm $sram_clocks {
+        set lead [sram_lead $iterm]
+        if {$lead <= -0.05} continue
+        set buffer [[[$iterm getNet] getFirstOutput] getInst]
+        set input [$buffer findITerm A]
+        if {$round == 0} {
+            set branch [[[$input getNet] getFirstOutput] getInst]
+            set first [add_clock_buffer [$buffer getName]_feed0 sky130_fd_sc_hd__clkbuf_8 [centre_of $buffer] \
+                [[$branch findITerm A] getNet]]
+            $input disconnect
+            $input connect [add_clock_buffer [$buffer getName]_feed1 sky130_fd_sc_hd__clkbuf_8 [centre_of $buffer] $first]
+            dict set feeds $iterm 2
+        } elseif {[dict exists $feeds $iterm] && [dict get $feeds $iterm]} {
+            set feed [[[$input getNet] getFirstOutput] getInst]
+            set net [$input getNet]
+            $input disconnect
+            $input connect [[$feed findITerm A] getNet]
+            odb::dbInst_destroy $feed
+            odb::dbNet_destroy $net
+            dict incr feeds $iterm -1
+        } else {
+            continue
+        }
+        incr changed
+        puts [format "clock: %s/%s at %+.3f ns against its flops, %d buffers from the half net" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] $lead [expr {[dict get $feeds $iterm] + 1}]]
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+}
 
 # Mux drive buffers
 # A mux2_2 at the pin drove the wire to its tree's root at the sinks' centroid, 0.23 pF for lane 0, in 1.5 ns
@@ -481,22 +615,26 @@ foreach mux $clock_muxes {
 }
 # clk_core gates. The gate with few registers (the 61 configuration registers on three leaves) drives them
 # 0.5 ns before the core's mean at ss, against a skew target of 0.6 ns. A gate whose registers lead that mean by
-# more than 0.3 ns gets one more clkbuf_16 below its buffer.
+# more than 0.15 ns gets another clkbuf_16 below its buffer, up to three.
 set core_mean [mean_arrival [all_registers -clock clk_core -clock_pins -edge_triggered]]
 for {set index 0} {[set gate_buffer [$block findInst clock_core_gate$index]] ne "NULL"} {incr index} {
-    set gate_net [[$gate_buffer findITerm X] getNet]
-    set gated_mean [mean_arrival [lmap name [tree_sinks $gate_net] { sta::find_pin $name }]]
-    set lead [expr {$core_mean - $gated_mean}]
-    if {$lead > 0.3} {
+    set added 0
+    while 1 {
+        set gate_net [[[$block findInst clock_core_gate$index[expr {$added ? "_delay$added" : ""}]] findITerm X] getNet]
+        set lead [expr {$core_mean - [mean_arrival [lmap name [tree_sinks $gate_net] { sta::find_pin $name }]]}]
+        if {$lead <= 0.15 || $added == 3} break
         set loads [lmap iterm [$gate_net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
-        set delay_net [add_clock_buffer clock_core_gate${index}_delay sky130_fd_sc_hd__clkbuf_16 [centre_of $gate_buffer] $gate_net]
+        incr added
+        set delay_net [add_clock_buffer clock_core_gate${index}_delay$added sky130_fd_sc_hd__clkbuf_16 \
+            [centre_of $gate_buffer] $gate_net]
         foreach iterm $loads {
             $iterm disconnect
             $iterm connect $delay_net
         }
+        estimate_parasitics -placement
     }
-    puts [format "clock: registers below clock_core_gate%d lead the clk_core mean by %.2f ns%s" $index $lead \
-        [expr {$lead > 0.3 ? ", one more buffer" : ""}]]
+    puts [format "clock: registers below clock_core_gate%d lead the clk_core mean by %.2f ns after %d more buffers" \
+        $index $lead $added]
 }
 detailed_placement
 
@@ -504,30 +642,88 @@ detailed_placement
 read_constraints func
 estimate_parasitics -placement
 
-# Scan clock branch. In shift mode clk_core reaches each lane and hclk tree through its mux's A1 input, and
-# every domain must see it within about 0.5 ns of the core tree's mean. The core tree takes about 3 ns at
-# ss and each lane tree about 2 ns below its mux, so the A1 inputs must be reached as early as possible: each
-# gets its own clkbuf_16 at the pin. With clkbuf_8 repeaters every 500 um the test input of lane 0 was
-# reached at 3.2 ns, against 1.4 ns over one unrepeated wire.
+# Scan clock spine
+# In shift mode clk_core reaches each lane and hclk tree through its mux's A1 input. On route_tenth a
+# clkbuf_16 at the pin drove each test input over one unrepeated wire. Lane 0's wire went 6 mm round the SRAM
+# rows and carried 22 antenna diodes (0.74 pF), and its mux took 1.9 ns on that slew, so lane 0's registers
+# came 1.9 ns after the shift-mode mean. One clkbuf_16 at the pin now starts a spine that runs down the east
+# strip and west along the south edge to the farthest mux, with a clkbuf_16 every 1,800 um or less, and each
+# test input hangs on the segment that passes its mux. At ss a clkbuf_16 behaves like about 700 ohm, so a
+# long segment costs less than another buffer, and 1,800 um still keeps the slew at the test inputs near
+# 0.5 ns.
 proc late_arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
 }
-set index 0
-foreach iterm $test_inputs {
-    set branch [add_clock_buffer scan_clock_branch$index sky130_fd_sc_hd__clkbuf_16 [list [expr {$pin_x - 40.0}] $pin_y] $clock_net]
-    $iterm connect $branch
-    incr index
+set spine_step 1800.0
+set spine_start [list [expr {$pin_x - 40.0}] [expr {$pin_y - 10.0}]]
+set spine_root [add_clock_buffer scan_clock_root sky130_fd_sc_hd__clkbuf_16 $spine_start $clock_net]
+set mux_places [lmap mux $clock_muxes { centre_of $mux }]
+set spine_y [expr {[tcl::mathfunc::min {*}[lmap place $mux_places { lindex $place 1 }]] + 10.0}]
+set spine_x [tcl::mathfunc::min {*}[lmap place $mux_places { lindex $place 0 }]]
+lassign $spine_start start_x start_y
+set drop [expr {$start_y - $spine_y}]
+set spine_length [expr {$drop + $start_x - $spine_x}]
+set segments [expr {int(ceil($spine_length / $spine_step))}]
+set segment_length [expr {$spine_length / $segments}]
+
+# point on the spine at a distance from its start
+proc spine_point {distance} {
+    global start_x start_y spine_y drop
+    if {$distance <= $drop} { return [list $start_x [expr {$start_y - $distance}]] }
+    return [list [expr {$start_x - ($distance - $drop)}] $spine_y]
+}
+
+set spine_nets [list $spine_root]
+for {set index 1} {$index < $segments} {incr index} {
+    lappend spine_nets [add_clock_buffer scan_clock_spine$index sky130_fd_sc_hd__clkbuf_16 \
+        [spine_point [expr {$index * $segment_length}]] [lindex $spine_nets end]]
+}
+foreach iterm $test_inputs place $mux_places {
+    lassign $place x y
+    set distance [expr {$y > $spine_y + $segment_length / 4 ? max(0.0, $start_y - $y) : $drop + $start_x - $x}]
+    set segment [expr {min(int($distance / $segment_length), $segments - 1)}]
+    $iterm connect [lindex $spine_nets $segment]
+}
+puts [format "clock: scan spine of %.0f um in %d segments" $spine_length $segments]
+detailed_placement
+
+# Test input timing
+# Each test input should be reached at the core tree's mean less the time that its mux's own tree takes. The
+# spine reaches the near muxes early, so clkdlybuf4s25 cells (0.66 ns each at ss) go in front of such a test
+# input until it is less than half a cell early. The far muxes cannot be reached in time and take the spine
+# alone.
+proc test_input_timing {iterm core_mean} {
+    set name [[$iterm getInst] getName]
+    set port [get_full_name [get_ports -of_objects [get_nets -of_objects [get_pins $name/A0]]]]
+    set below [expr {[mean_arrival [all_registers -clock $port -clock_pins -edge_triggered]] - [late_arrival $name/A0]}]
+    set arrival [late_arrival $name/A1]
+    return [list [expr {$core_mean - $below - $arrival}] $arrival $below $port $name]
+}
+set delay_cells 0
+for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set core_mean [mean_arrival [all_registers -clock clk_core -clock_pins -edge_triggered]]
+    set added 0
+    foreach iterm $test_inputs {
+        if {[lindex [test_input_timing $iterm $core_mean] 0] < 0.33} continue
+        set net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect [add_clock_buffer scan_clock_delay$delay_cells sky130_fd_sc_hd__clkdlybuf4s25_1 \
+            [centre_of [$iterm getInst]] $net]
+        incr delay_cells
+        incr added
+    }
+    if {!$added} break
 }
 detailed_placement
 estimate_parasitics -placement
 set core_mean [mean_arrival [all_registers -clock clk_core -clock_pins -edge_triggered]]
 foreach iterm $test_inputs {
-    set name [[$iterm getInst] getName]
-    set port [get_full_name [get_ports -of_objects [get_nets -of_objects [get_pins $name/A0]]]]
-    set below [expr {[mean_arrival [all_registers -clock $port -clock_pins -edge_triggered]] - [late_arrival $name/A0]}]
+    lassign [test_input_timing $iterm $core_mean] early arrival below port name
     puts [format "clock: %s test input at %.2f ns, %s tree below it %.2f ns, core mean %.2f ns" \
-        $name [late_arrival $name/A1] $port $below $core_mean]
+        $name $arrival $port $below $core_mean]
 }
+puts "clock: $delay_cells delay cells in front of the test inputs"
 
 free_test_controls
 repair_clock_nets

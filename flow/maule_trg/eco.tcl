@@ -1,54 +1,31 @@
-# ECO on the routed database: repair on the parasitics extracted from the detailed routes, then an
-# incremental global route of every net that the ECO changed. flow/eco_route.tcl routes them in detail.
-# Inputs: build/DESIGN/6_route.odb, the SPEF of each corner (flow/extract.tcl) and the lists of
-# flow/eco_analysis.tcl.
+# Incremental ECO on the routed database, with local repairs on the extracted parasitics
 source flow/open.tcl
 source flow/maule_trg/eco_setup.tcl
 set corners $eco_corners
 read_stage 6_route.odb
 set clock_tree_built 1
-# Parasitics before constraints: the port budgets follow the clock arrivals at the time the SDC is read.
+# Parasitics go in before the constraints, because the port budgets follow the clock arrivals that are
+# known when the SDC is read.
 dict for {corner setting} $corners {
     read_spef -corner $corner $build/eco/$corner.spef
 }
 read_constraints func
-# Registers on port paths, found with the test controls under their case analysis as the sign-off times
-# them, and without the asynchronous set and reset pins
-set port_clock_pins {}
-# (each search's paths are read before the next one, which frees them)
-foreach {side ports} [list -to [all_outputs] -from [all_inputs]] {
-    set ends {}
-    foreach path [find_timing_paths $side $ports -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
-        lappend ends [get_property $path startpoint] [get_property $path endpoint]
-    }
-    foreach pin $ends {
-        if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
-        if {[get_property $pin lib_pin_name] in {RESET_B SET_B}} continue
-        set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
-        if {$clock_pin eq ""} continue
-        set clocks [get_property $clock_pin clocks]
-        if {[llength $clocks] != 1} continue
-        dict set port_clock_pins [get_full_name $clock_pin] [get_full_name $clocks]
-    }
-}
-puts "eco: [dict size $port_clock_pins] registers on port paths"
-free_test_controls
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 source $build/eco/shift.tcl
-source $build/eco/clock_slew.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set slew_limit [sta::time_sta_ui [sta::max_slew_check_limit]]
 report_corners eco_before
 
-# Cells as they stand, so that every net whose pins are added, removed, resized or moved is routed again
-proc cell_states {} {
-    set states {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return $states
+proc step_done {name start} {
+    puts [format "eco: %s took %.0f s" $name [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
+
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
 proc cell_nets {inst} {
     set nets {}
     foreach iterm [$inst getITerms] {
@@ -57,176 +34,309 @@ proc cell_nets {inst} {
     }
     return $nets
 }
-proc db_pin {name} {
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} { error "eco: no pin $name" }
-    return [sta::sta_to_db_pin $pin]
-}
-proc location_of {inst} {
+
+proc pin_location {pin} {
     global dbu
-    set box [$inst getBBox]
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
-proc centroid {iterms} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $iterms {
-        lassign [location_of [$iterm getInst]] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+
+proc worst_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} { set worst $slew }
     }
-    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-}
-# A buffer at a location in microns, its input on a net and its output on a new net of the given type
-proc add_buffer {name master location input type} {
-    global block dbu
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    lassign $location x y
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType $type
-    [$inst findITerm X] connect $output
-    return $output
-}
-proc move_pins {iterms net} {
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-    }
+    return $worst
 }
 
-set before [cell_states]
+# Larger sizes of the same cell, smallest first, without the cells kept out of repair
+proc larger_sizes {master} {
+    global dont_use
+    if {![regexp {^(.*_)(\d+)$} $master -> family size]} { return {} }
+    set sizes {}
+    foreach cell [get_lib_cells */${family}*] {
+        set name [get_name $cell]
+        if {![regexp "^[string map {. \\.} $family](\\d+)\$" $name -> other] || $other <= $size} continue
+        set kept 1
+        foreach pattern $dont_use {
+            if {[string match $pattern $name]} { set kept 0 }
+        }
+        if {$kept} { dict set sizes $other $name }
+    }
+    return [lmap other [lsort -integer [dict keys $sizes]] { dict get $sizes $other }]
+}
+
+# state before the edits
+set start [clock milliseconds]
+set before {}
 set before_nets {}
-foreach inst [$block getInsts] { dict set before_nets [$inst getName] [cell_nets $inst] }
-# The route still overflows in a few GCells, which the incremental router would otherwise refuse.
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
+    dict set before_nets [$inst getName] [cell_nets $inst]
+}
+# The main route still overflows in a few GCells, which the incremental router would otherwise refuse.
 global_route -start_incremental -allow_congestion
+step_done "incremental global route start" $start
 
-# 1. Shift-mode hold: a delay cell on the pin of each endpoint that flow/eco_analysis.tcl found
+# shift-mode hold pads
+set start [clock milliseconds]
 set padded 0
 dict for {name slack} $eco_shift {
-    # An output port's hold is left as it is and printed: the pad would stand between the port's buffer
-    # and the pin, which the sign-off's electrical check wants driven by a buffer.
     if {[get_ports -quiet $name] ne ""} {
         puts [format "eco: output port %s left with %.3f ns of shift-mode hold slack" $name $slack]
         continue
     }
-    set iterm [db_pin $name]
-    set net [$iterm getNet]
-    set output [add_buffer eco_hold_pad$padded $eco_shift_hold_cell [location_of [$iterm getInst]] $net SIGNAL]
-    move_pins [list $iterm] $output
+    set cell [expr {$slack < $eco_shift_hold_long_below ? $eco_shift_hold_long_cell : $eco_shift_hold_cell}]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location [pin_location [get_pins $name]] \
+        -buffer_name eco_hold_pad$padded -net_name eco_hold_pad${padded}_net
     incr padded
 }
-puts "eco: $padded shift-mode endpoints padded with $eco_shift_hold_cell"
+puts "eco: $padded shift-mode endpoints padded"
+step_done "shift-mode hold pads" $start
 
-# 2. Clock-pin slew at typical: each listed leaf buffer keeps the half of its sinks nearest to it, and a
-# second buffer of its type, on the same input net, takes the other half at their centroid.
-set split 0
-dict for {name slew} $eco_clock_slew {
-    set driver [db_pin $name]
-    set leaf [$driver getInst]
-    set input [[$leaf findITerm A] getNet]
-    if {[[$leaf findITerm A] getNet] eq "NULL" || [$leaf findITerm X] eq "NULL"} {
-        puts "eco: $name is not a buffer, its clock net is left as it is"
+# slew and capacitance violators
+set start [clock milliseconds]
+set report $build/reports/eco_violators.rpt
+report_check_types -max_slew -max_capacitance -violators > $report
+set handle [open $report]
+set violators {}
+while {[gets $handle line] >= 0} {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} { lappend violators $name }
+}
+close $handle
+set expected [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {[llength $violators] < $expected} {
+    error "eco: read [llength $violators] violators from $report, the timer counts $expected"
+}
+set violating_nets {}
+foreach name $violators {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+    } else {
+        set net [[$block findBTerm $name] getNet]
+    }
+    if {$net ne "NULL"} { dict set violating_nets [$net getName] 1 }
+}
+puts "eco: [llength $violators] pins over the slew or capacitance limit, on [dict size $violating_nets] nets"
+
+# Each net first gets a larger driver. A net driven by a port or an SRAM, and one that is still over the
+# limit at the largest size tried, gets a buffer instead.
+set resized 0
+set buffered 0
+set sram_buffered 0
+set left {}
+foreach name [dict keys $violating_nets] {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+        set inputs [lmap bterm [[$block findNet $name] getBTerms] {
+            if {[$bterm getIoType] ne "INPUT"} continue
+            set bterm
+        }]
+        if {[llength $inputs] != 1} {
+            puts "eco: net $name has no driver, left as it is"
+            continue
+        }
+        set bterm [lindex $inputs 0]
+        set box [$bterm getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        set cell [expr {[[$block findNet $name] getSigType] eq "CLOCK" ? $eco_clock_buffer_cell : $eco_buffer_cell}]
+        insert_buffer -net $name -buffer_cell $cell -location $location \
+            -buffer_name eco_port_buffer$buffered -net_name eco_port_buffer${buffered}_net
+        puts "eco: port [$bterm getName] buffered with $cell"
+        incr buffered
         continue
     }
-    set sinks {}
-    foreach iterm [[$driver getNet] getITerms] {
-        if {$iterm ne $driver && [$iterm isInputSignal]} { lappend sinks $iterm }
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if {$master eq $sram} {
+        # The read data leaves the macro on its edge: the buffer goes just outside it, level with the pin.
+        set iterm [sta::sta_to_db_pin $driver]
+        set macro [[$iterm getInst] getBBox]
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+        if {[$pin_box yMin] <= [$macro yMin]} {
+            set y [expr {[$macro yMin] / double($dbu) - $eco_sram_buffer_offset}]
+        } elseif {[$pin_box yMax] >= [$macro yMax]} {
+            set y [expr {[$macro yMax] / double($dbu) + $eco_sram_buffer_offset}]
+        } elseif {[$pin_box xMin] <= [$macro xMin]} {
+            set x [expr {[$macro xMin] / double($dbu) - $eco_sram_buffer_offset}]
+        } else {
+            set x [expr {[$macro xMax] / double($dbu) + $eco_sram_buffer_offset}]
+        }
+        insert_buffer -net $name -buffer_cell $eco_sram_buffer_cell -location [list $x $y] \
+            -buffer_name eco_read_buffer$sram_buffered -net_name eco_read_buffer${sram_buffered}_net
+        incr sram_buffered
+        continue
     }
-    if {[llength $sinks] < 2} continue
-    # split across the longer side of the sinks' box
-    set xs [lmap iterm $sinks { lindex [location_of [$iterm getInst]] 0 }]
-    set ys [lmap iterm $sinks { lindex [location_of [$iterm getInst]] 1 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set ordered [lsort -real -index 1 [lmap iterm $sinks { list $iterm [lindex [location_of [$iterm getInst]] $axis] }]]
-    set half [expr {[llength $ordered] / 2}]
-    set low [lmap pair [lrange $ordered 0 [expr {$half - 1}]] { lindex $pair 0 }]
-    set high [lmap pair [lrange $ordered $half end] { lindex $pair 0 }]
-    # the buffer stays with the half nearer to it
-    set own [lindex [location_of $leaf] $axis]
-    set far [expr {abs([lindex [centroid $low] $axis] - $own) > abs([lindex [centroid $high] $axis] - $own) ? $low : $high}]
-    set output [add_buffer eco_clock_split$split [[$leaf getMaster] getName] [centroid $far] $input CLOCK]
-    move_pins $far $output
-    puts [format "eco: %s (%.3f ns at typical) split, %d of %d sinks to eco_clock_split%d" $name $slew [llength $far] [llength $sinks] $split]
-    incr split
+    set fixed 0
+    foreach size [lrange [larger_sizes $master] 0 [expr {$eco_resize_steps - 1}]] {
+        replace_cell $inst $size
+        if {[worst_slew $net] <= $slew_limit} {
+            set fixed 1
+            break
+        }
+    }
+    if {$fixed} {
+        incr resized
+    } else {
+        lappend left $name
+    }
 }
-puts "eco: $split leaf buffers split"
+puts "eco: $resized drivers resized, $buffered ports and $sram_buffered SRAM read-data pins buffered"
 
-# 3. Registers on port paths that are later than their clock's mean by more than the limit get a buffer of
-# their own, driven from the net one level above their leaf.
-set port_registers {}
-dict for {name clock} $port_clock_pins {
-    dict set port_registers $clock $name [get_property [sta::find_pin $name] arrival_max_rise]
-}
-set moved 0
-dict for {clock pins} $port_registers {
-    set total 0.0
-    foreach arrival [dict values $pins] { set total [expr {$total + $arrival}] }
-    set mean [expr {$total / [dict size $pins]}]
-    set groups {}
-    dict for {name arrival} $pins {
-        if {$arrival - $mean <= $eco_port_skew_limit} continue
-        set iterm [db_pin $name]
-        set leaf [[[$iterm getNet] getFirstOutput] getInst]
-        set parent [[$leaf findITerm A] getNet]
-        if {$parent eq "NULL"} continue
-        dict lappend groups [$parent getName] $iterm
-        puts [format "eco: %s port register %s at %.3f ns, mean %.3f" $clock $name $arrival $mean]
+# A net still over the limit keeps its larger driver, and the loads in the far half of its reach move to one
+# buffer placed among them. A clock net is left as it is and printed. Repeaters on the two scan clock
+# branches into the lane clock muxes made lane 0 and 1 later in shift mode, and shift-mode hold fell from
+# -0.109 to -0.327 ns at ss (runs/eco_incremental.rst).
+set far_buffered 0
+foreach name $left {
+    set net [get_nets $name]
+    if {[[$block findNet $name] getSigType] eq "CLOCK"} {
+        puts [format "eco: clock net %s left at %.3f ns" $name [worst_slew $net]]
+        continue
     }
-    dict for {parent iterms} $groups {
-        set output [add_buffer eco_port_clock$moved sky130_fd_sc_hd__clkbuf_8 [centroid $iterms] [$block findNet $parent] CLOCK]
-        move_pins $iterms $output
-        incr moved
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set slew [worst_slew $net]
+    lassign [pin_location $driver] driver_x driver_y
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        lassign [pin_location $pin] x y
+        lappend loads [list $pin [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
     }
+    set reach [tcl::mathfunc::max {*}[lmap load $loads { lindex $load 1 }]]
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+        lassign $load pin distance x y
+        if {$distance < $reach / 2.0} continue
+        lappend far $pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set cell $eco_buffer_cell
+    set far_x [expr {$sum_x / [llength $far]}]
+    set far_y [expr {$sum_y / [llength $far]}]
+    insert_buffer -load_pins $far -buffer_cell $cell -location [list $far_x $far_y] \
+        -buffer_name eco_far_buffer$far_buffered -net_name eco_far_buffer${far_buffered}_net
+    # On a wire longer than the repeater spacing the resistance sets the slew, so more buffers go in along
+    # the L from the driver to the far buffer, each ahead of the one placed before it.
+    set length [expr {abs($far_x - $driver_x) + abs($far_y - $driver_y)}]
+    set count [expr {int(ceil($length / $eco_repeater_spacing))}]
+    set far_count [llength $far]
+    for {set index [expr {$count - 1}]} {$index >= 1} {incr index -1} {
+        # insert_buffer may add a number to the name it is given, so the buffer is found from its load.
+        set buffer [[[[sta::sta_to_db_pin [lindex $far 0]] getNet] getFirstOutput] getInst]
+        set next [get_pins [$buffer getName]/A]
+        set along [expr {$length * $index / $count}]
+        set run_x [expr {abs($far_x - $driver_x)}]
+        if {$along <= $run_x} {
+            set location [list [expr {$driver_x + ($far_x > $driver_x ? $along : -$along)}] $driver_y]
+        } else {
+            set rise [expr {$along - $run_x}]
+            set location [list $far_x [expr {$driver_y + ($far_y > $driver_y ? $rise : -$rise)}]]
+        }
+        set repeater eco_far_buffer${far_buffered}_repeater$index
+        insert_buffer -load_pins $next -buffer_cell $cell -location $location -buffer_name $repeater \
+            -net_name ${repeater}_net
+        set far [list $next]
+    }
+    puts [format "eco: %s (%s, %.3f ns at %.0f um) gets %d of %s for %d of %d loads" $name \
+              [get_property [get_cells -of_objects $driver] ref_name] $slew $reach $count $cell $far_count [llength $loads]]
+    incr far_buffered
 }
-puts "eco: $moved port register groups moved up their clock trees"
+puts "eco: $far_buffered nets buffered at their far loads"
+step_done "slew and capacitance repair" $start
 
-# 4. Slew, capacitance, long wires, setup and hold on the extracted parasitics
-repair_design -max_wire_length $eco_max_wire_length -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+# Setup and hold after the edits. The edited nets have lost their extracted parasitics, so these figures
+# leave out the wires of those nets.
+set start [clock milliseconds]
+report_corners eco_edits
+set setup_miss 0
+set hold_miss 0
+foreach corner [dict keys $corners] {
+    if {[sta::worst_slack_scene $corner max] < 0} { set setup_miss 1 }
+    if {[sta::worst_slack_scene $corner min] < 0} { set hold_miss 1 }
+}
+if {$setup_miss} { repair_timing -setup -setup_margin $eco_setup_margin }
+if {$hold_miss} { repair_timing -hold -hold_margin $eco_hold_margin }
+puts "eco: setup repair [expr {$setup_miss ? "run" : "not needed"}], hold repair [expr {$hold_miss ? "run" : "not needed"}]"
+step_done "timing check" $start
+
+# legalization of new and resized cells
+# Tie cells stay free, because a new cell beside a locked one broke its padding (DPL-0011).
+set start [clock milliseconds]
 global_connect
-# Only new and resized cells move in legalisation: every cell that stands as it stood is locked around it,
-# so that fewer routed nets lose their wires. Tie cells stay free, since a new cell beside a locked one broke
-# its padding (DPL-0011 on three conb_1 in the first run of this stage).
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        && [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ne $tie_cell} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} continue
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getName] eq $tie_cell} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
 }
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
-puts "eco: [llength $locked] unchanged cells locked in legalisation"
+puts "eco: [llength $locked] unchanged cells locked in legalization"
+step_done "legalization" $start
 
-# Every net on a cell that was added, removed, resized or moved loses its wires and is routed again.
-set after [cell_states]
+# Nets of every cell that was added, removed, resized or moved lose their wires.
+set start [clock milliseconds]
 set touched {}
-dict for {name state} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-    foreach net [cell_nets [$block findInst $name]] { dict set touched $net 1 }
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        if {[dict get $before $name] eq [cell_state $inst]} continue
+        incr changed
+    } else {
+        incr added
+    }
+    foreach net [cell_nets $inst] { dict set touched $net 1 }
 }
+set removed 0
 dict for {name nets} $before_nets {
-    if {[dict exists $after $name]} continue
+    if {[$block findInst $name] ne "NULL"} continue
+    incr removed
     foreach net $nets { dict set touched $net 1 }
 }
-set rerouted 0
+set unrouted 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
+    incr unrouted
 }
-puts "eco: [dict size $touched] nets touched, $rerouted wires removed for routing again"
+puts "eco: $added cells added, $changed resized or moved, $removed removed"
+puts "eco: [dict size $touched] nets touched, $unrouted of them lose their wires"
 global_route -end_incremental -allow_congestion
+step_done "incremental global route" $start
+
+# Guides much longer than the net's box show a detour round full GCells.
+set detours 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set length 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set length [expr {$length + max([$box dx], [$box dy])}]
+    }
+    set box [$net getTermBBox]
+    if {$length > 3 * ([$box dx] + [$box dy]) + 300 * $dbu} {
+        incr detours
+        puts [format "eco: %s guides %.0f um for a box of %.0f um" $name [expr {$length / double($dbu)}] \
+                  [expr {([$box dx] + [$box dy]) / double($dbu)}]]
+    }
+}
+puts "eco: $detours touched nets on detours"
+
 global_connect
 check_placement -verbose
-
-estimate_parasitics -global_routing
-report_corners eco
 write_db $build/6_eco.odb

@@ -1,34 +1,39 @@
-# Settings of the ECO stage on the routed database (flow/extract.tcl, flow/eco_analysis.tcl,
-# flow/maule_trg/eco.tcl, flow/eco_route.tcl)
+# ECO settings on the routed database
 
-# The sign-off times every corner that its configuration lists, typical among them, while placement and
-# routing repair only at the slow and fast corners. The ECO stage reads all three.
+# corners
+# The sign-off times typical too, while placement and routing repair only at slow and fast.
 set eco_corners {
     slow {ss_100C_1v60 max}
     typical {tt_025C_1v80 nom}
     fast {ff_n40C_1v95 min}
 }
 
-# Shift-mode hold: endpoints with less hold slack than this at any corner get a delay cell on their pin.
+# shift-mode hold
+# An endpoint under this margin at any corner gets a delay cell on its D pin. The short cell covers about
+# 0.17 ns at tt, so misses deeper than the limit below take the long one (0.51 ns at tt, 1.0 ns at ss).
 set eco_shift_hold_margin 0.05
 set eco_shift_hold_cell sky130_fd_sc_hd__dlygate4sd1_1
+set eco_shift_hold_long_cell sky130_fd_sc_hd__dlygate4sd3_1
+set eco_shift_hold_long_below -0.10
 
-# Clock-pin slew at the typical corner: a leaf buffer with a sink above this is split in two. The sign-off
-# allows 150 ps.
-set eco_clock_slew_limit 0.135
+# slew and capacitance
+# Drivers grow at most this many sizes before the net gets a buffer instead.
+set eco_resize_steps 2
+set eco_buffer_cell sky130_fd_sc_hd__buf_8
+set eco_clock_buffer_cell sky130_fd_sc_hd__clkbuf_16
+# On a long data wire the resistance sets the slew, so such a wire gets a repeater every 800 um.
+set eco_repeater_spacing 800.0
+# A buffer on an SRAM read-data pin sits this far outside the macro edge, past its halo.
+set eco_sram_buffer_cell sky130_fd_sc_hd__buf_4
+set eco_sram_buffer_offset 12.0
 
-# Registers on port paths: the sign-off allows 0.5 ns from their clock's mean arrival. A register later than
-# this moves to a buffer of its own, driven from the net one level up its tree.
-set eco_port_skew_limit 0.40
-
-# Repair on the extracted parasitics
-# Wires longer than this get repeaters: the nets that kept antenna violations after two rounds of diodes
-# were single-sink wires of 700 to 1,340 um with up to 22 diodes each (runs/signoff_antenna.rst).
-set eco_max_wire_length 600
-set eco_slew_margin 20
-set eco_cap_margin 20
+# timing repair, used only when the repairs above leave a miss
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 
-# Rounds of antenna repair on the detailed routes after the ECO
-set eco_antenna_rounds 2
+# detailed routing
+# On route_tenth the ECO nets came down to 73 markers in five iterations and stayed there, so each round
+# stops after ten and the nets named in its markers are routed again from scratch.
+set eco_route_iterations 10
+set eco_marker_retries 2
+set eco_antenna_rounds 3

@@ -1,0 +1,170 @@
+eco_incremental on route_tenth
+==============================
+
+The ECO stage now works on the routed database instead of routing the whole block again. It ran on the
+detailed routes of route_tenth (runs/route_tenth.rst) at 4 threads, in a build folder of its own that held a
+copy of route_tenth's 6_route.odb, views and synthesized netlist. The stages were started one by one with the
+commands of the Makefile's ECO section (flow/extract.tcl, flow/eco_analysis.tcl, flow/maule_trg/eco.tcl,
+flow/eco_route.tcl), then flow/finish.tcl on 6_eco_route.odb and flow/gds.py. Each result was measured with
+``signoff run signoff/maule_trg.toml --only routing,antenna,electrical,slack,clocks,placement``. Other
+builds shared the machine throughout.
+
+Cause and fix
+-------------
+
+The ECO of runs/eco_full_route.rst repaired with repair_design over the whole block (755 buffers and 1,059
+resized cells), removed every wire and routed all 74,572 nets again. That route stalled at about 200
+markers. We now keep the edits local and route only the nets whose pins changed or moved.
+
+* The 1,268 pins over the slew or capacitance limit at ss lie on 166 nets. Many are placement buffers
+  (buf_2) on long wires that carry antenna diodes. For example, place27815 drives 17 loads 430 um away, 16
+  of them diodes, at 1.01 ns. 130 drivers were sized up by one or two steps, and each step was checked on
+  the extracted parasitics. Ten data nets that stayed over the limit at
+  the largest size tried got a buf_8 among their far loads (net31292, at 1,013 um, got two).
+* Each of the 23 SRAM read-data pins over 27.56 fF got a buf_4 placed 12 um outside the macro edge, level
+  with the pin, which takes the whole load of the pin.
+* The 40 shift-mode endpoints under 0.05 ns of hold slack got a delay cell on their D pin (dlygate4sd3_1 on
+  the four below -0.10 ns, dlygate4sd1_1 on the rest). All but four are lane 0 capture flops.
+* The worst slew pins (2.304 ns at ss, and the 23 pins over the limit at tt and ff) are the 22 diodes and
+  the A1 pin of u_rx_clock0_mux on scan_clock_branch3_net. That net runs 3.5 mm from a clkbuf_16, so its
+  resistance sets the slew and no driver size helps. The first run put a chain of five clkbuf_16 on it, and
+  four on scan_clock_branch2_net (2.8 mm to u_rx_clock1_mux). The chains cleared those pins but made lane 0
+  and lane 1 later in shift mode, so the second run leaves every clock net as it is.
+
+Function-mode setup and hold stayed met after the edits, so repair_timing did not run. The 87,947 cells that
+were not edited were locked while detailed_placement legalized the others, and were placed again after it.
+The incremental global route gave new guides to the nets of the added and the resized or moved cells.
+
+Two things did not work on the way. A copy of the clock root buffer on its own input, made by odb to split
+clock_core_root_net (0.805 ns at ss), left setup at -7.58 ns in the session's timer, so that net is now left
+as it is. A detailed route of an earlier set of edits, allowed 30 iterations, stood at 73 markers from the
+sixth iteration to the ninth and was stopped. flow/eco_route.tcl now stops each route after ten iterations
+and then routes every net named in the markers again from its guide, twice at most. Neither run below
+needed that step.
+
+First run
+---------
+
+From the ECO session::
+
+   eco_before slow setup_wns 0.258 setup_tns 0.000 hold_wns 0.174
+   eco_before fast setup_wns 3.676 setup_tns 0.000 hold_wns 0.077
+   eco: 40 shift-mode endpoints padded
+   eco: 1268 pins over the slew or capacitance limit, on 166 nets
+   eco: 130 drivers resized, 0 ports and 23 SRAM read-data pins buffered
+   eco: scan_clock_branch3_net (sky130_fd_sc_hd__clkbuf_16, 2.304 ns at 3553 um) gets 5 of sky130_fd_sc_hd__clkbuf_16 for 23 of 23 loads
+   eco: clock net clock_core_root_net left at 0.805 ns, 12 of its 19 loads in the far half
+   eco: 12 nets buffered at their far loads
+   eco: setup repair not needed, hold repair not needed
+   eco: 87947 unchanged cells locked in legalization
+   eco: 83 cells added, 141 resized or moved, 0 removed
+   eco: 478 nets touched, 395 of them lose their wires
+
+The timer's figures before the edits equal signoff_tenth's setup (+0.258 ns at ss) and function-mode hold
+(+0.077 ns at ff). Its shift-mode hold on the same parasitics was -0.120, -0.181 and -0.060 ns at ss, tt and
+ff, against -0.109, -0.198 and -0.078 ns in signoff_tenth.
+
+The detailed route of the 478 nets ended clean. Markers by iteration::
+
+   5013 1071 807 194 67 42 42 1 0
+   eco_route: ECO nets, 0 markers, 1480 s
+
+The first antenna round then found 196 violations and inserted 1,073 diodes with every other cell locked.
+Its route started at 11,143 markers and stood at 1,226 after the fourth iteration (11143, 3116, 2493, 1226),
+about 5 minutes an iteration. It was stopped there, since it could not end in the time left, and the
+measurement below is on the clean route before it. The sign-off lines that failed::
+
+   fail nets: 83 nets break an antenna rule: _001391_ on met3 at place19830/A (ratio 1700.88, at most 400.00), ...
+   slew/func/ss_100C_1v60 fail 90 pins over; worst eco_far_buffer331672/A 1.534 ns (at most 0.75), _075467_/Y 1.534 ns (at most 0.75)
+   capacitance/func/ss_100C_1v60 fail 1 pins over; worst _075467_/Y 91.08 fF (at most 86.07)
+   slew/func/tt_025C_1v80 fail 2 pins over; worst eco_far_buffer331672/A 0.8907 ns (at most 0.75), _075467_/Y 0.8906 ns (at most 0.75)
+   capacitance/func/tt_025C_1v80 fail 1 pins over; worst u_ring_buffer.g_bank[0].u_sram.u_macro/dout1[28] 27.79 fF (at most 27.56)
+   hold/shift/ss_100C_1v60 fail -0.32715 ns (at least 0), lane0_data[15] to u_lane_rx0.capture_q[15]$_DFF_P_/D; 41 of 31637 endpoints miss, by 4.512 ns in all
+   hold/shift/tt_025C_1v80 fail -0.32328 ns (at least 0), lane0_data[15] to u_lane_rx0.capture_q[15]$_DFF_P_/D; 138 of 31637 endpoints miss, by 17.05 ns in all
+   hold/shift/ff_n40C_1v95 fail -0.23925 ns (at least 0), lane0_data[15] to u_lane_rx0.capture_q[15]$_DFF_P_/D; 145 of 31637 endpoints miss, by 13.75 ns in all
+   removal/shift/tt_025C_1v80 fail -0.00682 ns (at least 0), rst_n to g_lane_reset[0].u_reset.stage_q[0]$_DFF_PN0_/RESET_B; 1 of 782 endpoints miss
+   port_skew/shift/ss_100C_1v60/scan_clk fail 2.4392 ns (at most 1.5), ring_words0[704]$_DFF_P_/CLK at 6.105, mean 3.666; 1035 of 10400 port registers over
+
+The ring_words0 registers came 0.7 ns later in shift mode than in signoff_tenth (6.105 against 5.411 ns),
+and the shift-mode hold misses moved to lane 0 capture flops that had no pad. The worst slew pin is the
+input of the buffer on the 132 um net of _075467_ (o31ai_4), whose routed load rose to 91 fF. We did not
+find out why in this run.
+
+Second run
+----------
+
+The second run left the three clock nets as they were and was otherwise the same (74 cells added, 141
+resized or moved, 467 nets touched, 393 of them without wires). Its route came down as the first one did,
+but the ninth iteration alone took 7.6 minutes::
+
+   4800 1041 814 180 74 27 10 10 1
+
+It was stopped at 07:27 in its tenth and last iteration, because a sign-off run on it could not have ended
+before this record was due. It has no measured figure.
+
+Time of each step
+-----------------
+
+.. table:: Steps, at 4 threads
+
+   ================================================  ===========
+   step                                              wall time
+   ================================================  ===========
+   extraction, one session per corner                35 to 39 s
+   shift-mode analysis                               55 s
+   ECO session (reading the database and the three   2 min 41 s
+   SPEF files takes all but about 25 s of it)
+   detailed route of the ECO nets (6 minutes of      24 min 40 s
+   pin access, then 9 iterations)
+   antenna round 1, repair_antennas                  38 s
+   antenna round 1, route (stopped in its fifth      about 25 min
+   iteration)
+   filler and final database                         14 s
+   sign-off run, six checks                          about 10 min
+   ================================================  ===========
+
+Before and after
+----------------
+
+Figures of signoff_tenth and of the sign-off run on the first run's final database (verdict SIGNOFF
+PARTIAL, with placement and routing passed).
+
+.. table:: Before and after
+
+   ==========================  ==============================  ==============================
+   item                        signoff_tenth                   eco_incremental, first run
+   ==========================  ==============================  ==============================
+   routing                     0 violations, no open or short  0 violations, no open or short
+   placement                   passed                          passed
+   antenna                     66 nets (_001391_, 1700.88)     83 nets (_001391_, 1700.88)
+   slew at ss                  1,245 pins (2.308 ns)           90 pins (1.534 ns)
+   slew at tt                  23 pins (1.59 ns)               2 pins (0.891 ns)
+   slew at ff                  23 pins (1.096 ns)              none
+   capacitance at ss           23 SRAM dout1 pins (42.35 fF)   1 pin, _075467_/Y (91.08 fF)
+   capacitance at tt           none                            1 SRAM dout1 pin (27.79 fF)
+   setup, function, ss         +0.258 ns                       +0.249 ns
+   hold, function, ff          +0.077 ns                       +0.047 ns
+   hold, shift, ss / tt / ff   -0.109 / -0.198 / -0.078 ns     -0.327 / -0.323 / -0.239 ns
+   removal, shift, tt          met                             -0.007 ns on one reset flop
+   scan_clk port skew, ss      1.873 ns                        2.439 ns
+   clock slew at tt            72 pins (298.4 ps)              72 pins (298.1 ps)
+   ==========================  ==============================  ==============================
+
+What failed or went unchecked
+-----------------------------
+
+* No antenna round ended. The first round's route did not converge in the time it had, so the first run
+  keeps 83 antenna nets, 17 more than route_tenth.
+* The second run, which is what flow/maule_trg/eco.tcl now does, was not measured. We expect its
+  shift-mode hold to be no worse than signoff_tenth's, because on the shift paths it only adds the pads, and
+  its worst slew to stay on the scan clock branch (2.304 ns at ss). Neither was seen.
+* The retry of nets named in the markers, in flow/eco_route.tcl, has not run on a route that needed it.
+* The buffer on the single-load net of _075467_ cannot help, because it sits at the only load and the driver
+  still drives the whole wire. A far-load buffer should be kept to nets where it takes part of the load.
+* DRC, LVS and the other sign-off checks did not run on either result, nor did the four-state simulation,
+  the scan shift simulation or the lane table. The crossings check in particular has not seen the delay cell
+  in front of u_lane_align.u_lane3.g_sync[1].u_sync.stage_q[0].
+* The ECO session ran seven times on the same inputs while it was written, with the script changing in
+  between, and the steps ahead of the far-load buffers gave the same counts each time (1,268 pins on 166
+  nets, 130 resized drivers, 23 SRAM buffers, 40 pads). The detailed route was not
+  repeated on the same database, so its repeatability is not known.
