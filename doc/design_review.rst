@@ -143,5 +143,40 @@ Faults found during the design work get the same treatment.
    * - D5
      - The test inputs of the five clock muxes hang on the ``clk_core`` port net (0.31 pF) and the tree builder padded them, so in shift mode the lane capture flip-flops saw ``scan_clk`` up to 13 ns late, and hold repair in shift mode then broke the lanes' setup in function.
      - high
-     - Open. The tree must be built by the script as the plan draws it, with the mux test inputs on a branch of their own timed to the core tree.
-     - lane table (runs/cts_first.rst)
+     - The clock tree script builds the tree as the plan draws it. The mux test inputs come off the port net before the tree is built and hang on a scan clock branch of their own (runs/cts_trunk.rst), since cts_fourth a buffered spine along the east strip and the south edge.
+     - lane table (runs/cts_first.rst, runs/lane_table_tenth.rst); D9 holds what is still open in shift mode
+   * - D6
+     - At ss 1,245 pins were over the 0.75 ns slew limit on route_tenth, on 301 nets with a median routed length of 427 um, mostly placement buffers driving long wires that carry antenna diodes. 66 nets broke the antenna rule after two repair rounds.
+     - high
+     - Open. A wire-length bound at placement crowded the SRAM gaps with buffers and raised the overflow (runs/place_sixth.rst), so it was not kept. The incremental ECO sizes the drivers and buffers the far loads on the extracted routes, which left 90 pins on route_tenth (runs/eco_incremental.rst). Its antenna rounds do not yet converge.
+     - sign-off electrical and antenna checks
+   * - D7
+     - 23 SRAM read-data pins drove more than their 27.56 fF at ss, because the global router detoured the short nets to their capture flip-flops and the repair then added a buffer beyond the pin's reach.
+     - medium
+     - Open. Capture flip-flops placed beside the pins lost the gain at global route (runs/place_sixth.rst). The incremental ECO puts a buf_4 12 um from each overloaded pin, which cleared every pin at ss on route_tenth (runs/eco_incremental.rst).
+     - sign-off electrical check
+   * - D8
+     - The clk_core tree reached 3.972 ns with 0.992 ns of skew at ss (3.5 and 0.6 allowed). The latest registers hung at the end of a 1,530 um arm and the earliest on one of 190 um.
+     - high
+     - Open. The trunk runs west so that every arm is about 700 um and wide leaves are split, which gave 3.715 ns and 0.641 ns on the global-route estimate (runs/cts_fourth.rst). The longer trunk still needs a staged drive, since its root net reads 0.945 ns at ss.
+     - lane table
+   * - D9
+     - In shift mode ``scan_clk`` reached lane 0's mux through one 0.735 pF wire that the router sent 6 mm round the SRAM rows, so the ring words came 1.9 ns after the mean (1.5 allowed) and lane 0's capture flip-flops missed hold from their pins by up to 0.198 ns at tt.
+     - high
+     - Open. A spine of clkbuf_16 along the east strip and the south edge feeds each mux test input from the segment passing it, which left no register over 1.5 ns from the mean on the global-route estimate (runs/cts_fourth.rst). Shift-mode hold is padded on extracted routes by the incremental ECO.
+     - sign-off clocks and slack checks, mode shift
+   * - D10
+     - 72 clock pins were over 150 ps at tt. 14 sat on stock leaves to lane 0's reset synchronizer, which placement had left at x = 2,205 um while the registers it releases lie between 757 and 1,736 um, and 58 on three core leaves that spanned 551 to 1,066 um.
+     - medium
+     - Open. Each reset synchronizer is placed at the centroid of its registers before the trees are built, and a leaf wider than 200 um is split. No pin was over 150 ps on the global-route estimate (runs/cts_fourth.rst).
+     - sign-off clocks check
+   * - D11
+     - The global route of route_tenth left an overflow of 291, mostly on met3 along the read edges of the two eastern SRAMs of row A, in the east strip and in the south band. Congestion there caused the detours behind the earlier skew and setup misses (runs/detour_guides.rst).
+     - medium
+     - Open. The detailed router clears it, and the detour guides give the long nets their own routes. The new clock trees gave 236 (runs/cts_fourth.rst).
+     - global route report, congestion map in runs/route_tenth.rst
+   * - D12
+     - The ECO stage removed every wire and routed the whole block again, which did not end clean (202 markers, runs/eco_full_route.rst).
+     - high
+     - Open. The ECO now edits locally on the extracted routes and routes only the nets whose pins changed or moved. Its first run on route_tenth ended without a marker in 25 minutes (runs/eco_incremental.rst), and its antenna rounds are still to converge.
+     - sign-off routing check on the ECO's database
