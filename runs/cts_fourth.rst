@@ -5,8 +5,9 @@ These trials took route_tenth's placed database (``4_place.odb``) through
 flow/maule_trg/clock.tcl and flow/shift_hold.tcl, and the later ones through
 flow/global_route.tcl, all on 4 threads. The global routes were made with
 ``ROUTE_REPAIR=0``, so their setup slack is that before repair and is not
-compared here. The trials are cts_fourth_1 to cts_fourth_8, and the script
-as committed is that of cts_fourth_6. Figures come from scripts/lane_table.tcl
+compared here. The trials are cts_fourth_1 to cts_fourth_13. The script as
+committed in d135940 is that of cts_fourth_6, and the script as it stands now
+is that of cts_fourth_13 (see the section on the trunk in stages). Figures come from scripts/lane_table.tcl
 and scripts/clock_core_probe.tcl on the placement estimate, and from OpenSTA
 sessions of our own on each global route (``estimate_parasitics
 -global_routing``, one corner and one mode a session). The same sessions were
@@ -164,22 +165,133 @@ endpoints, against 140 on route_tenth, and the worst shift-mode hold before
 it was -0.540 ns at ss (-1.078 on route_tenth). The global route overflowed
 in 236 GCells (291 on route_tenth's first pass).
 
+Trunk in stages
+---------------
+
+Trials 9 to 13 start from cts_fourth_6 and were run the same way. Besides
+the lane table and the probe, we read each global route in five OpenSTA
+sessions: clk_core and the SRAM pins at ss, scan_clk in shift mode at ss,
+the clock pin slew at tt, and the slew at every pin of every clock net at ss
+in each mode. The last of these reads cts_fourth_6's global route as 19 pins
+over 0.75 ns (the root output and the 18 tap inputs, worst 0.961 ns at
+clock_core_centre13/A), so it does catch the fault.
+
+**Root slew.** On cts_fourth_6 one clkbuf_16 drove the whole trunk, 2,415 um
+of wire and 18 taps, and read 0.631 pF on the global route::
+
+     2    0.026    0.209    0.161    0.161 ^ clk_core (in)
+    18    0.631    0.945    0.922    1.083 ^ clock_core_root/X (sky130_fd_sc_hd__clkbuf_16)
+     1    0.219    0.347    0.873    1.956 ^ clock_core_centre2/X (sky130_fd_sc_hd__clkbuf_16)
+
+In trial 9 the root at the pin drives the wire to the middle of the trunk
+(x = 1,935 um), where clock_core_trunk0 drives the west stretch. On the way
+the wire passes clock_core_trunk1, which sits halfway along the east stretch
+and drives it. Each trunk net is about 1,200 um long. On trial 9's global
+route the root output read 0.478 ns, the trunk buffers 0.513 and 0.390 ns,
+and no clock net pin was over 0.75 ns in either mode.
+
+**Cost of the level.** The extra buffer costs more than the faster taps give
+back. A clkbuf_16 takes about 0.4 ns at ss even on a light load, and the path
+to the far west tap still has to charge 2.4 mm of wire. On trial 9 the tap
+inputs came at 1.49 to 1.60 ns (1.10 to 1.19 ns on trial 6), while the tap
+buffers got only 0.2 ns faster, so clk_core went to 3.247 to 4.053 ns.
+
+**Half buffers removed.** Trial 11 pays for the trunk level with the half
+level. Each tap buffer now drives its arm and the branches of its half
+(0.3 to 0.4 pF), so the tree is five buffers deep again, and a clock gate
+hangs on its trunk stretch in place of its feed buffer. On the placement
+estimate this is the best tree so far (2.761 to 3.193 ns, skew 0.432 ns).
+On the global route half 3's tap net took the long way round SRAM 4 again,
+and it and three branch inputs on nearby nets read 0.771 to 0.785 ns::
+
+   slew: over clock_core_branch12/A                              0.784
+   slew: over clock_core_branch11/A                              0.785
+   slew: over clock_core_branch9/A                               0.785
+   slew: over clock_core_centre3/X                               0.771
+
+**Half 3.** The guides of trials 6 and 7 show why half 3 is late. Its arm
+went east round the end of the row (guides out to x = 3,112 um), both from
+the tap at 2,528 um and from the one above the gap west of SRAM 4, which in
+trial 7 also carried half 2's arm. Its tap buffer took 1.04 ns, against
+about 0.8 ns for the other arms. Trial 10 gives a half that lies on the far
+side of a row's last SRAM a tap at the east end of that row (x = 2,943 um
+for halves 3 and 15), so that its arm runs straight down the strip. Half 3's
+registers then came at 3.32 to 3.44 ns, against 3.56 to 3.68 ns on trial 9.
+
+Trial 12 combines the two. On its global route the slowest group is half 2
+(3.46 to 3.68 ns) and no clock net pin is over 0.75 ns. The earliest pin is
+an SRAM clock, though::
+
+   measure: gr sram u_ring_buffer.g_bank[9].u_sram.u_macro/clk0          arrival 2.842 lead -0.230
+
+Its chain of feed buffers was cut back to two because it came 0.047 ns ahead
+of its flops on the placement estimate, just short of the 0.05 ns asked for.
+On the global route it is 0.23 ns ahead, and without it the spread would be
+3.071 to 3.679 ns. Trial 13 takes a buffer off an SRAM pin's chain only
+while the pin still comes after its flops. It is the script as it stands,
+and on its global route clk_core spans 3.108 to 3.561 ns (skew 0.453 ns),
+with half 2 (up to 3.561 ns) and half 5 (up to 3.547 ns) the latest.
+
+.. table:: Trials 9 to 13 on the placement estimate (lane table, ss)
+
+   ===  ================================================  ===========  =====  ========  ==========
+   run  change from run 6                                 min to max   skew   SRAM      lane table
+                                                                              lead
+   ===  ================================================  ===========  =====  ========  ==========
+   6    none                                              2.877-3.354  0.477  -0.047    120 pass
+   9    trunk cut in two stretches                        2.963-3.500  0.537  -0.049    120 pass
+   10   as 9, halves past the east column tap at its end  2.877-3.500  0.623  -0.061    skew fails
+   11   as 9, no half buffers, gates on the trunk         2.761-3.193  0.432  -0.047    120 pass
+   12   10 and 11 together                                2.625-3.193  0.569  -0.062    120 pass
+   13   as 12, SRAM chains cut only while late            2.814-3.193  0.379  -0.043    120 pass
+   ===  ================================================  ===========  =====  ========  ==========
+
+.. table:: Trials 9 to 13 on the global route, at ss unless marked
+
+   ==============================================  ===========  ===========  ===========  ===========  ===========  ===========
+   figure                                          run 6        run 9        run 10       run 11       run 12       run 13
+   ==============================================  ===========  ===========  ===========  ===========  ===========  ===========
+   clk_core insertion, min to max (ns)             3.074-3.715  3.247-4.053  3.072-3.838  3.169-3.862  2.842-3.679  3.108-3.561
+   clk_core skew (ns)                              0.641        0.806        0.766        0.693        0.837        0.453
+   clk_core mean (ns)                              3.336        3.558        3.529        3.433        3.275        3.322
+   latest SRAM clock pin against its flops (ns)    -0.026       -0.030       -0.046       -0.018       -0.036       -0.019
+   clk_core root output slew (ns)                  0.945        0.478        0.457        0.546        0.421        0.410
+   clock net pins over 0.75 ns                     19           0            0            4            0            0
+   worst clock net pin slew (ns)                   0.961        0.705        0.575        0.785        0.708        0.605
+   scan_clk registers over 1.5 ns from the mean    0            0            0            0            0            0
+   lane 0 test input slew (ns)                     0.534        0.705        0.575        0.545        0.538        0.534
+   clock pins over 150 ps at tt                    0            0            0            0            0            0
+   worst clock pin slew at tt (ps)                 147          138          146          146          139          142
+   worst shift-mode hold slack (ns)                -0.070       0.15         0.25         -0.43        0.08         0.06
+   total overflow of the global route              236          222          167          217          155          233
+   ==============================================  ===========  ===========  ===========  ===========  ===========  ===========
+
+The worst clock net pin is the lane 0 test input in trials 9 and 10, a
+branch input on a tap net in trial 12 (clock_core_branch8/A) and a tap input
+on the west stretch in trial 13 (clock_core_centre13/A). The lane 0 test
+input is fed by the scan spine, which these trials do not change, and its
+slew moves with the route of the spine (0.534 to 0.705 ns). In trial 11 the
+worst shift-mode hold endpoint is lane 3's pointer synchronizer into clk_core
+again (-0.43 ns), because that tree came 0.47 ns later on the global route
+than on the placement estimate that the shift hold stage repaired against.
+
 Open items
 ----------
 
-* clk_core still misses at ss on the global route: insertion 3.715 ns (3.5
-  allowed) and skew 0.641 ns (0.6). On run 5's global route, whose core tree
-  differs from run 6 only at the SRAM pins, the latest group was half 3 in the
-  south band below SRAM 4. Its input came at 2.240 ns, against 1.963 to 1.993
-  for the other south halves, and its registers at 3.66 to 3.78 ns.
-* The root net is over the 0.75 ns design transition limit on the global
-  route at ss. With the longer trunk (2,415 um, 18 taps) the root's output
-  slew is 0.945 ns and all 18 tap inputs are over the limit. With the trunk
-  ending at the centroid (run 8) the output reads 0.747 ns and the 18 tap
-  inputs are still over it. The trunk must be driven in stages before the
-  next full run, for example a root at the pin that drives two or three trunk
-  buffers, each feeding the taps of its own stretch. A double-spacing rule on
-  the trunk (create_ndr and assign_ndr) would lower its capacitance too, but
-  the global-route estimate does not model it.
+* clk_core still misses the 3.5 ns insertion limit at ss on the global route
+  of trial 13 (3.561 ns, skew 0.453 ns), and the global route has read
+  clk_core about 0.11 ns early against extraction before. The latest groups
+  are half 2 and half 5.
+* The latest SRAM pin leads its flops by only 0.019 ns on that route (bank 9
+  clk0), against 0.026 ns on trial 6.
+* No clock net pin is over 0.75 ns at ss on the global route of trial 13
+  (worst 0.605 ns at clock_core_centre13/A). The lane 0 test input hangs on
+  the scan spine, and its slew moved between 0.534 and 0.705 ns with the
+  spine's route in these trials, so it has little margin. A tap net that the
+  router sends round an SRAM row can also come near the limit (0.708 ns on
+  trial 12).
+* Shift-mode hold is repaired against the placement estimate. Where the core
+  tree comes much later on the global route than on that estimate (trial 11),
+  lane 3's synchronizer misses hold by up to 0.43 ns before repair.
 * Nothing here has been through detailed routing, extraction or sign-off, so
   the clocks, slack and lane_table rows of signoff/pending stay as they are.

@@ -23,7 +23,7 @@ for net in block.getNets():
     if not drivers:
         continue
     name = drivers[0].getInst().getName()
-    if not re.match(r"clock_core_(root|centre|half|branch|feed|gate|leaf)|scan_clock_(root|spine)", name):
+    if not re.match(r"clock_core_(root|trunk|centre|half|branch|feed|gate|leaf)|scan_clock_(root|spine)", name):
         continue
     box = net.getTermBBox()
     hpwl = (box.dx() + box.dy()) / dbu
@@ -36,7 +36,7 @@ if not rows:
 rows.sort(reverse=True)
 for ratio, name, pins, hpwl, length in rows[:25]:
     print(f"wire: {name:<28} pins {pins:3d} hpwl {hpwl:7.1f} routed {length:7.1f} ratio {ratio:.2f}")
-for kind in ("root", "centre", "half", "branch", "leaf", "spine"):
+for kind in ("root", "trunk", "centre", "half", "branch", "leaf", "spine"):
     pattern = r"scan_clock_(root|spine\d+)$" if kind == "spine" else f"clock_core_{kind}\\d*$"
     chosen = [row for row in rows if re.match(pattern, row[1])]
     if chosen:

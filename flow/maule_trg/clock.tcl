@@ -110,8 +110,8 @@ dict for {prefix stages} $synchronizers {
 
 # Core tree. The tree builder splits in two at every level, and at ss each clkbuf_16 costs 0.35 to 0.5 ns,
 # so its tree from the east pin reached 4.5 ns. This one is five buffers deep from the pin to every register:
-# a root at the pin, a buffer for each half on the trunk that runs west from the pin, then half, branch and
-# leaf buffers of 20 flops or fewer.
+# a root at the pin, a trunk buffer for each stretch of the trunk that runs west from the pin, a tap buffer
+# for each half, then branch and leaf buffers of 20 flops or fewer.
 
 # Split points into count groups of nearly equal size, cutting across the longer side each time.
 proc partition {points count} {
@@ -262,13 +262,14 @@ foreach band [by_band $points] {
 }
 
 # Trunk taps
-# The root drives a trunk from the pin to the west, and every half and clock gate has a buffer of its own on
-# it. Each half's tap sits where its arm is closest to 700 um without being shorter, a little more than the
-# drop from the trunk to a half in the south band. A half beside the pin then takes a tap 700 um west of it,
-# where it had an arm of 190 um and came 0.4 ns before the core's mean on route_tenth. The trunk used to end
-# at the sinks' centroid, and the far west halves had arms of 1.2 to 1.5 mm and came 0.3 to 0.5 ns after the
-# others (centre3 at 3.97 ns on route_tenth). It now reaches west until the farthest half's arm is 700 um. A
-# clock gate's feed takes the nearest tap, because the gate and its own buffer already add a level.
+# The trunk runs from the pin to the west, and every half has a tap buffer of its own on it, which drives the
+# arm to the half and the half's branches. Each half's tap sits where its arm is closest to 700 um without
+# being shorter, a little more than the drop from the trunk to a half in the south band. A half beside the
+# pin then takes a tap 700 um west of it, where it had an arm of 190 um and came 0.4 ns before the core's mean
+# on route_tenth. The trunk used to end at the sinks' centroid, and the far west halves had arms of 1.2 to
+# 1.5 mm and came 0.3 to 0.5 ns after the others (centre3 at 3.97 ns on route_tenth). It now reaches west
+# until the farthest half's arm is 700 um. A clock gate hangs on the trunk at its nearest point, because the
+# gate stands in for a tap buffer.
 lassign [centre_of [lindex [[$block findBTerm clk_core] getBPins] 0]] pin_x pin_y
 set trunk_east [list [expr {$pin_x - 25.0}] $pin_y]
 lassign [clear_of_macros [centroid $points]] west_x west_y
@@ -277,17 +278,42 @@ foreach half $halves {
     set west_x [expr {min($west_x, $x + max(0.0, $arm_length - abs($y - $west_y)))}]
 }
 set trunk_west [list $west_x $west_y]
-set trunk [add_clock_buffer clock_core_root sky130_fd_sc_hd__clkbuf_16 $trunk_east $clock_net]
-puts [format "clock: trunk from %.0f to %.0f um" [lindex $trunk_east 0] $west_x]
 
-proc trunk_tap {target minimum} {
+proc trunk_point {x} {
     global trunk_west trunk_east
     lassign $trunk_west west_x west_y
     lassign $trunk_east east_x east_y
+    return [list $x [expr {$west_y + ($x - $west_x) * ($east_y - $west_y) / ($east_x - $west_x)}]]
+}
+
+# Trunk drivers
+# One clkbuf_16 on the whole 2.4 mm trunk and its 18 taps (0.63 pF) gave 0.945 ns of slew at ss on the
+# global route, over the 0.75 ns limit at every tap. The trunk is now cut in the middle. The root at the pin
+# drives the wire to the cut, where one buffer drives the west stretch, and a buffer halfway along the east
+# stretch drives that one, so every tap is two buffers below the port and no trunk net is longer than half
+# the trunk. The extra level costs about 0.4 ns at ss, and the half buffers below the taps went to pay for
+# it. A tap buffer now drives its arm and the half's branches, 0.3 to 0.4 pF.
+set trunk_cut [expr {($west_x + [lindex $trunk_east 0]) / 2.0}]
+set root_net [add_clock_buffer clock_core_root sky130_fd_sc_hd__clkbuf_16 $trunk_east $clock_net]
+set west_stretch [add_clock_buffer clock_core_trunk0 sky130_fd_sc_hd__clkbuf_16 [trunk_point $trunk_cut] $root_net]
+set east_stretch [add_clock_buffer clock_core_trunk1 sky130_fd_sc_hd__clkbuf_16 \
+    [trunk_point [expr {($trunk_cut + [lindex $trunk_east 0]) / 2.0}]] $root_net]
+puts [format "clock: trunk from %.0f to %.0f um, cut at %.0f um" [lindex $trunk_east 0] $west_x $trunk_cut]
+
+proc trunk_net {location} {
+    global trunk_cut west_stretch east_stretch
+    if {[lindex $location 0] < $trunk_cut} { return $west_stretch }
+    return $east_stretch
+}
+
+proc trunk_tap {target minimum} {
+    global trunk_west trunk_east
+    set west_x [lindex $trunk_west 0]
+    set east_x [lindex $trunk_east 0]
     lassign $target target_x target_y
     set taps {}
     for {set x $west_x} {$x <= $east_x} {set x [expr {$x + 10.0}]} {
-        set y [expr {$west_y + ($x - $west_x) * ($east_y - $west_y) / ($east_x - $west_x)}]
+        lassign [trunk_point $x] x y
         lappend taps [list [expr {abs($x - $target_x) + abs($y - $target_y)}] $x $y]
     }
     set taps [lsort -real -index 0 $taps]
@@ -297,17 +323,44 @@ proc trunk_tap {target minimum} {
     return [lrange [lindex $taps end] 1 2]
 }
 
+# Halves beyond the east column
+# The gap west of SRAM 4 also carries half 2's arm, and on the global route half 3's arm went round the east
+# end of the row instead, out to x = 3,112 um, both from a tap at 2,528 um and from one above the gap. Its
+# tap buffer took 1.04 ns and half 3 came 0.25 ns after the other south halves. A half on the far side
+# of a row's last SRAM now takes its tap at the east end of that row, so that its arm runs down the strip.
+proc column_tap {place} {
+    global macro_boxes trunk_east
+    lassign $place x y
+    set trunk_y [lindex [trunk_point $x] 1]
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || max($y0, $y1) < min($y, $trunk_y) || min($y0, $y1) > max($y, $trunk_y)} continue
+        set last 1
+        foreach other $macro_boxes {
+            if {[lindex $other 1] == $y0 && [lindex $other 2] > $x1} { set last 0 }
+        }
+        if {$last} { return [trunk_point [expr {min($x1 + 10.0, [lindex $trunk_east 0])}]] }
+    }
+    return {}
+}
+
 # Buffers from the top down
 set registers {}
 set half_index 0
 foreach half $halves {
     lassign $half place half_branches
-    set centre_net [add_clock_buffer clock_core_centre$half_index sky130_fd_sc_hd__clkbuf_16 [trunk_tap $place $arm_length] $trunk]
-    set half_net [add_clock_buffer clock_core_half$half_index sky130_fd_sc_hd__clkbuf_16 $place $centre_net]
+    set tap [column_tap $place]
+    if {[llength $tap]} {
+        puts [format "clock: half %d at %.0f %.0f takes a tap at the east end of its row, %.0f um" \
+            $half_index {*}$place [lindex $tap 0]]
+    } else {
+        set tap [trunk_tap $place $arm_length]
+    }
+    set tap_net [add_clock_buffer clock_core_centre$half_index sky130_fd_sc_hd__clkbuf_16 $tap [trunk_net $tap]]
     incr half_index
     foreach branch_index $half_branches {
         lassign [lindex $branches $branch_index] place branch_leaves
-        set branch_net [add_clock_buffer clock_core_branch$branch_index sky130_fd_sc_hd__clkbuf_16 $place $half_net]
+        set branch_net [add_clock_buffer clock_core_branch$branch_index sky130_fd_sc_hd__clkbuf_16 $place $tap_net]
         foreach leaf_index $branch_leaves {
             lassign [lindex $leaves $leaf_index] place group
             move_sinks $group [add_clock_buffer clock_core_leaf$leaf_index sky130_fd_sc_hd__clkbuf_16 $place $branch_net]
@@ -315,13 +368,13 @@ foreach half $halves {
         }
     }
 }
-puts "clock: clk_core tree of [llength $halves] half, [llength $branches] branch and [llength $leaves] leaf buffers"
+puts "clock: clk_core tree of [llength $halves] tap, [llength $branches] branch and [llength $leaves] leaf buffers"
 
 # Clock gates
-# A gate stands in for a half buffer: it is fed from a trunk tap of its own and drives one clkbuf_16 beside
-# it, because the sdlclkp_2 output is slow above a few tens of fF, and that buffer drives the gate's leaves.
-# On a shared centre net the wire to the gate slowed a whole quadrant, and the stock tree below the gate left
-# the snapshot registers 0.7 ns after the other flops at ss.
+# A gate stands in for a tap buffer: it hangs on the trunk and drives one clkbuf_16 beside it, because the
+# sdlclkp_2 output is slow above a few tens of fF, and that buffer drives the gate's leaves. On a shared
+# centre net the wire to the gate slowed a whole quadrant, and the stock tree below the gate left the
+# snapshot registers 0.7 ns after the other flops at ss.
 set gate_nets {}
 set gate_index 0
 foreach iterm $gate_clocks {
@@ -333,7 +386,7 @@ foreach iterm $gate_clocks {
         if {[$sink getInst] ne $gate} { lappend gated [concat [centre_of [$sink getInst]] [list $sink]] }
     }
     $iterm disconnect
-    $iterm connect [add_clock_buffer clock_core_feed$gate_index sky130_fd_sc_hd__clkbuf_16 [trunk_tap [centre_of $gate] 0.0] $trunk]
+    $iterm connect [trunk_net [trunk_tap [centre_of $gate] 0.0]]
     set gate_net [add_clock_buffer clock_core_gate$gate_index sky130_fd_sc_hd__clkbuf_16 [centre_of $gate] $gated_net]
     set places {}
     foreach band [by_band $gated] {
@@ -493,9 +546,10 @@ estimate_parasitics -placement
 # SRAM clock lead
 # With leaves of 20 flops or fewer, a leaf can be faster than an SRAM's own buffer, and one SRAM pin came
 # 0.06 ns after the flops round it on the placement estimate. A pin less than 0.05 ns ahead of its 32 nearest
-# flops is fed instead from the half net above its branch, through two more clkbuf_8 in front of its buffer.
-# Where it is still not 0.05 ns ahead, one of those buffers goes in each round. Its buffer alone on the half
-# net is about 0.5 ns early, so that is the last step.
+# flops is fed instead from the tap net above its branch, through two more clkbuf_8 in front of its buffer.
+# Where it still comes after them, one of those buffers goes in each round. Its buffer alone on the tap net
+# is about 0.5 ns early, so that is the last step. A pin 0.047 ns ahead that lost a buffer came 0.23 ns ahead
+# on the global route and set the tree's minimum, so a pin that is ahead at all keeps its buffers.
 proc pin_of {iterm} {
     return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -524,7 +578,7 @@ for {set round 0} {$round < 3} {incr round} {
             $input disconnect
             $input connect [add_clock_buffer [$buffer getName]_feed1 sky130_fd_sc_hd__clkbuf_8 [centre_of $buffer] $first]
             dict set feeds $iterm 2
-        } elseif {[dict exists $feeds $iterm] && [dict get $feeds $iterm]} {
+        } elseif {$lead > 0.0 && [dict exists $feeds $iterm] && [dict get $feeds $iterm]} {
             set feed [[[$input getNet] getFirstOutput] getInst]
             set net [$input getNet]
             $input disconnect
@@ -536,7 +590,7 @@ for {set round 0} {$round < 3} {incr round} {
             continue
         }
         incr changed
-        puts [format "clock: %s/%s at %+.3f ns against its flops, %d buffers from the half net" \
+        puts [format "clock: %s/%s at %+.3f ns against its flops, %d buffers from the tap net" \
             [[$iterm getInst] getName] [[$iterm getMTerm] getName] $lead [expr {[dict get $feeds $iterm] + 1}]]
     }
     if {!$changed} break
