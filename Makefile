@@ -156,9 +156,8 @@ $(BUILD)/6_eco_route.odb: $(HASH)/eco_route
 	$(call stage,flow/eco_route.tcl,6_eco_route)
 
 # finish
-# The incremental ECO has not yet ended clean with its antenna rounds (runs/eco_incremental.rst), so the
-# finished block comes from the main route unless ECO=1 is given.
-ECO ?= 0
+# The finished block comes from the incremental ECO (runs/eco_incremental.rst); ECO=0 takes the main route.
+ECO ?= 1
 ROUTED := $(if $(filter 1,$(ECO)),6_eco_route.odb,6_route.odb)
 final gds: $(BUILD)/7_final.gds
 

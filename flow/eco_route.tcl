@@ -7,8 +7,9 @@ read_constraints func
 free_test_controls
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# Each round routes only the nets without wires, next to the wires that stay, and prints its markers.
+# Each route takes the nets without wires, next to the wires that stay, and prints its markers.
 proc route_round {name} {
     global build eco_route_iterations
     set start [clock milliseconds]
@@ -33,66 +34,136 @@ proc unrouted_nets {} {
     return $count
 }
 
-puts "eco_route: [unrouted_nets] nets to route"
-set markers [route_round "ECO nets"]
-
-# Markers that the router could not clear in its iterations: every net named in them
-# loses its wires and is routed again from its guide.
-for {set retry 1} {$retry <= $eco_marker_retries && $markers > 0} {incr retry} {
-    set names {}
-    set handle [open $build/reports/6_eco_route_drc.rpt]
-    while {[gets $handle line] >= 0} {
-        foreach source [regexp -all -inline {net:\S+} $line] {
-            dict set names [string map {\\ {}} [string range $source 4 end]] 1
+# Markers that the router could not clear in its iterations: every net named in them loses its wires and
+# is routed again from its guide.
+proc route_clean {name} {
+    global build block eco_marker_retries
+    set markers [route_round $name]
+    for {set retry 1} {$retry <= $eco_marker_retries && $markers > 0} {incr retry} {
+        set names {}
+        set handle [open $build/reports/6_eco_route_drc.rpt]
+        while {[gets $handle line] >= 0} {
+            foreach source [regexp -all -inline {net:\S+} $line] {
+                dict set names [string map {\\ {}} [string range $source 4 end]] 1
+            }
         }
-    }
-    close $handle
-    set unrouted 0
-    foreach name [dict keys $names] {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr unrouted
-    }
-    puts "eco_route: $unrouted nets named in the markers lose their wires"
-    set markers [route_round "retry $retry"]
-}
-write_db $build/6_eco_route.odb
-
-# antenna rounds
-# Every cell in place is locked while the diodes go in, so that no routed neighbour moves. A net that gets a
-# diode and still has its wires loses them, and the incremental global route gives it a new guide.
-set first_markers $markers
-for {set round 1} {$round <= $eco_antenna_rounds && $markers == 0} {incr round} {
-    set start [clock milliseconds]
-    set cells {}
-    foreach inst [$block getInsts] { dict set cells [$inst getName] 1 }
-    global_route -start_incremental -allow_congestion
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    set found [repair_antennas -ratio_margin 30]
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    set diodes 0
-    set unrouted 0
-    foreach inst [$block getInsts] {
-        if {[dict exists $cells [$inst getName]]} continue
-        incr diodes
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        close $handle
+        set unrouted 0
+        foreach net_name [dict keys $names] {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
             odb::dbWire_destroy [$net getWire]
             incr unrouted
         }
+        puts "eco_route: $unrouted nets named in the markers lose their wires"
+        set markers [route_round "$name, retry $retry"]
+    }
+    return $markers
+}
+
+# gate pins over an antenna ratio, with their nets
+proc antenna_pins {report} {
+    set pins {}
+    set net ""
+    set pin ""
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^Net: (\S+)} $line -> net]} continue
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+        if {[string match "*(VIOLATED)*" $line]} { dict set pins $pin $net }
+    }
+    close $handle
+    return $pins
+}
+
+puts "eco_route: [unrouted_nets] nets to route"
+set markers [route_clean "ECO nets"]
+write_db $build/6_eco_route.odb
+
+# antenna rounds
+# A gate pin over a ratio first gets one diode beside it, legalized with every other cell locked, and its net
+# keeps its wires, so the router only adds the stub to the diode. repair_antennas takes the wires off every
+# net that it repairs, and on route_tenth those long nets started again at 11,143 markers and did not
+# converge. A pin that still breaks the rule with its diode hangs off several hundred microns of met3, more
+# than any number of diodes can cover, so it gets a buffer beside it and the long wire then ends on the
+# buffer's larger gate. A pin too close to a setup miss for the buffer gets another diode instead. Clock nets
+# get no buffer, because a stage on a scan clock branch moves the lanes' shift-mode arrivals.
+set diode_master [[ord::get_db] findMaster $eco_diode_cell]
+set diode_pins {}
+set diode_count 0
+set buffer_count 0
+for {set round 1} {$round <= $eco_antenna_rounds && $markers == 0} {incr round} {
+    set start [clock milliseconds]
+    set report $build/reports/6_eco_antenna_$round.rpt
+    set violations [check_antennas -report_file $report]
+    if {$violations == 0} break
+    set pins [antenna_pins $report]
+    if {[dict size $pins] == 0} { error "eco_route: read no pin from $report, which has $violations nets" }
+    estimate_parasitics -placement
+
+    global_route -start_incremental -allow_congestion
+    set placed {}
+    set buffered 0
+    dict for {pin net_name} $pins {
+        set gate [$block findInst [file dirname $pin]]
+        set box [$gate getBBox]
+        set sta_pin [get_pins [string map {\\ {}} $pin]]
+        set slack [get_property $sta_pin slack_max]
+        set clock [expr {[[$block findNet $net_name] getSigType] eq "CLOCK"}]
+        if {[dict exists $diode_pins $pin] && $clock} {
+            puts "eco_route: clock net $net_name left with its diode at $pin"
+            continue
+        }
+        if {[dict exists $diode_pins $pin] && ($slack eq "" || $slack > $eco_antenna_buffer_slack)} {
+            set name eco_antenna_buffer$buffer_count
+            insert_buffer -load_pins $sta_pin -buffer_cell $eco_antenna_buffer_cell \
+                -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+                -buffer_name $name -net_name ${name}_net
+            # insert_buffer may add a number to the name it is given, so the buffer is found from its load.
+            set buffer [[[[sta::sta_to_db_pin $sta_pin] getNet] getFirstOutput] getInst]
+            dict set placed $buffer $gate
+            incr buffer_count
+            incr buffered
+            continue
+        }
+        set diode [odb::dbInst_create $block $diode_master eco_antenna_diode$diode_count]
+        [$diode findITerm $eco_diode_pin] connect [$block findNet $net_name]
+        $diode setOrient [$gate getOrient]
+        $diode setLocation [$box xMin] [$box yMin]
+        $diode setPlacementStatus PLACED
+        dict set placed $diode $gate
+        dict set diode_pins $pin 1
+        incr diode_count
+    }
+    if {[dict size $placed] == 0} {
+        global_route -end_incremental -allow_congestion
+        break
+    }
+    global_connect
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $placed $inst]} continue
+        if {[[$inst getMaster] getName] eq $tie_cell} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    set_placement_padding -masters $tie_cell -left 1 -right 1
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set farthest 0
+    dict for {inst gate} $placed {
+        set from [$gate getBBox]
+        set to [$inst getBBox]
+        set distance [expr {(abs([$to xMin] - [$from xMin]) + abs([$to yMin] - [$from yMin])) / double($dbu)}]
+        if {$distance > $farthest} { set farthest $distance }
     }
     global_route -end_incremental -allow_congestion
-    puts [format "eco_route: antenna round %d, %d diodes, %d nets unrouted, %.0f s" $round $diodes $unrouted \
+    puts [format "eco_route: antenna round %d, %d nets, %d diodes and %d buffers, at most %.1f um from their gates, %.0f s" \
+              $round $violations [expr {[dict size $placed] - $buffered}] $buffered $farthest \
               [expr {([clock milliseconds] - $start) / 1000.0}]]
-    if {!$found} break
-    set markers [route_round "antenna round $round"]
+
+    set markers [route_clean "antenna round $round"]
     if {$markers > 0} {
         puts "eco_route: antenna round $round left $markers markers, so 6_eco_route.odb keeps the route before it"
         break
@@ -100,7 +171,6 @@ for {set round 1} {$round <= $eco_antenna_rounds && $markers == 0} {incr round} 
     write_db $build/6_eco_route.odb
 }
 if {$markers == 0} {
-    check_antennas -report_file $build/reports/6_eco_antenna.rpt
-} elseif {$first_markers > 0} {
-    puts "eco_route: antenna repair left out, since the route has $first_markers markers"
+    set violations [check_antennas -report_file $build/reports/6_eco_antenna.rpt]
+    puts "eco_route: $violations nets over an antenna ratio, after $diode_count diodes and $buffer_count buffers"
 }

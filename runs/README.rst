@@ -12,44 +12,45 @@ the last whole sign-off run and is written by ``signoff run --record``.
 
 .. table:: Flow runs
 
-   ================  ===============  =========  =========  =========  =========  ========  =======  ==============
-   run               stage reached    setup      setup      hold WNS   hold WNS   overflow  DRC      area
-                                      WNS (ss)   TNS (ss)   (ss)       (ff)
-   ================  ===============  =========  =========  =========  =========  ========  =======  ==============
-   place_first_      4_place (legal)  -0.674     -21.065    -0.225     -0.073     not run   not run  2.60 mm2, 52%
-   cts_first_        5_cts            -0.019     -0.044     0.118      0.096      not run   not run  2.66 mm2, 53%
-   route_first_      global route     not run    not run    not run    not run    19,177    not run  not measured
-   place_second_     4_place (legal)  0.267      0.000      -0.199     -0.062     not run   not run  2.61 mm2, 52%
-   place_fences_     global place     not run    not run    not run    not run    not run   not run  not measured
-   cts_trunk_        5_hold           0.055      0.000      0.115      0.098      not run   not run  2.65 mm2, 53%
-   route_second_     global route     not run    not run    not run    not run    10,107    not run  not measured
-   place_third_      4_place (legal)  -1.278     -3.283     -0.220     -0.071     not run   not run  2.60 mm2, 52%
-   route_third_      global route     not run    not run    not run    not run    26,556    not run  not measured
-   cts_third_        5_cts            0.023      not read   0.121      0.100      not run   not run  not measured
-   route_fourth_     global route     -1.207     -27.825    0.105      0.100      202       not run  2.66 mm2, 54%
-   place_fifth_      5_hold           -2.086     -29.208    0.105      0.098      not run   not run  2.71 mm2, 54%
-   route_fifth_      global route     -82.691    -2474.7    not run    not run    55,208    not run  not measured
-   route_sixth_      GDS              -11.677    -1951.6    -2.585     -0.943     209       0        2.66 mm2, 53%
-   signoff_routed_   whole sign-off   -11.327    -2505      -3.605     -1.314     209       0        2.61 mm2, 52%
-   eco_timing_       ECO, routed      -13.872    -502.7     -3.536     -1.285     not run   0        not measured
-   route_seventh_    global repair    -6.925     -735.2     not run    not run    209       not run  not measured
-   route_eighth_     GDS              -2.766     -13.055    -0.178     -0.097     253       0        2.66 mm2, 53%
-   signoff_eighth_   whole sign-off   -3.606     -12.13     -0.927     -0.418     253       0        2.66 mm2, 53%
-   signoff_antenna_  whole sign-off   -0.305     -0.305     met        -0.046     253       0        2.66 mm2, 53%
-   route_rebuild_    6_route          -0.433     -1.089     0.079      -0.062     253       0        not measured
-   eco_stage_        ECO, global      -6.566     -344.8     0.166      -0.021     not read  not run  not measured
-   route_ninth_      6_route          -2.766     -13.055    -0.178     -0.097     253       0        not measured
-   cts_gaps_         6_route          -1.132     -9.249     0.238      0.052      213       0        not measured
-   route_boxes_      detailed route   not run    not run    not run    not run    253       96       not measured
-   eco_full_route_   ECO, global      -15.370    -654.6     0.170      -0.017     not read  2,318    not measured
-   signoff_eco_      whole sign-off   -6.711     -203.5     -0.702     -0.344     253       2,134    2.63 mm2, 53%
-   detour_guides_    6_route          -0.458     -4.113     0.320      0.103      253       0        not measured
-   route_tenth_      GDS              -0.196     -0.296     0.151      -0.028     291       0        not measured
-   signoff_tenth_    whole sign-off   0.258      0.000      -0.109     -0.078     291       0        not measured
-   place_sixth_      global route     -0.632     -6.034     not read   0.042      360       not run  not measured
-   cts_fourth_       global, unrep.   not read   not read   not read   not read   236       not run  not measured
-   eco_incremental_  ECO, routed      0.249      0.000      not read   0.047      not read  0        not measured
-   ================  ===============  =========  =========  =========  =========  ========  =======  ==============
+   ====================  ===============  =========  =========  =========  =========  ========  =======  ==============
+   run                   stage reached    setup      setup      hold WNS   hold WNS   overflow  DRC      area
+                                          WNS (ss)   TNS (ss)   (ss)       (ff)
+   ====================  ===============  =========  =========  =========  =========  ========  =======  ==============
+   place_first_          4_place (legal)  -0.674     -21.065    -0.225     -0.073     not run   not run  2.60 mm2, 52%
+   cts_first_            5_cts            -0.019     -0.044     0.118      0.096      not run   not run  2.66 mm2, 53%
+   route_first_          global route     not run    not run    not run    not run    19,177    not run  not measured
+   place_second_         4_place (legal)  0.267      0.000      -0.199     -0.062     not run   not run  2.61 mm2, 52%
+   place_fences_         global place     not run    not run    not run    not run    not run   not run  not measured
+   cts_trunk_            5_hold           0.055      0.000      0.115      0.098      not run   not run  2.65 mm2, 53%
+   route_second_         global route     not run    not run    not run    not run    10,107    not run  not measured
+   place_third_          4_place (legal)  -1.278     -3.283     -0.220     -0.071     not run   not run  2.60 mm2, 52%
+   route_third_          global route     not run    not run    not run    not run    26,556    not run  not measured
+   cts_third_            5_cts            0.023      not read   0.121      0.100      not run   not run  not measured
+   route_fourth_         global route     -1.207     -27.825    0.105      0.100      202       not run  2.66 mm2, 54%
+   place_fifth_          5_hold           -2.086     -29.208    0.105      0.098      not run   not run  2.71 mm2, 54%
+   route_fifth_          global route     -82.691    -2474.7    not run    not run    55,208    not run  not measured
+   route_sixth_          GDS              -11.677    -1951.6    -2.585     -0.943     209       0        2.66 mm2, 53%
+   signoff_routed_       whole sign-off   -11.327    -2505      -3.605     -1.314     209       0        2.61 mm2, 52%
+   eco_timing_           ECO, routed      -13.872    -502.7     -3.536     -1.285     not run   0        not measured
+   route_seventh_        global repair    -6.925     -735.2     not run    not run    209       not run  not measured
+   route_eighth_         GDS              -2.766     -13.055    -0.178     -0.097     253       0        2.66 mm2, 53%
+   signoff_eighth_       whole sign-off   -3.606     -12.13     -0.927     -0.418     253       0        2.66 mm2, 53%
+   signoff_antenna_      whole sign-off   -0.305     -0.305     met        -0.046     253       0        2.66 mm2, 53%
+   route_rebuild_        6_route          -0.433     -1.089     0.079      -0.062     253       0        not measured
+   eco_stage_            ECO, global      -6.566     -344.8     0.166      -0.021     not read  not run  not measured
+   route_ninth_          6_route          -2.766     -13.055    -0.178     -0.097     253       0        not measured
+   cts_gaps_             6_route          -1.132     -9.249     0.238      0.052      213       0        not measured
+   route_boxes_          detailed route   not run    not run    not run    not run    253       96       not measured
+   eco_full_route_       ECO, global      -15.370    -654.6     0.170      -0.017     not read  2,318    not measured
+   signoff_eco_          whole sign-off   -6.711     -203.5     -0.702     -0.344     253       2,134    2.63 mm2, 53%
+   detour_guides_        6_route          -0.458     -4.113     0.320      0.103      253       0        not measured
+   route_tenth_          GDS              -0.196     -0.296     0.151      -0.028     291       0        not measured
+   signoff_tenth_        whole sign-off   0.258      0.000      -0.109     -0.078     291       0        not measured
+   place_sixth_          global route     -0.632     -6.034     not read   0.042      360       not run  not measured
+   cts_fourth_           global, unrep.   not read   not read   not read   not read   236       not run  not measured
+   eco_incremental_      ECO, routed      0.249      0.000      not read   0.047      not read  0        not measured
+   eco_incremental_3_    ECO, antennas    0.241      0.000      not read   0.047      not read  0        not measured
+   ====================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
 .. _cts_first: cts_first.rst
@@ -84,6 +85,7 @@ the last whole sign-off run and is written by ``signoff run --record``.
 .. _place_sixth: place_sixth.rst
 .. _cts_fourth: cts_fourth.rst
 .. _eco_incremental: eco_incremental.rst
+.. _eco_incremental_3: eco_incremental.rst
 
 The project's own checks on a run have records of their own:
 lane_table_tenth.rst (the lane table of route_tenth) and sustained_tenth.rst

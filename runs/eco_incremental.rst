@@ -168,3 +168,189 @@ What failed or went unchecked
   between, and the steps ahead of the far-load buffers gave the same counts each time (1,268 pins on 166
   nets, 130 resized drivers, 23 SRAM buffers, 40 pads). The detailed route was not
   repeated on the same database, so its repeatability is not known.
+
+eco_incremental_2
+=================
+
+This run took the stage to the end on route_tenth at 4 threads, antenna rounds included, and measured it
+with ``signoff run signoff/maule_trg.toml --only
+routing,antenna,electrical,slack,clocks,placement,crossings``. It reused the extracted parasitics and the
+shift-mode list of the runs above, which were made from the same 6_route.odb. The ECO session and the route
+of the ECO nets ran as in the Makefile. The antenna rounds ran in a second session on the 6_eco_route.odb that
+the first one wrote, with the antenna part of flow/eco_route.tcl unchanged, because that part was written
+while the ECO nets were being routed. Then came flow/finish.tcl with FINAL_SOURCE=6_eco_route.odb and
+flow/gds.py.
+
+Cause and fix
+-------------
+
+The ECO session has two changes. A synchronizer's first stage gets no shift-mode pad, since the crossing
+check wants the launching register to drive it directly. The synchronizer modules name their chain
+stage_q, so eco_setup.tcl lists the pattern ``*stage_q[0]*``. A net that keeps a slew miss after resizing
+gets no far-load buffer when the far half of its reach holds one load, because a buffer there leaves the
+driver with the whole wire (the _022877_ net of the first run). Three nets were left so::
+
+   eco: synchronizer input u_lane_align.u_lane3.g_sync[1].u_sync.stage_q[0]$_DFF_PN0_/D left with -0.018 ns of shift-mode hold slack
+   eco: synchronizer input u_lane_align.u_lane3.g_sync[0].u_sync.stage_q[0]$_DFF_PN0_/D left with 0.029 ns of shift-mode hold slack
+   eco: 38 shift-mode endpoints padded, 2 synchronizer inputs left
+   eco: _022877_ (sky130_fd_sc_hd__o31ai_4, 0.829 ns at 132 um) left, since its far half holds one load
+   eco: 69 cells added, 141 resized or moved, 0 removed
+   eco: 457 nets touched, 388 of them lose their wires
+
+The antenna round of the first run failed because repair_antennas takes the wires off every net that it
+repairs. Its 196 nets are the longest in the block, and routing them again among the others started at
+11,143 markers. The rounds now read check_antennas, which names each gate pin over a ratio, and put one
+diode_2 beside that pin with every other cell locked. The net keeps its wires, so the router only adds a
+stub. On the first run's clean route this took 83 nets down to 39 in one round. Each of the 39 already had
+a diode or a driver's diffusion on the layer, and ratios of 5,000 to 10,000 against limits of 3,100 to
+7,200. For example, the SCD pin of a sdfxtp_1 (0.159 um2 of gate) hangs off about 700 um of met3, and no
+practical number of diodes covers that. Such a pin gets a buf_8 beside it in the next round, so the long
+wire ends on a gate 4.7 times larger. In a trial on the first run's route, 39 buffers took the 39 nets to 0
+in one round (579 s, markers 714, 79, 72, 0).
+
+In this run both rounds ended clean::
+
+   eco_route: antenna round 1, 85 nets, 97 diodes and 0 buffers, at most 18.7 um from their gates, 35 s
+   eco_route: antenna round 1, 0 markers, 788 s
+   eco_route: antenna round 2, 43 nets, 0 diodes and 43 buffers, at most 20.6 um from their gates, 31 s
+   eco_route: antenna round 2, 0 markers, 507 s
+   eco_route: 0 nets over an antenna ratio, after 97 diodes and 43 buffers
+
+Markers by iteration were 4777, 991, 793, 174, 78, 53, 33, 33, 0 for the ECO nets, then 1607, 166, 126,
+10, 10, 0 and 1245, 112, 122, 6, 3, 3, 0 for the two antenna rounds. The sign-off's antenna check found no
+net, and its only failing item is the pending row for antennas, which now covers nothing::
+
+   fail pending/*: nothing fails under the pending row maule_trg:antenna: remove the row
+
+Three of the 43 buffers went on scan_clock_branch1_net to scan_clock_branch3_net, in front of the lane
+clock muxes, which breaks the rule that the ECO leaves clock nets alone. The slew misses at ss also rose
+from 90 pins in the first run to 217. Of the new ones, the scan clock branches and four long nets of
+placement buffers that got a diode and then a buf_8 (net25834, net25837, net19682, pixel_threshold[8]) come
+from the antenna rounds. The others, such as net28136 (buf_6, 16 antenna diodes, 0.82 ns), were not touched
+by the ECO and lie on the edge of the limit. We did not find out which of their wires changed.
+
+.. table:: eco_incremental_2 against signoff_tenth and the first run
+
+   ==========================  ==========================  ==========================  ==========================
+   item                        signoff_tenth               first run                   eco_incremental_2
+   ==========================  ==========================  ==========================  ==========================
+   routing                     0 violations                0 violations                0 violations
+   placement                   passed                      passed                      passed
+   crossings                   10 of 10 passed             not run                     10 of 10 passed
+   antenna                     66 nets                     83 nets                     0 nets
+   slew at ss                  1,245 pins (2.308 ns)       90 pins (1.534 ns)          217 pins (1.654 ns)
+   slew at tt / ff             23 / 23 pins                2 pins / none               24 / 24 pins
+   capacitance at ss           23 SRAM pins (42.35 fF)     1 pin (91.08 fF)            1 SRAM pin (28.56 fF)
+   setup, function, ss         +0.258 ns                   +0.249 ns                   +0.241 ns
+   hold, function, ff          +0.077 ns                   +0.047 ns                   +0.047 ns
+   hold, shift, ss / tt / ff   -0.109 / -0.198 / -0.078    -0.327 / -0.323 / -0.239    +0.144 / -0.005 / -0.014
+   scan_clk port skew, ss      1.873 ns                    2.439 ns                    1.560 ns
+   clock slew at tt            72 pins (298.4 ps)          72 pins (298.1 ps)          72 pins (298.1 ps)
+   ==========================  ==========================  ==========================  ==========================
+
+The only shift-mode hold miss left is the unpadded synchronizer input
+(u_lane_align.u_lane3.g_sync[1].u_sync.data_in to stage_q[0], -0.014 ns at ff). The scan clock port skew
+and the shift-mode hold of this run were measured with the three buffers on the scan clock branches, so
+they do not show what the stage gives without them.
+
+eco_incremental_3
+=================
+
+Clock nets now get no antenna buffer. A clock pin that still breaks the rule with its diode is printed and
+left, and a round with nothing to place ends the rounds. This run repeated only the antenna session, from
+the route of the ECO nets that eco_incremental_2 wrote, followed by flow/finish.tcl, flow/gds.py and the same
+sign-off run.
+
+Its first round repeated that of eco_incremental_2 exactly (85 nets, 97 diodes, markers 1607, 166, 126, 10,
+10, 0), so the round is repeatable at 4 threads. The rounds::
+
+   eco_route: antenna round 1, 85 nets, 97 diodes and 0 buffers, at most 18.7 um from their gates, 38 s
+   eco_route: antenna round 1, 0 markers, 727 s
+   eco_route: clock net scan_clock_branch3_net left with its diode at u_rx_clock0_mux.u_cell/A1
+   eco_route: clock net scan_clock_branch2_net left with its diode at u_rx_clock1_mux.u_cell/A1
+   eco_route: clock net scan_clock_branch1_net left with its diode at u_rx_clock2_mux.u_cell/A1
+   eco_route: antenna round 2, 43 nets, 0 diodes and 40 buffers, at most 20.6 um from their gates, 32 s
+   eco_route: antenna round 2, 0 markers, 580 s
+   eco_route: antenna round 3, 4 nets, 1 diodes and 0 buffers, at most 0.9 um from their gates, 33 s
+   eco_route: antenna round 3, 0 markers, 473 s
+   eco_route: 4 nets over an antenna ratio, after 98 diodes and 40 buffers
+
+The four nets left are the three scan clock branches into the lane clock muxes (ratios 10,600 to 13,100,
+each with its diode) and net28824 into hold_pad91/A. The last one broke the rule only after the reroute of
+round 2, got its diode in round 3, and would get a buffer in a fourth round, which eco_antenna_rounds (3)
+did not allow.
+
+The sign-off lines that failed, with the pending notes cut off::
+
+   nets: 4 nets break an antenna rule: scan_clock_branch3_net on met3 at u_rx_clock0_mux.u_cell/A1 (ratio 11488.86, at most 6599.24), net28824 on met3 at hold_pad91/A (ratio 3729.27, at most 2952.08), ...
+   slew/func/ss_100C_1v60: 232 pins over; worst ANTENNA_1959/DIODE 2.357 ns (at most 0.75)
+   capacitance/func/ss_100C_1v60: 1 pins over; worst u_ring_buffer.g_bank[0].u_sram.u_macro/dout1[19] 28.56 fF (at most 27.56)
+   slew/func/tt_025C_1v80: 48 pins over; worst ANTENNA_1959/DIODE 1.638 ns (at most 0.75)
+   hold/shift/tt_025C_1v80: -0.015264 ns (at least 0), u_lane_align.u_lane3.g_sync[1].u_sync.data_in$_DFF_PN0_/Q to u_lane_align.u_lane3.g_sync[1].u_sync.stage_q[0]$_DFF_PN0_/D; 1 of 31637 endpoints miss
+   hold/shift/ff_n40C_1v95: -0.019084 ns (at least 0), same path; 1 of 31637 endpoints miss
+   port_skew/shift/ss_100C_1v60/scan_clk: 1.8371 ns (at most 1.5), ring_words0[704]$_DFF_P_/CLK at 5.394, mean 3.557
+
+Without the clock buffers the scan clock port skew is back near signoff_tenth's figure, and the worst slew is
+again on the diodes of scan_clock_branch3_net. The shift-mode hold misses of signoff_tenth are gone, apart
+from the synchronizer input that the ECO must not pad.
+
+.. table:: eco_incremental_3 against signoff_tenth
+
+   ==========================  ==============================  ==============================
+   item                        signoff_tenth                   eco_incremental_3
+   ==========================  ==============================  ==============================
+   routing                     0 violations, no open or short  0 violations, no open or short
+   placement                   passed                          passed
+   crossings                   10 of 10 passed                 10 of 10 passed
+   antenna                     66 nets                         4 nets (3 scan clock branches)
+   slew at ss                  1,245 pins (2.308 ns)           232 pins (2.357 ns)
+   slew at tt / ff             23 / 23 pins                    48 / 24 pins
+   capacitance at ss           23 SRAM pins (42.35 fF)         1 SRAM pin (28.56 fF)
+   setup, function, ss         +0.258 ns                       +0.241 ns
+   hold, function, ff          +0.077 ns                       +0.047 ns
+   hold, shift, ss / tt / ff   -0.109 / -0.198 / -0.078 ns     +0.121 / -0.015 / -0.019 ns
+   shift hold misses, tt       28 endpoints                    1 endpoint
+   scan_clk port skew, ss      1.873 ns                        1.837 ns
+   clock slew at tt            72 pins (298.4 ps)              72 pins (298.3 ps)
+   ==========================  ==============================  ==============================
+
+Time of each step, runs 2 and 3
+-------------------------------
+
+.. table:: Steps, at 4 threads, with other builds on the machine
+
+   ==============================================  ===========
+   step                                            wall time
+   ==============================================  ===========
+   extraction and shift-mode analysis              not run again
+   ECO session                                     2 min 55 s
+   route of the ECO nets (457 nets, 9 iterations)  25 min 24 s
+   antenna session, eco_incremental_2 (2 rounds)   24 min 8 s
+   antenna session, eco_incremental_3 (3 rounds)   33 min 5 s
+   one antenna round, placing                      31 to 38 s
+   one antenna round, route                        7 min 53 s to 13 min 8 s
+   filler and final database                       9 s
+   GDS                                             8 s
+   sign-off run, seven checks                      6 to 7 min
+   ==============================================  ===========
+
+Each route call spends about six minutes on pin access before its first iteration, whatever the size of
+the change, so a round costs at least that.
+
+What failed or went unchecked
+-----------------------------
+
+* Four antenna nets are left. The three scan clock branches need a fix in the clock tree stage, where the
+  scan clock is being rebuilt. net28824 needs a fourth round, which has not run.
+* Slew at ss got worse than in the first run (90 pins). Part of it is on long nets of placement buffers
+  that already carried many antenna diodes and now carry the ECO's diode and buf_8 as well (for example
+  net25837, 1.12 ns in eco_incremental_2). The slew repair runs before the antenna rounds and does not see
+  them. A driver resize inside the antenna round has not been tried.
+* The function-mode hold at ff fell from +0.077 to +0.047 ns, and setup at ss from +0.258 to +0.241 ns. We
+  did not look for the paths that moved.
+* The antenna rounds ran in a session of their own after the route of the ECO nets, and not in the one
+  session that flow/eco_route.tcl makes. The code was the same.
+* DRC, LVS and the other sign-off checks did not run, nor did the four-state simulation, the scan shift
+  simulation, the lane table or the sustained workload. The 40 antenna buffers of eco_incremental_3 sit on
+  scan (SCD) connections among others, and the scan shift simulation has not seen them.
+* The route of the ECO nets ran once, so only the antenna round was seen to repeat.

@@ -82,9 +82,19 @@ step_done "incremental global route start" $start
 # shift-mode hold pads
 set start [clock milliseconds]
 set padded 0
+set unpadded 0
 dict for {name slack} $eco_shift {
     if {[get_ports -quiet $name] ne ""} {
         puts [format "eco: output port %s left with %.3f ns of shift-mode hold slack" $name $slack]
+        continue
+    }
+    set first_stage 0
+    foreach pattern $eco_synchronizer_first_stages {
+        if {[string match $pattern $name]} { set first_stage 1 }
+    }
+    if {$first_stage} {
+        puts [format "eco: synchronizer input %s left with %.3f ns of shift-mode hold slack" $name $slack]
+        incr unpadded
         continue
     }
     set cell [expr {$slack < $eco_shift_hold_long_below ? $eco_shift_hold_long_cell : $eco_shift_hold_cell}]
@@ -92,7 +102,7 @@ dict for {name slack} $eco_shift {
         -buffer_name eco_hold_pad$padded -net_name eco_hold_pad${padded}_net
     incr padded
 }
-puts "eco: $padded shift-mode endpoints padded"
+puts "eco: $padded shift-mode endpoints padded, $unpadded synchronizer inputs left"
 step_done "shift-mode hold pads" $start
 
 # slew and capacitance violators
@@ -217,6 +227,12 @@ foreach name $left {
         lappend far $pin
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
+    }
+    # A buffer at the only far load would still leave the driver with the whole wire.
+    if {[llength $far] == 1} {
+        puts [format "eco: %s (%s, %.3f ns at %.0f um) left, since its far half holds one load" $name \
+                  [get_property [get_cells -of_objects $driver] ref_name] $slew $reach]
+        continue
     }
     set cell $eco_buffer_cell
     set far_x [expr {$sum_x / [llength $far]}]

@@ -15,6 +15,9 @@ set eco_shift_hold_margin 0.05
 set eco_shift_hold_cell sky130_fd_sc_hd__dlygate4sd1_1
 set eco_shift_hold_long_cell sky130_fd_sc_hd__dlygate4sd3_1
 set eco_shift_hold_long_below -0.10
+# A synchronizer's first stage gets no pad, because the crossing check wants its D pin driven straight from
+# the launching register. The synchronizer modules name their flop chain stage_q.
+set eco_synchronizer_first_stages [list {*stage_q\[0\]*}]
 
 # slew and capacitance
 # Drivers grow at most this many sizes before the net gets a buffer instead.
@@ -36,4 +39,14 @@ set eco_hold_margin 0.05
 # stops after ten and the nets named in its markers are routed again from scratch.
 set eco_route_iterations 10
 set eco_marker_retries 2
+
+# antenna rounds
+# One diode_2 lifts the side-area limit of met1 to met4 from 400 to about 2,770. A pin that is still over the
+# limit with its diode gets a buffer in the next round.
 set eco_antenna_rounds 3
+set eco_diode_cell sky130_fd_sc_hd__diode_2
+set eco_diode_pin DIODE
+# The buffer's input gate is 4.7 times that of a sdfxtp_1 D or SCD pin. It adds a stage to the path, so it
+# is kept off pins with less setup slack than this on the placement estimate.
+set eco_antenna_buffer_cell sky130_fd_sc_hd__buf_8
+set eco_antenna_buffer_slack 0.30
