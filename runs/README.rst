@@ -50,6 +50,7 @@ the last whole sign-off run and is written by ``signoff run --record``.
    cts_fourth_           global, unrep.   not read   not read   not read   not read   236       not run  not measured
    eco_incremental_      ECO, routed      0.249      0.000      not read   0.047      not read  0        not measured
    eco_incremental_3_    ECO, antennas    0.241      0.000      not read   0.047      not read  0        not measured
+   route_eleventh_       global route     -0.726     -5.303     0.294      0.092      233       not run  not measured
    ====================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
@@ -86,6 +87,7 @@ the last whole sign-off run and is written by ``signoff run --record``.
 .. _cts_fourth: cts_fourth.rst
 .. _eco_incremental: eco_incremental.rst
 .. _eco_incremental_3: eco_incremental.rst
+.. _route_eleventh: route_eleventh.rst
 
 The project's own checks on a run have records of their own:
 lane_table_tenth.rst (the lane table of route_tenth) and sustained_tenth.rst
