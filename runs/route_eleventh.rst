@@ -1,5 +1,5 @@
 route_eleventh: make signoff of commit 51c91a7 from an empty build folder
-========================================================================
+=========================================================================
 
 ``make signoff`` ran at 8 threads in a clone of commit 51c91a7 whose
 ``build/`` pointed to an empty folder. The stages through global placement
