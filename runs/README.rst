@@ -51,6 +51,7 @@ the last whole sign-off run and is written by ``signoff run --record``.
    eco_incremental_      ECO, routed      0.249      0.000      not read   0.047      not read  0        not measured
    eco_incremental_3_    ECO, antennas    0.241      0.000      not read   0.047      not read  0        not measured
    route_eleventh_       global route     -0.726     -5.303     0.294      0.092      233       not run  not measured
+   antenna_global_       6_route          -0.731     -5.569     0.320      0.094      233       0        not measured
    ====================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
@@ -88,6 +89,7 @@ the last whole sign-off run and is written by ``signoff run --record``.
 .. _eco_incremental: eco_incremental.rst
 .. _eco_incremental_3: eco_incremental.rst
 .. _route_eleventh: route_eleventh.rst
+.. _antenna_global: antenna_global.rst
 
 The project's own checks on a run have records of their own:
 lane_table_tenth.rst (the lane table of route_tenth) and sustained_tenth.rst
