@@ -354,3 +354,58 @@ What failed or went unchecked
   simulation, the lane table or the sustained workload. The 40 antenna buffers of eco_incremental_3 sit on
   scan (SCD) connections among others, and the scan shift simulation has not seen them.
 * The route of the ECO nets ran once, so only the antenna round was seen to repeat.
+
+eco_incremental_4: a slew pass after the antenna rounds
+-------------------------------------------------------
+
+This trial started from eco_incremental_3's routed database at 4 threads.
+It is not in the flow. We compared the ss parasitics that the sign-off
+extracted for signoff_tenth and for eco_incremental_3 on the 22 signal nets
+(144 pins) over the slew limit. The other 88 pins are on the three scan
+clock branches and clock_core_root_net. The signal nets fall into four
+groups:
+
+.. table:: Signal nets over the limit after eco_incremental_3
+
+   ==========================================  ====  ====================================================
+   cause                                       nets  example
+   ==========================================  ====  ====================================================
+   loads added by the antenna rounds           4     net25837: 78.5 to 228.5 fF, 443 to 1,298 ohm, 1.130 ns
+   routed again after a resize or buffer       7     net28136: 1,039 to 1,966 ohm on its new route
+   left at the largest size or one far load    3     _007318_, already over in signoff_tenth
+   same wires, more coupling from ECO wires    8     net28945: coupling 15.9 to 32.3 fF, 0.751 ns
+   ==========================================  ====  ====================================================
+
+The last group kept its resistance to the ohm. Wires of the ECO laid
+beside these nets raised their coupling by 2 to 16 fF, which took them from
+just under the limit to 0.751 to 0.761 ns. The ECO's own extraction gives
+the same slews as the sign-off (net25837 1.129 against 1.130 ns).
+
+A resize-only pass on the same rules as the ECO resized 14 drivers and
+rerouted 35 nets. Its route was clean in 710 s (715, 118, 77, 10, 9, 9, 0
+markers). Adding a buf_8 beside the driver on the 8 nets already at their
+largest size gave a clean route in 1,162 s. The sign-off lines
+(routing, placement and crossings passed in every run):
+
+.. table:: Slew pass, sign-off figures
+
+   ===========================  =================  =============  ===================
+   item                         eco_incremental_3  resize only    resize and buffers
+   ===========================  =================  =============  ===================
+   slew at ss                   232 pins           119            89
+   slew at tt, ff               48, 24             48, 24         48, 24
+   antenna nets                 4                  6              8
+   setup at ss                  +0.241 ns          +0.239 ns      +0.244 ns
+   function-mode hold at ff     +0.047 ns          +0.047 ns      +0.047 ns
+   ===========================  =================  =============  ===================
+
+Three things failed, so the pass stays out of flow/eco_route.tcl. OpenRCX in
+the routing session left the detailed router stopping on DRT-1010
+(non-orthogonal wire) on nets the pass never touched, so the pass needs a
+separate extraction stage between the ECO route and the finish.
+insert_buffer refused mixed extracted and estimated parasitics (EST-0104),
+so the buffer variant had to estimate parasitics again before it could
+insert any buffer. An antenna round after the resize-only pass stopped
+three times on ``invalid command name "NULL"`` in the antenna loop, and the
+cause was not found. DRC, LVS and the scan and four-state simulations were
+not run on these databases.
