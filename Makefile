@@ -123,42 +123,50 @@ $(BUILD)/6_route.odb: $(HASH)/route
 
 # ECO on the routed database: parasitics extracted at each corner, the shift-mode hold analysis in a session
 # of its own, local repairs with an incremental global route, then detailed routing of the changed nets and
-# antenna rounds
-eco: $(BUILD)/6_eco_route.odb
+# antenna rounds. The second pass starts from the first pass's route, with parasitics extracted again, and
+# repairs what the antenna rounds and the new wires put over a limit.
 ECO_SETUP := $(SETUP)/eco_setup.tcl
-ECO_SPEF := $(BUILD)/eco/slow.spef $(BUILD)/eco/typical.spef $(BUILD)/eco/fast.spef
-ECO_LISTS := $(BUILD)/eco/shift.tcl
 
-$(HASH)/extract: $(BUILD)/6_route.odb flow/extract.tcl $(ECO_SETUP) $(OPENROAD_SCRIPTS) FORCE
-	@flow/hash.sh $@ $(filter-out FORCE,$^)
+# $(call eco_pass,PASS,SUFFIX,SOURCE)
+define eco_pass
+$$(HASH)/extract$(2): $$(BUILD)/$(3) flow/extract.tcl $$(ECO_SETUP) $$(OPENROAD_SCRIPTS) FORCE
+	@flow/hash.sh $$@ $$(filter-out FORCE,$$^)
 
-$(ECO_SPEF) &: $(HASH)/extract
+$$(BUILD)/eco$(2)/slow.spef $$(BUILD)/eco$(2)/typical.spef $$(BUILD)/eco$(2)/fast.spef &: $$(HASH)/extract$(2)
 	for corner in slow typical fast; do \
-	    export EXTRACT_CORNER=$$corner && $(call stage,flow/extract.tcl,6_extract_$$corner) || exit 1; \
+	    export ECO_PASS=$(1) EXTRACT_CORNER=$$$$corner && $$(call stage,flow/extract.tcl,6_extract$(2)_$$$$corner) || exit 1; \
 	done
 
-$(HASH)/eco_analysis: $(ECO_SPEF) flow/eco_analysis.tcl $(ECO_SETUP) constraints/shift.sdc $(CONSTRAINTS) $(OPENROAD_SCRIPTS) FORCE
-	@flow/hash.sh $@ $(filter-out FORCE,$^)
+$$(HASH)/eco$(2)_analysis: $$(BUILD)/eco$(2)/slow.spef $$(BUILD)/eco$(2)/typical.spef $$(BUILD)/eco$(2)/fast.spef \
+		flow/eco_analysis.tcl $$(ECO_SETUP) constraints/shift.sdc $$(CONSTRAINTS) $$(OPENROAD_SCRIPTS) FORCE
+	@flow/hash.sh $$@ $$(filter-out FORCE,$$^)
 
-$(ECO_LISTS): $(HASH)/eco_analysis
-	$(call stage,flow/eco_analysis.tcl,6_eco_shift)
+$$(BUILD)/eco$(2)/shift.tcl: $$(HASH)/eco$(2)_analysis
+	export ECO_PASS=$(1) && $$(call stage,flow/eco_analysis.tcl,6_eco$(2)_shift)
 
-$(HASH)/eco: $(BUILD)/6_route.odb $(ECO_SPEF) $(ECO_LISTS) $(SETUP)/eco.tcl $(ECO_SETUP) $(CONSTRAINTS) $(OPENROAD_SCRIPTS) FORCE
-	@flow/hash.sh $@ $(filter-out FORCE,$^)
+$$(HASH)/eco$(2): $$(BUILD)/$(3) $$(BUILD)/eco$(2)/slow.spef $$(BUILD)/eco$(2)/typical.spef $$(BUILD)/eco$(2)/fast.spef \
+		$$(BUILD)/eco$(2)/shift.tcl $$(SETUP)/eco.tcl $$(ECO_SETUP) $$(CONSTRAINTS) $$(OPENROAD_SCRIPTS) FORCE
+	@flow/hash.sh $$@ $$(filter-out FORCE,$$^)
 
-$(BUILD)/6_eco.odb: $(HASH)/eco
-	$(call stage,$(SETUP)/eco.tcl,6_eco)
+$$(BUILD)/6_eco$(2).odb: $$(HASH)/eco$(2)
+	export ECO_PASS=$(1) && $$(call stage,$$(SETUP)/eco.tcl,6_eco$(2))
 
-$(HASH)/eco_route: $(BUILD)/6_eco.odb flow/eco_route.tcl $(ECO_SETUP) $(CONSTRAINTS) $(OPENROAD_SCRIPTS) FORCE
-	@flow/hash.sh $@ $(filter-out FORCE,$^)
+$$(HASH)/eco$(2)_route: $$(BUILD)/6_eco$(2).odb flow/eco_route.tcl $$(ECO_SETUP) $$(CONSTRAINTS) $$(OPENROAD_SCRIPTS) FORCE
+	@flow/hash.sh $$@ $$(filter-out FORCE,$$^)
 
-$(BUILD)/6_eco_route.odb: $(HASH)/eco_route
-	$(call stage,flow/eco_route.tcl,6_eco_route)
+$$(BUILD)/6_eco$(2)_route.odb: $$(HASH)/eco$(2)_route
+	export ECO_PASS=$(1) && $$(call stage,flow/eco_route.tcl,6_eco$(2)_route)
+endef
+
+$(eval $(call eco_pass,1,,6_route.odb))
+$(eval $(call eco_pass,2,2,6_eco_route.odb))
+eco: $(BUILD)/6_eco2_route.odb
 
 # finish
-# The finished block comes from the incremental ECO (runs/eco_incremental.rst); ECO=0 takes the main route.
+# The finished block comes from the incremental ECO's second pass (runs/eco_incremental.rst); ECO=0 takes the
+# main route.
 ECO ?= 1
-ROUTED := $(if $(filter 1,$(ECO)),6_eco_route.odb,6_route.odb)
+ROUTED := $(if $(filter 1,$(ECO)),6_eco2_route.odb,6_route.odb)
 final gds: $(BUILD)/7_final.gds
 
 $(HASH)/final: $(BUILD)/$(ROUTED) flow/finish.tcl flow/gds.py $(OPENROAD_SCRIPTS) FORCE

@@ -3,12 +3,12 @@
 source flow/open.tcl
 source flow/$::env(BLOCK)/eco_setup.tcl
 set corners $eco_corners
-read_stage 6_route.odb
+read_stage $eco_source
 set clock_tree_built 1
 # Parasitics go in before the constraints, because the tester's input and output times follow the mean clock
 # arrival that is known when the SDC is read.
 dict for {corner setting} $corners {
-    read_spef -corner $corner $build/eco/$corner.spef
+    read_spef -corner $corner $eco_dir/$corner.spef
 }
 read_constraints shift
 
@@ -25,7 +25,7 @@ foreach corner [dict keys $corners] {
 puts "eco_analysis: [dict size $result] shift-mode endpoints under $eco_shift_hold_margin ns of hold slack"
 dict for {name value} $result { puts [format "eco_analysis: %s %.3f" $name $value] }
 
-set handle [open $build/eco/shift.tcl w]
-puts $handle "# shift-mode hold endpoints on 6_route.odb, from flow/eco_analysis.tcl"
+set handle [open $eco_dir/shift.tcl w]
+puts $handle "# shift-mode hold endpoints on $eco_source, from flow/eco_analysis.tcl"
 puts $handle [list set eco_shift $result]
 close $handle

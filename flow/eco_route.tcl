@@ -1,7 +1,7 @@
 # Detailed routing after the ECO, then antenna rounds
 source flow/open.tcl
 source flow/$::env(BLOCK)/eco_setup.tcl
-read_stage 6_eco.odb
+read_stage $eco_database
 set clock_tree_built 1
 read_constraints func
 free_test_controls
@@ -10,12 +10,37 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Each route takes the nets without wires, next to the wires that stay, and prints its markers.
+# The router computes pin access again in each call, and can then lose the access point at which a kept
+# wire meets a pin. It stops with DRT-1231 when a search-and-repair iteration takes up such a wire
+# (mismatch_mask[135] RESET_B on the first run on route_eleventh, twice alike). That net then loses its
+# wires and the route starts again, up to eco_access_retries times.
 proc route_round {name} {
-    global build eco_route_iterations
+    global build block eco_route_iterations eco_suffix eco_access_retries
     set start [clock milliseconds]
-    detailed_route -output_drc $build/reports/6_eco_route_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
+    set log $build/logs/6_eco${eco_suffix}_route_call.log
+    for {set attempt 0} {1} {incr attempt} {
+        utl::teeFileBegin $log
+        set failed [catch {
+            detailed_route -output_drc $build/reports/6_eco${eco_suffix}_route_drc.rpt -verbose 1 \
+                -droute_end_iter $eco_route_iterations
+        } message]
+        utl::teeFileEnd
+        if {!$failed} break
+        set handle [open $log]
+        set text [read $handle]
+        close $handle
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin] || $attempt >= $eco_access_retries} {
+            error "eco_route: $name stopped: $message"
+        }
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} { error "eco_route: no instance for pin $pin named by DRT-1231" }
+        set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} { error "eco_route: pin $pin named by DRT-1231 has no routed net" }
+        odb::dbWire_destroy [$net getWire]
+        puts "eco_route: $name stopped at pin $pin without an access point, so [$net getName] loses its wires"
+    }
     set count 0
-    set handle [open $build/reports/6_eco_route_drc.rpt]
+    set handle [open $build/reports/6_eco${eco_suffix}_route_drc.rpt]
     while {[gets $handle line] >= 0} {
         if {[string match "violation type:*" [string trim $line]]} { incr count }
     }
@@ -37,11 +62,11 @@ proc unrouted_nets {} {
 # Markers that the router could not clear in its iterations: every net named in them loses its wires and
 # is routed again from its guide.
 proc route_clean {name} {
-    global build block eco_marker_retries
+    global build block eco_marker_retries eco_suffix
     set markers [route_round $name]
     for {set retry 1} {$retry <= $eco_marker_retries && $markers > 0} {incr retry} {
         set names {}
-        set handle [open $build/reports/6_eco_route_drc.rpt]
+        set handle [open $build/reports/6_eco${eco_suffix}_route_drc.rpt]
         while {[gets $handle line] >= 0} {
             foreach source [regexp -all -inline {net:\S+} $line] {
                 dict set names [string map {\\ {}} [string range $source 4 end]] 1
@@ -78,7 +103,7 @@ proc antenna_pins {report} {
 
 puts "eco_route: [unrouted_nets] nets to route"
 set markers [route_clean "ECO nets"]
-write_db $build/6_eco_route.odb
+write_db $build/$eco_routed
 
 # antenna rounds
 # A gate pin over a ratio first gets one diode beside it, legalized with every other cell locked, and its net
@@ -94,7 +119,7 @@ set diode_count 0
 set buffer_count 0
 for {set round 1} {$round <= $eco_antenna_rounds && $markers == 0} {incr round} {
     set start [clock milliseconds]
-    set report $build/reports/6_eco_antenna_$round.rpt
+    set report $build/reports/6_eco${eco_suffix}_antenna_$round.rpt
     set violations [check_antennas -report_file $report]
     if {$violations == 0} break
     set pins [antenna_pins $report]
@@ -115,7 +140,7 @@ for {set round 1} {$round <= $eco_antenna_rounds && $markers == 0} {incr round} 
             continue
         }
         if {[dict exists $diode_pins $pin] && ($slack eq "" || $slack > $eco_antenna_buffer_slack)} {
-            set name eco_antenna_buffer$buffer_count
+            set name ${eco_prefix}_antenna_buffer$buffer_count
             insert_buffer -load_pins $sta_pin -buffer_cell $eco_antenna_buffer_cell \
                 -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
                 -buffer_name $name -net_name ${name}_net
@@ -126,7 +151,7 @@ for {set round 1} {$round <= $eco_antenna_rounds && $markers == 0} {incr round} 
             incr buffered
             continue
         }
-        set diode [odb::dbInst_create $block $diode_master eco_antenna_diode$diode_count]
+        set diode [odb::dbInst_create $block $diode_master ${eco_prefix}_antenna_diode$diode_count]
         [$diode findITerm $eco_diode_pin] connect [$block findNet $net_name]
         $diode setOrient [$gate getOrient]
         $diode setLocation [$box xMin] [$box yMin]
@@ -165,12 +190,12 @@ for {set round 1} {$round <= $eco_antenna_rounds && $markers == 0} {incr round} 
 
     set markers [route_clean "antenna round $round"]
     if {$markers > 0} {
-        puts "eco_route: antenna round $round left $markers markers, so 6_eco_route.odb keeps the route before it"
+        puts "eco_route: antenna round $round left $markers markers, so $eco_routed keeps the route before it"
         break
     }
-    write_db $build/6_eco_route.odb
+    write_db $build/$eco_routed
 }
 if {$markers == 0} {
-    set violations [check_antennas -report_file $build/reports/6_eco_antenna.rpt]
+    set violations [check_antennas -report_file $build/reports/6_eco${eco_suffix}_antenna.rpt]
     puts "eco_route: $violations nets over an antenna ratio, after $diode_count diodes and $buffer_count buffers"
 }

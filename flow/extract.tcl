@@ -6,7 +6,7 @@ set rules [lindex [dict get $eco_corners $corner] 1]
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_db $build/6_route.odb
+read_db $build/$eco_source
 
 # The technology LEF gives no resistance for the cut layers. The values, in ohms per cut, are those of the
 # flow platform's RC settings (set_layer_rc -via, in kilo-ohms there).
@@ -25,5 +25,5 @@ if {$found != 5} { error "extract: found $found of 5 via resistances in $rc_file
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.$rules.calibre
-file mkdir $build/eco
-write_spef $build/eco/$corner.spef
+file mkdir $eco_dir
+write_spef $eco_dir/$corner.spef

@@ -2,20 +2,22 @@
 source flow/open.tcl
 source flow/maule_trg/eco_setup.tcl
 set corners $eco_corners
-read_stage 6_route.odb
+read_stage $eco_source
 set clock_tree_built 1
 # Parasitics go in before the constraints, because the port budgets follow the clock arrivals that are
 # known when the SDC is read.
 dict for {corner setting} $corners {
-    read_spef -corner $corner $build/eco/$corner.spef
+    read_spef -corner $corner $eco_dir/$corner.spef
 }
 read_constraints func
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-source $build/eco/shift.tcl
+source $eco_dir/shift.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slew_limit [sta::time_sta_ui [sta::max_slew_check_limit]]
+set repair_slew [expr {$slew_limit * (1.0 - $eco_slew_margin)}]
+puts "eco: pass $eco_pass on $eco_source"
 report_corners eco_before
 
 proc step_done {name start} {
@@ -82,32 +84,24 @@ step_done "incremental global route start" $start
 # shift-mode hold pads
 set start [clock milliseconds]
 set padded 0
-set unpadded 0
 dict for {name slack} $eco_shift {
     if {[get_ports -quiet $name] ne ""} {
         puts [format "eco: output port %s left with %.3f ns of shift-mode hold slack" $name $slack]
         continue
     }
-    set first_stage 0
-    foreach pattern $eco_synchronizer_first_stages {
-        if {[string match $pattern $name]} { set first_stage 1 }
-    }
-    if {$first_stage} {
-        puts [format "eco: synchronizer input %s left with %.3f ns of shift-mode hold slack" $name $slack]
-        incr unpadded
-        continue
-    }
     set cell [expr {$slack < $eco_shift_hold_long_below ? $eco_shift_hold_long_cell : $eco_shift_hold_cell}]
     insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location [pin_location [get_pins $name]] \
-        -buffer_name eco_hold_pad$padded -net_name eco_hold_pad${padded}_net
+        -buffer_name ${eco_prefix}_hold_pad$padded -net_name ${eco_prefix}_hold_pad${padded}_net
     incr padded
 }
-puts "eco: $padded shift-mode endpoints padded, $unpadded synchronizer inputs left"
+puts "eco: $padded shift-mode endpoints padded"
 step_done "shift-mode hold pads" $start
 
 # slew and capacitance violators
 set start [clock milliseconds]
-set report $build/reports/eco_violators.rpt
+# The design's slew limit is lowered by the margin while the violators are listed, and put back after.
+set report $build/reports/eco${eco_suffix}_violators.rpt
+set_max_transition $repair_slew [current_design]
 report_check_types -max_slew -max_capacitance -violators > $report
 set handle [open $report]
 set violators {}
@@ -129,7 +123,9 @@ foreach name $violators {
     }
     if {$net ne "NULL"} { dict set violating_nets [$net getName] 1 }
 }
-puts "eco: [llength $violators] pins over the slew or capacitance limit, on [dict size $violating_nets] nets"
+set_max_transition $slew_limit [current_design]
+puts [format "eco: %d pins over %.3f ns of slew or over the capacitance limit, on %d nets" [llength $violators] $repair_slew \
+          [dict size $violating_nets]]
 
 # Each net first gets a larger driver. A net driven by a port or an SRAM, and one that is still over the
 # limit at the largest size tried, gets a buffer instead.
@@ -154,7 +150,7 @@ foreach name [dict keys $violating_nets] {
         set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
         set cell [expr {[[$block findNet $name] getSigType] eq "CLOCK" ? $eco_clock_buffer_cell : $eco_buffer_cell}]
         insert_buffer -net $name -buffer_cell $cell -location $location \
-            -buffer_name eco_port_buffer$buffered -net_name eco_port_buffer${buffered}_net
+            -buffer_name ${eco_prefix}_port_buffer$buffered -net_name ${eco_prefix}_port_buffer${buffered}_net
         puts "eco: port [$bterm getName] buffered with $cell"
         incr buffered
         continue
@@ -178,14 +174,14 @@ foreach name [dict keys $violating_nets] {
             set x [expr {[$macro xMax] / double($dbu) + $eco_sram_buffer_offset}]
         }
         insert_buffer -net $name -buffer_cell $eco_sram_buffer_cell -location [list $x $y] \
-            -buffer_name eco_read_buffer$sram_buffered -net_name eco_read_buffer${sram_buffered}_net
+            -buffer_name ${eco_prefix}_read_buffer$sram_buffered -net_name ${eco_prefix}_read_buffer${sram_buffered}_net
         incr sram_buffered
         continue
     }
     set fixed 0
     foreach size [lrange [larger_sizes $master] 0 [expr {$eco_resize_steps - 1}]] {
         replace_cell $inst $size
-        if {[worst_slew $net] <= $slew_limit} {
+        if {[worst_slew $net] <= $repair_slew} {
             set fixed 1
             break
         }
@@ -228,17 +224,21 @@ foreach name $left {
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
     }
-    # A buffer at the only far load would still leave the driver with the whole wire.
+    # A buffer at the only far load would still leave the driver with the whole wire, so that net gets its
+    # buffer beside the driver, which then drives only the buffer's input.
     if {[llength $far] == 1} {
-        puts [format "eco: %s (%s, %.3f ns at %.0f um) left, since its far half holds one load" $name \
-                  [get_property [get_cells -of_objects $driver] ref_name] $slew $reach]
+        insert_buffer -net $name -buffer_cell $eco_buffer_cell -location [list $driver_x $driver_y] \
+            -buffer_name ${eco_prefix}_drive_buffer$far_buffered -net_name ${eco_prefix}_drive_buffer${far_buffered}_net
+        puts [format "eco: %s (%s, %.3f ns at %.0f um) gets %s beside its driver, since its far half holds one load" \
+                  $name [get_property [get_cells -of_objects $driver] ref_name] $slew $reach $eco_buffer_cell]
+        incr far_buffered
         continue
     }
     set cell $eco_buffer_cell
     set far_x [expr {$sum_x / [llength $far]}]
     set far_y [expr {$sum_y / [llength $far]}]
     insert_buffer -load_pins $far -buffer_cell $cell -location [list $far_x $far_y] \
-        -buffer_name eco_far_buffer$far_buffered -net_name eco_far_buffer${far_buffered}_net
+        -buffer_name ${eco_prefix}_far_buffer$far_buffered -net_name ${eco_prefix}_far_buffer${far_buffered}_net
     # On a wire longer than the repeater spacing the resistance sets the slew, so more buffers go in along
     # the L from the driver to the far buffer, each ahead of the one placed before it.
     set length [expr {abs($far_x - $driver_x) + abs($far_y - $driver_y)}]
@@ -256,7 +256,7 @@ foreach name $left {
             set rise [expr {$along - $run_x}]
             set location [list $far_x [expr {$driver_y + ($far_y > $driver_y ? $rise : -$rise)}]]
         }
-        set repeater eco_far_buffer${far_buffered}_repeater$index
+        set repeater ${eco_prefix}_far_buffer${far_buffered}_repeater$index
         insert_buffer -load_pins $next -buffer_cell $cell -location $location -buffer_name $repeater \
             -net_name ${repeater}_net
         set far [list $next]
@@ -265,7 +265,7 @@ foreach name $left {
               [get_property [get_cells -of_objects $driver] ref_name] $slew $reach $count $cell $far_count [llength $loads]]
     incr far_buffered
 }
-puts "eco: $far_buffered nets buffered at their far loads"
+puts "eco: $far_buffered nets buffered at their far loads or beside their drivers"
 step_done "slew and capacitance repair" $start
 
 # Setup and hold after the edits. The edited nets have lost their extracted parasitics, so these figures
@@ -355,4 +355,4 @@ puts "eco: $detours touched nets on detours"
 
 global_connect
 check_placement -verbose
-write_db $build/6_eco.odb
+write_db $build/$eco_database

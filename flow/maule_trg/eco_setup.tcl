@@ -1,5 +1,20 @@
 # ECO settings on the routed database
 
+# passes
+# ECO_PASS 1 starts from the main route, and each later pass from the route of the pass before it, with
+# parasitics extracted again. A pass names its folder, databases and new cells with its number, because
+# dbInst_create refuses a name that a cell of an earlier pass holds.
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+if {![string is integer -strict $eco_pass] || $eco_pass < 1 || $eco_pass > 2} {
+    error "eco_setup: ECO_PASS must be 1 or 2, not $eco_pass"
+}
+set eco_suffix [expr {$eco_pass == 1 ? "" : $eco_pass}]
+set eco_source [expr {$eco_pass == 1 ? "6_route.odb" : "6_eco_route.odb"}]
+set eco_dir $build/eco$eco_suffix
+set eco_database 6_eco$eco_suffix.odb
+set eco_routed 6_eco${eco_suffix}_route.odb
+set eco_prefix eco$eco_suffix
+
 # corners
 # The sign-off times typical too, while placement and routing repair only at slow and fast.
 set eco_corners {
@@ -15,11 +30,14 @@ set eco_shift_hold_margin 0.05
 set eco_shift_hold_cell sky130_fd_sc_hd__dlygate4sd1_1
 set eco_shift_hold_long_cell sky130_fd_sc_hd__dlygate4sd3_1
 set eco_shift_hold_long_below -0.10
-# A synchronizer's first stage gets no pad, because the crossing check wants its D pin driven straight from
-# the launching register. The synchronizer modules name their flop chain stage_q.
-set eco_synchronizer_first_stages [list {*stage_q\[0\]*}]
+# A synchronizer's first stage gets its pad like any other endpoint. The crossing check traces the
+# synchronizer through a delay cell between the launching register and the first stage (runs/eco_incremental.rst,
+# eco_incremental_5).
 
 # slew and capacitance
+# Nets are repaired to this fraction below the limit, because the antenna rounds and the coupling to new
+# wires later add load to nets that end just under it (runs/eco_incremental.rst, eco_incremental_4).
+set eco_slew_margin 0.10
 # Drivers grow at most this many sizes before the net gets a buffer instead.
 set eco_resize_steps 2
 set eco_buffer_cell sky130_fd_sc_hd__buf_8
@@ -39,6 +57,8 @@ set eco_hold_margin 0.05
 # stops after ten and the nets named in its markers are routed again from scratch.
 set eco_route_iterations 10
 set eco_marker_retries 2
+# Routes that stop at a pin without an access point are started again this many times at most.
+set eco_access_retries 10
 
 # antenna rounds
 # One diode_2 lifts the side-area limit of met1 to met4 from 400 to about 2,770. A pin that is still over the
