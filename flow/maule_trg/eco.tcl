@@ -15,7 +15,11 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 source $eco_dir/shift.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set slew_limit [sta::time_sta_ui [sta::max_slew_check_limit]]
+# This OpenSTA gives the limit in the user's unit (ns). An earlier version of this script took it for
+# seconds and converted it, so that every slew compared below the limit and each net kept the first larger
+# size tried, checked or not (the ECO runs on route_tenth).
+set slew_limit [sta::max_slew_check_limit]
+if {!($slew_limit > 0.05 && $slew_limit < 5.0)} { error "eco: slew limit read as $slew_limit, not in ns" }
 set repair_slew [expr {$slew_limit * (1.0 - $eco_slew_margin)}]
 puts "eco: pass $eco_pass on $eco_source"
 report_corners eco_before
