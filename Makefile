@@ -255,9 +255,9 @@ signoff: $(BUILD)/7_final.gds views
 
 # layout, clock tree and congestion pictures of the routed block
 PICTURES := $(BUILD)/pictures
-pictures: $(BUILD)/6_route.odb
+pictures: $(BUILD)/$(ROUTED)
 	@mkdir -p $(PICTURES)
-	PICTURE_ODB=$(BUILD)/6_route.odb PICTURE_OUT=$(PICTURES)/shapes.txt $(OPENROAD) scripts/layout_shapes.tcl
+	PICTURE_ODB=$(BUILD)/$(ROUTED) PICTURE_OUT=$(PICTURES)/shapes.txt $(OPENROAD) scripts/layout_shapes.tcl
 	for picture in layout clock; do $(PYTHON_EXE) scripts/layout_png.py $(PICTURES)/shapes.txt $(PICTURES)/$$picture.png $$picture || exit 1; done
 	$(PYTHON_EXE) scripts/layout_png.py $(PICTURES)/shapes.txt $(PICTURES)/congestion.png congestion $(BUILD)/reports/6_congestion.rpt
 

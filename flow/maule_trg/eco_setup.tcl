@@ -35,9 +35,11 @@ set eco_shift_hold_long_below -0.10
 # eco_incremental_5).
 
 # slew and capacitance
-# Nets are repaired to this fraction below the limit, because the antenna rounds and the coupling to new
-# wires later add load to nets that end just under it (runs/eco_incremental.rst, eco_incremental_4).
-set eco_slew_margin 0.10
+# Nets can be repaired to a fraction below the limit. A margin of 0.10 on route_eleventh took in 428 nets
+# (1,186 touched) and their route stopped at 4,750 markers (runs/eco_incremental.rst, eco_incremental_5),
+# so the first pass repairs to the limit, and the second pass takes the nets that the antenna rounds and
+# the coupling to new wires put over it.
+set eco_slew_margin 0.0
 # Drivers grow at most this many sizes before the net gets a buffer instead.
 set eco_resize_steps 2
 set eco_buffer_cell sky130_fd_sc_hd__buf_8
