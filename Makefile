@@ -163,10 +163,11 @@ $(eval $(call eco_pass,2,2,6_eco_route.odb))
 eco: $(BUILD)/6_eco2_route.odb
 
 # finish
-# The finished block comes from the incremental ECO's second pass (runs/eco_incremental.rst); ECO=0 takes the
-# main route.
-ECO ?= 1
-ROUTED := $(if $(filter 1,$(ECO)),6_eco2_route.odb,6_route.odb)
+# ECO=2 finishes the block from the incremental ECO's second pass, ECO=1 from its first pass, and ECO=0 from
+# the main route. The ECO's route did not end clean on route_eleventh (runs/eco_incremental.rst,
+# eco_incremental_5), so the default is the main route until it does.
+ECO ?= 0
+ROUTED := $(if $(filter 2,$(ECO)),6_eco2_route.odb,$(if $(filter 1,$(ECO)),6_eco_route.odb,6_route.odb))
 final gds: $(BUILD)/7_final.gds
 
 $(HASH)/final: $(BUILD)/$(ROUTED) flow/finish.tcl flow/gds.py $(OPENROAD_SCRIPTS) FORCE

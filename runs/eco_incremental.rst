@@ -409,3 +409,73 @@ insert any buffer. An antenna round after the resize-only pass stopped
 three times on ``invalid command name "NULL"`` in the antenna loop, and the
 cause was not found. DRC, LVS and the scan and four-state simulations were
 not run on these databases.
+
+eco_incremental_5: two passes, on route_eleventh
+================================================
+
+This section covers the ECO of commits 3431779 to 30eab99, run by ``make
+signoff`` at 8 threads on route_eleventh's main route (runs/route_eleventh.rst).
+
+Changes
+-------
+
+* **Two passes.** The second pass starts from the first pass's route and
+  runs the same steps: extraction at each corner in sessions of its own, the
+  shift-mode analysis, the ECO session, then the route and the antenna
+  rounds. This puts the extraction in a stage of its own, where
+  eco_incremental_4's slew pass had it inside the routing session
+  (DRT-1010). Each pass names its folder, databases and new cells by its
+  number. The crash of eco_incremental_4's antenna round
+  (``invalid command name "NULL"``) matches a second session that creates
+  ``eco_antenna_diode0`` again. dbInst_create refuses a name that a cell
+  already has and returns NULL. This cause was found by reading the script,
+  and the crash was not run again.
+* **Slew limit in ns.** This OpenSTA gives ``sta::max_slew_check_limit`` in
+  ns, and the ECO converted it again as if it were in seconds. Its limit was
+  then 7.5e8 ns, so every net counted as fixed after its first larger size,
+  and no resize was checked against the limit. This applies to every
+  earlier ECO run in this file. The ECO now reads the value as it comes and
+  stops if it is not between 0.05 and 5 ns.
+* **Buffer beside the driver.** A net whose far half holds one load used to
+  be left as it was. Now it gets a buf_8 beside its driver, so the driver
+  drives only the buffer's input.
+* **Synchronizer inputs padded.** The ECO had left the first stage of each
+  synchronizer without a shift-mode pad, on the assumption that the
+  crossing check needs the launching register to drive that stage
+  directly. To test this, a dlygate4sd3_1 was put by odb between
+  ``u_lane_align.u_lane3.g_sync[3].u_sync.data_in`` and ``stage_q[0]`` in
+  route_eleventh's final database (without the ECO), and
+  ``signoff run --only crossings`` ran on it. The check passed and listed
+  that crossing as ``synchroniser/apply_request``. The first stages now get
+  their pads like any other endpoint. On route_eleventh, four of lane 3's
+  pointer synchronizers missed shift-mode hold by up to 0.128 ns at tt.
+* **Restart at a pin without an access point.** On route_eleventh the
+  route of the ECO nets stopped twice at the same place, in its second
+  iteration::
+
+     [ERROR DRT-1231] Pin mismatch_mask\[135\]$_DFF_PN0_/RESET_B does not have access point
+
+  That cell and its neighbours did not move, and the net (net23277, a
+  placement buffer's reset net) kept its wires. The router computes pin
+  access again in each call. Our reading, which we did not confirm, is that
+  the access point where the kept wire meets the pin is no longer among the
+  new ones. flow/eco_route.tcl now catches the error, reads the pin from the
+  call's log, removes that net's wires and starts the route again, at most
+  ten times. Each restart costs about eight minutes.
+
+A 10% slew margin (not kept)
+----------------------------
+
+The first run of the two-pass ECO repaired slew to 0.675 ns, 10% under the
+limit, so that nets which later gain load from antenna diodes or from
+coupling to new wires would still pass. That took in 2,554 pins on 428 nets:
+372 resized drivers and 33 buffers, with 1,186 nets touched and 1,081 of
+them without wires. Their route came down from 15,797 markers to 4,750 in ten
+iterations and levelled off from the fifth (5,072, 4,985, 4,901, 4,883,
+4,865, 4,843, 4,750). Most markers were met1 shorts between rerouted nets of
+resized placement buffers and the pins of their neighbours. For example,
+net26596 (buf_4, 8 loads) had 34 markers along y = 1,013 um. The retry then
+removed the wires of the 1,913 nets that the markers named, and started at
+28,167 markers. It was stopped there. The first pass now repairs to the
+limit, as before (eco_slew_margin 0.0), and leaves what the later load and
+coupling add to the second pass.

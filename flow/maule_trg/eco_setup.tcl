@@ -55,10 +55,13 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 
 # detailed routing
-# On route_tenth the ECO nets came down to 73 markers in five iterations and stayed there, so each round
-# stops after ten and the nets named in its markers are routed again from scratch.
-set eco_route_iterations 10
-set eco_marker_retries 2
+# On route_tenth the ECO nets came down to 73 markers in five iterations and stayed there, and a cap of ten
+# iterations served. On route_eleventh ten iterations left 2,495 markers, falling a few percent an iteration,
+# and routing the nets named in them again from their guides started at 16,756 (runs/eco_incremental.rst,
+# eco_incremental_5). The main route needs 15 to 19 iterations, whose later ones rip up more, so each call
+# now has up to 40, and one retry.
+set eco_route_iterations 40
+set eco_marker_retries 1
 # Routes that stop at a pin without an access point are started again this many times at most.
 set eco_access_retries 10
 
