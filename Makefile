@@ -244,9 +244,11 @@ ci:
 	scripts/ci.sh
 
 # the whole sign-off from a clean build, with the project's own checks
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/7_final.gds views
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	tests/fourstate/run.sh || status=1; \
 	tests/scan/run.sh --odb $(BUILD)/7_final.odb || status=1; \
 	$(LANE_TABLE) || status=1; \
