@@ -148,35 +148,45 @@ Faults found during the design work get the same treatment.
    * - D6
      - At ss 1,245 pins were over the 0.75 ns slew limit on route_tenth, on 301 nets with a median routed length of 427 um, mostly placement buffers driving long wires that carry antenna diodes. 66 nets broke the antenna rule after two repair rounds.
      - high
-     - Open. A wire-length bound at placement crowded the SRAM gaps with buffers and raised the overflow (runs/place_sixth.rst), so it was not kept. The incremental ECO sizes the drivers and buffers the far loads on the extracted routes, which left 90 pins on route_tenth (runs/eco_incremental.rst). Its antenna rounds do not yet converge.
+     - Open. A wire-length bound at placement crowded the SRAM gaps with buffers and raised the overflow (runs/place_sixth.rst), so it was not kept. The incremental ECO sizes the drivers and buffers the far loads on the extracted routes, and its own antenna rounds put a diode, then a buffer, beside each failing gate: on route_tenth it left 4 antenna nets and 232 slew misses at ss (runs/eco_incremental.rst). On route_eleventh its route did not end clean (eco_incremental_5), so the release keeps the main route's 56 antenna nets and 1,171 slew misses at ss (runs/route_eleventh.rst).
      - sign-off electrical and antenna checks
    * - D7
      - 23 SRAM read-data pins drove more than their 27.56 fF at ss, because the global router detoured the short nets to their capture flip-flops and the repair then added a buffer beyond the pin's reach.
      - medium
-     - Open. Capture flip-flops placed beside the pins lost the gain at global route (runs/place_sixth.rst). The incremental ECO puts a buf_4 12 um from each overloaded pin, which cleared every pin at ss on route_tenth (runs/eco_incremental.rst).
+     - Open. Capture flip-flops placed beside the pins lost the gain at global route (runs/place_sixth.rst). The incremental ECO puts a buf_4 12 um from each overloaded pin, which left one pin at 28.56 fF on route_tenth (runs/eco_incremental.rst). route_eleventh without the ECO has 22 pins over at ss (worst 37.22 fF).
      - sign-off electrical check
    * - D8
      - The clk_core tree reached 3.972 ns with 0.992 ns of skew at ss (3.5 and 0.6 allowed). The latest registers hung at the end of a 1,530 um arm and the earliest on one of 190 um.
      - high
-     - Open. The trunk runs west so that every arm is about 700 um and wide leaves are split, which gave 3.715 ns and 0.641 ns on the global-route estimate (runs/cts_fourth.rst). The longer trunk still needs a staged drive, since its root net reads 0.945 ns at ss.
+     - Open after three attempts. The trunk runs west so that every arm is about 700 um, wide leaves are split, the trunk is driven in two stretches and the half level is gone (runs/cts_fourth.rst, 13 trials). Routed and extracted on route_eleventh: 3.115 to 3.681 ns, skew 0.566 ns (met). The 937 registers over 3.5 ns all hang on whole leaves of the west half; five clkbuf_16 levels of 0.43 to 0.80 ns from the east-edge pin set the insertion (runs/route_eleventh.rst).
      - lane table
    * - D9
      - In shift mode ``scan_clk`` reached lane 0's mux through one 0.735 pF wire that the router sent 6 mm round the SRAM rows, so the ring words came 1.9 ns after the mean (1.5 allowed) and lane 0's capture flip-flops missed hold from their pins by up to 0.198 ns at tt.
      - high
-     - Open. A spine of clkbuf_16 along the east strip and the south edge feeds each mux test input from the segment passing it, which left no register over 1.5 ns from the mean on the global-route estimate (runs/cts_fourth.rst). Shift-mode hold is padded on extracted routes by the incremental ECO.
+     - Port skew closed: a spine of clkbuf_16 along the east strip and the south edge feeds each mux test input from the segment passing it, and route_eleventh passes every clock item of the sign-off in shift mode. Shift-mode hold is open: lane 3's pointer synchronizers miss by up to 0.128 ns at tt, and the ECO's pads for them (the crossing check passes through a delay cell) did not reach a clean route (runs/eco_incremental.rst, eco_incremental_5).
      - sign-off clocks and slack checks, mode shift
    * - D10
      - 72 clock pins were over 150 ps at tt. 14 sat on stock leaves to lane 0's reset synchronizer, which placement had left at x = 2,205 um while the registers it releases lie between 757 and 1,736 um, and 58 on three core leaves that spanned 551 to 1,066 um.
      - medium
-     - Open. Each reset synchronizer is placed at the centroid of its registers before the trees are built, and a leaf wider than 200 um is split. No pin was over 150 ps on the global-route estimate (runs/cts_fourth.rst).
+     - Closed. Each reset synchronizer is placed at the centroid of its registers before the trees are built, and a leaf wider than 200 um is split. No clock pin is over 150 ps at tt on route_eleventh, routed and extracted (runs/route_eleventh.rst).
      - sign-off clocks check
    * - D11
      - The global route of route_tenth left an overflow of 291, mostly on met3 along the read edges of the two eastern SRAMs of row A, in the east strip and in the south band. Congestion there caused the detours behind the earlier skew and setup misses (runs/detour_guides.rst).
      - medium
-     - Open. The detailed router clears it, and the detour guides give the long nets their own routes. The new clock trees gave 236 (runs/cts_fourth.rst).
+     - Open. The detailed router clears it, and the detour guides give the long nets their own routes. route_eleventh has 233 in 96 GCells, at the same places, and its detailed route ended clean (runs/route_eleventh.rst, congestion map).
      - global route report, congestion map in runs/route_tenth.rst
    * - D12
      - The ECO stage removed every wire and routed the whole block again, which did not end clean (202 markers, runs/eco_full_route.rst).
      - high
-     - Open. The ECO now edits locally on the extracted routes and routes only the nets whose pins changed or moved. Its first run on route_tenth ended without a marker in 25 minutes (runs/eco_incremental.rst), and its antenna rounds are still to converge.
+     - Open. The ECO now edits locally on the extracted routes and routes only the nets whose pins changed or moved, in two passes. On route_tenth it ended clean with its antenna rounds. On route_eleventh the route of 501 ECO nets stood at 2,495 markers after ten iterations, most in the centre band (runs/eco_incremental.rst, eco_incremental_5), so make signoff finishes from the main route (ECO=0) until it ends clean.
      - sign-off routing check on the ECO's database
+   * - D13
+     - The ECO read the slew limit in seconds and converted it, though this OpenSTA gives it in ns, so its limit was 7.5e8 ns. Every net counted as fixed after its first larger size, and no resize was checked against the limit.
+     - medium
+     - The ECO takes the value as it comes and stops if it is not between 0.05 and 5 ns (commit ebd1bf0). With the check working, route_eleventh's 172 nets took 142 resizes and 8 buffers.
+     - ECO session log (runs/eco_incremental.rst, eco_incremental_5)
+   * - D14
+     - The route of the ECO nets on route_eleventh stopped on DRT-1231 at mismatch_mask[135] RESET_B, a pin whose cell and net the ECO had not touched, twice alike.
+     - low
+     - flow/eco_route.tcl catches the error, removes that net's wires and starts the route again, at most ten times; this cleared it in each run since.
+     - ECO route log (runs/eco_incremental.rst, eco_incremental_5)

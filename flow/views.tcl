@@ -302,6 +302,26 @@ foreach line $lines {
     }
 }
 
+# write_timing_model gave rst_n's groups against rx_clk2 and rx_clk3 in the other order in a second build
+# of the same database, so each run of timing groups is sorted by related pin, type and text.
+proc group_key {text} {
+    regexp {related_pin : "([^"]+)";} $text -> related
+    regexp {timing_type : (\w+);} $text -> type
+    return [list $related $type $text]
+}
+set sorted {}
+set run {}
+foreach element [concat $corrected [list ""]] {
+    if {[regexp {^\s*timing\(\) \{} $element]} {
+        lappend run [list [group_key $element] $element]
+        continue
+    }
+    foreach item [lsort -index 0 $run] { lappend sorted [lindex $item 1] }
+    set run {}
+    lappend sorted $element
+}
+set corrected [lrange $sorted 0 end-1]
+
 set handle [open $model w]
 puts $handle "/* Timing model of maule_trg, mode $mode, corner $library, $source_line */"
 puts -nonewline $handle [join $corrected "\n"]

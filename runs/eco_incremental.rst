@@ -479,3 +479,38 @@ removed the wires of the 1,913 nets that the markers named, and started at
 28,167 markers. It was stopped there. The first pass now repairs to the
 limit, as before (eco_slew_margin 0.0), and leaves what the later load and
 coupling add to the second pass.
+
+The first pass at the limit
+---------------------------
+
+Repaired to the limit, the first pass found 1,193 pins on 172 nets, resized
+142 drivers, buffered the 22 SRAM read-data pins and 8 nets (4 of them
+beside their drivers), and padded 45 shift-mode endpoints, the four lane 3
+synchronizer inputs among them. It touched 501 nets, 425 of them without
+wires. With ten iterations the route stopped at DRT-1231, started again
+without net23277's wires, and came down to 2,495 markers::
+
+   8032 3833 3515 2907 2754 2630 2589 2579 2573 2543 2495
+
+Routing the 941 nets named in those markers again from their guides started
+at 16,756 markers and stood at 4,193 after four iterations, when it was
+stopped. A second run with the same edits and up to 40 iterations a call
+(commit f4c1c4f) gave the same first ten iterations and then 2,491 markers
+at every one of the 30 iterations after them. A marker that no iteration
+moves points at shapes that the router cannot change, but we have not yet
+found which. The markers were mostly met1 shorts (1,904 shorts and 358
+spacing markers of 2,495). They were densest in the centre band between the
+SRAM rows (y = 800 to 1,200 um), and 86 of them name the supply nets
+vccd1 or vssd1.
+
+What failed or went unchecked
+-----------------------------
+
+* The ECO's route did not end clean on route_eleventh, so make signoff now
+  finishes the block from the main route (ECO ?= 0) and the release has no
+  ECO. The ECO's pass 2 and its antenna rounds did not run on this route.
+* The cause of the markers that stay is not known. We did not try the next
+  step, which is to compare the markers with the cells that the ECO's
+  legalization moved and with the power grid's shapes on met1.
+* The DRT-1231 restart cleared the stop in every run, but the reading of
+  its cause is not confirmed.

@@ -144,3 +144,26 @@ the half level, and took the estimate from 3.972 to 3.561 ns, but none
 shortened the path from the east-end pin. The next step is a root nearer
 the middle of the die, which is a floorplan question (the clk_core pin
 side), or lighter loads on the trunk and tap levels.
+
+Pictures
+--------
+
+``make pictures`` (commit b0e457a, on the main route) draws the routed
+database without fill, taps and diodes. runs/layout.png is the same
+picture as the README's. The clock tree (``route_eleventh_clock.png``)
+shows the clk_core trunk in red, its branches in orange, every other clock
+net in blue and the clock buffers in black. The scan spine runs along the
+east strip and the south edge.
+
+.. image:: route_eleventh_clock.png
+
+The congestion map (``route_eleventh_congestion.png``) marks in red the 96
+GCells that the global router's congestion report lists as overflowing, for
+a total overflow of 233. They lie along the read edges of SRAM row A facing
+the centre band, in the east strip beside the clk_core pin, at the south
+edge of row A between its two eastern SRAMs, and on one column of the south
+band. The detailed router cleared every one of them (the route ended
+without a marker), so no overflow is left in the layout. The global route
+does not reach zero overflow, which stays open (doc/design_review.rst, D11).
+
+.. image:: route_eleventh_congestion.png
