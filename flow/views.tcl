@@ -303,8 +303,11 @@ foreach line $lines {
 }
 
 # write_timing_model gave rst_n's groups against rx_clk2 and rx_clk3 in the other order in a second build
-# of the same database, so each run of timing groups is sorted by related pin, type and text.
+# of the same database, so each run of timing groups is sorted by related pin, type and text (a group without
+# a related pin, such as a pulse-width check, sorts by its text).
 proc group_key {text} {
+    set related ""
+    set type ""
     regexp {related_pin : "([^"]+)";} $text -> related
     regexp {timing_type : (\w+);} $text -> type
     return [list $related $type $text]
