@@ -11,10 +11,11 @@ picked up at the strap ends on all four edges.
 
 This page is for the owner of the chip's top level. The ports and registers
 are in the interface description and the processing in the specification.
-Figures come from run route_tenth and its sign-off run signoff_tenth (flow of
-commit 068d7f5), and the model figures from the comparison of
-runs/model_compare_tenth.rst on the same database. The block is not signed
-off, and the open items that concern the top level are listed at the end.
+Figures come from run route_eleventh and its sign-off run signoff_eleventh
+(commit b0e457a), which is release 1.0 (runs/release_1_0.rst), and the model
+figures from the comparison of runs/model_compare_eleventh.rst on the same
+database. The block is not signed off, and the open items that concern the
+top level are listed at the end.
 
 Pins
 ----
@@ -73,8 +74,8 @@ points.
 
 The chip's static IR-drop limit is shared between the levels, because their
 drops add. The block's share is 3% of the supply per rail (54 mV at 1.8 V),
-counted from the strap ends. signoff_tenth measured 6.43 mV (0.36%) at the
-typical corner with the workload's 152.95 mW, which is about 85 mA per rail.
+counted from the strap ends. signoff_eleventh measured 6.46 mV (0.36%) at the
+typical corner with the workload's 153.6 mW, which is about 85 mA per rail.
 The drop from the chip's supply pads to the strap ends comes on top of this
 and must fit the top level's own share.
 
@@ -91,25 +92,25 @@ the delay from the clock pin to the block's registers. We give the mean
 arrival at the registers, since every port budget below counts from it, and
 for the lanes and ``clk_core`` also the spread from the earliest to the
 latest register. For example, a top-level register that talks to
-``trig_out`` is balanced with the block when its clock arrives 3.30 ns after
+``trig_out`` is balanced with the block when its clock arrives 3.22 ns after
 the ``clk_core`` edge at the block's pin (ss).
 
-.. table:: Clock insertion in function mode, ns (signoff_tenth; spread from runs/lane_table_tenth.rst)
+.. table:: Clock insertion in function mode, ns (signoff_eleventh; spread from runs/lane_table_eleventh.rst)
 
    ==========  ==========  ==============  ==========  ==============
    clock       mean at ss  spread at ss    mean at ff  spread at ff
    ==========  ==========  ==============  ==========  ==============
-   clk_core    3.301       2.980 to 3.972  1.220       1.084 to 1.471
-   hclk        2.310                       0.836
-   rx_clk0     2.739       2.602 to 2.811  0.994       0.964 to 1.055
-   rx_clk1     2.248       2.178 to 2.243  0.817       0.805 to 0.834
-   rx_clk2     2.134       2.071 to 2.134  0.773       0.770 to 0.798
-   rx_clk3     2.011       1.982 to 2.003  0.727       0.738 to 0.746
+   clk_core    3.215       3.115 to 3.681  1.182       1.140 to 1.349
+   hclk        2.322                       0.840
+   rx_clk0     2.496       2.415 to 2.491  0.913       0.905 to 0.940
+   rx_clk1     2.256       2.182 to 2.240  0.820       0.806 to 0.833
+   rx_clk2     2.120       2.050 to 2.110  0.768       0.763 to 0.789
+   rx_clk3     1.999       1.961 to 1.985  0.724       0.730 to 0.740
    ==========  ==========  ==============  ==========  ==============
 
 The lane spreads are those of the capture flip-flops alone, which is why a
 mean over all of a lane's registers can lie outside them. In shift mode
-``scan_clk`` reaches the registers at 3.538 ns (ss) and 1.294 ns (ff) on
+``scan_clk`` reaches the registers at 3.404 ns (ss) and 1.248 ns (ff) on
 average. The timing models also give each clock pin a smallest and a largest
 insertion (``min_clock_tree_path`` and ``max_clock_tree_path``) as
 ``write_timing_model`` finds them, without derates. A timer uses them only
@@ -174,25 +175,25 @@ block leaves the margin below, which is the limit on that skew: a lane's
 clock may reach its pin later than its data by at most the hold margin, and
 its data later than its clock by at most the setup margin.
 
-.. table:: Skew limits between a lane's data and its rx_clk at the pins, ns (runs/lane_table_tenth.rst)
+.. table:: Skew limits between a lane's data and its rx_clk at the pins, ns (runs/lane_table_eleventh.rst)
 
    ====  ========================  ========================  =============
    lane  data later (setup, ss)    clock later (hold, ss)    hold at ff
    ====  ========================  ========================  =============
-   0     2.538                     0.253                     0.628
-   1     2.933                     0.173                     0.621
-   2     3.097                     0.344                     0.676
-   3     3.228                     0.453                     0.719
+   0     2.597                     0.496                     0.722
+   1     2.821                     0.341                     0.680
+   2     3.085                     0.371                     0.685
+   3     3.223                     0.469                     0.724
    ====  ========================  ========================  =============
 
 For example, a deserializer that meets exactly 4.5 and 1.0 ns at its outputs
-may drive lane 1 through wires on which ``rx_clk1`` is at most 0.173 ns
+may drive lane 1 through wires on which ``rx_clk1`` is at most 0.341 ns
 slower than the slowest data bit. The timing models carry the setup and hold
 of every lane bit against its own ``rx_clkN``, so the top level can also
 time its lane wires directly. Their values hold for an ideal edge at the
 pin, while this table, like the sign-off, drives every pin with a
-``sky130_fd_sc_hd__buf_2``. The two differ by up to 0.02 ns (lane 0 hold at
-ss is 0.234 ns in the models).
+``sky130_fd_sc_hd__buf_2``. The two differed by up to 0.02 ns on
+route_tenth, which we did not measure again on route_eleventh.
 
 The lanes may also arrive up to 3 words apart from each other at the pins,
 counted from the earliest to the latest lane and including the phase of
@@ -233,7 +234,7 @@ the reset synchronizers are bypassed so that the tester controls the resets.
 ``scan_en`` at 1 shifts the chains and opens every clock gate. Shift runs at
 20 MHz. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and none
 crosses a clock domain. The chain lengths below come from the scan shift
-simulation of signoff_tenth, which flushed every chain.
+simulation of signoff_eleventh, which flushed every chain.
 
 .. table:: Scan chains
 
@@ -285,7 +286,7 @@ diffusion area. The 19 inputs that the block does not read reach no cell and
 get a gate area of 0. The clock pins are marked ``USE CLOCK``.
 
 The SPEF files were extracted with the kit's cut resistances and equal the
-parasitics of signoff_tenth apart from their date. The constraints files
+parasitics of the sign-off apart from their date (measured on route_tenth). The constraints files
 have no port drivers, because the top level drives the ports with its own
 cells, and their reference pins are the registers nearest each clock's mean
 arrival at ss.
@@ -303,8 +304,9 @@ the late arc for setup and the early arc for hold.
 models at ss and ff against the block. For every lane, trigger and AHB port
 it compares the slack of the model in a wrapper with that of the block with
 its SPEF, rise and fall apart, under the same budgets, and it fails on any
-difference above 3 ps. On route_tenth every pair agreed within 0.01 ps,
-the rounding of the Liberty values (runs/model_compare_tenth.rst). As
+difference above 3 ps. On route_tenth and on route_eleventh every pair
+agreed within 0.01 ps, the rounding of the Liberty values
+(runs/model_compare_tenth.rst, runs/model_compare_eleventh.rst). As
 ``write_timing_model`` wrote them, before the corrections, the models were
 up to 0.48 ns optimistic at ss. The shift-mode and typical models were not
 compared.
@@ -326,13 +328,16 @@ Open items
 The block is not signed off. These items of signoff/pending concern the top
 level:
 
-* ``clk_core`` insertion is up to 3.972 ns at ss, and its skew 0.992 ns,
-  against targets of 3.5 and 0.6 ns. Port timing is met, since the port
-  registers lie within 0.454 ns of the mean.
-* In shift mode, hold misses by up to 0.198 ns (tt) from ``lane0_data`` into
-  lane 0's capture flip-flops, so the tester must hold those inputs that much
-  longer after ``scan_clk``. ``scan_clk`` port skew is 1.873 ns at ss against
-  1.5 ns.
-* 66 nets inside the block break an antenna rule. The pins themselves carry
-  their antenna areas in the abstract, so the top level's own check covers
-  the wires outside.
+* ``clk_core`` insertion is up to 3.681 ns at ss against a target of 3.5 ns;
+  its skew is 0.566 ns against 0.6 ns. Port timing is met, since the
+  sign-off's clock items passed at every corner.
+* In shift mode, hold misses by up to 0.128 ns inside the block, at 2, 8 and
+  21 endpoints at ss, tt and ff. The worst run from lane 3's pointer
+  synchronizer inputs into their first stages. No such path touches a port,
+  so the tester's timing does not change. We have not worked out which
+  chain bits a miss could corrupt, and the scan shift simulation, which has
+  no delays, does not show it.
+* 56 nets inside the block break an antenna rule, 1,171 pins are over the
+  0.75 ns slew limit at ss, and up to 22 SRAM read-data pins drive more than
+  their 27.56 fF. The pins themselves carry their antenna areas in the
+  abstract, so the top level's own check covers the wires outside.

@@ -52,6 +52,9 @@ the last whole sign-off run and is written by ``signoff run --record``.
    eco_incremental_3_    ECO, antennas    0.241      0.000      not read   0.047      not read  0        not measured
    route_eleventh_       global route     -0.726     -5.303     0.294      0.092      233       not run  not measured
    antenna_global_       6_route          -0.731     -5.569     0.320      0.094      233       0        not measured
+   eco_incremental_5_    ECO, route       not read   not read   not read   not read   not read  2,491    not measured
+   signoff_eleventh_     whole sign-off   0.272      0.000      0.288      0.085      233       0        2.65 mm2, 53%
+   release_1_0_          release run      0.272      0.000      0.288      0.085      233       0        2.65 mm2, 53%
    ====================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
@@ -90,8 +93,13 @@ the last whole sign-off run and is written by ``signoff run --record``.
 .. _eco_incremental_3: eco_incremental.rst
 .. _route_eleventh: route_eleventh.rst
 .. _antenna_global: antenna_global.rst
+.. _eco_incremental_5: eco_incremental.rst
+.. _signoff_eleventh: signoff_eleventh.rst
+.. _release_1_0: release_1_0.rst
 
 The project's own checks on a run have records of their own:
-lane_table_tenth.rst (the lane table of route_tenth) and sustained_tenth.rst
-(the sustained workload on RTL and on route_tenth's routed netlist, written
-by ``make sustained``).
+lane_table_tenth.rst and lane_table_eleventh.rst (the lane tables of
+route_tenth and route_eleventh), sustained_tenth.rst and sustained_eleventh.rst
+(the sustained workload on RTL and on the routed netlist, written by ``make
+sustained``), and model_compare_tenth.rst and model_compare_eleventh.rst (the
+hand-off models against the block).

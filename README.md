@@ -8,7 +8,7 @@ and sends a 16-bit trigger primitive. Ten 256x32 SRAMs hold the ring buffer
 that waits for the fit. The block is one flat level, `maule_trg`, with
 `N_HYP = 2` hypotheses.
 
-![Layout of run route_tenth without fill: SRAM rows A (south) and B (north) in grey, logic in light blue, flip-flops in blue, the clk_core trunk in red and its branches in orange, and the lanes with their clock trees along the south edge](runs/layout.png)
+![Layout of run route_eleventh without fill: SRAM rows A (south) and B (north) in grey, logic in light blue, flip-flops in blue, the clk_core trunk in red and its branches in orange, and the lanes with their clock trees along the south edge](runs/layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
@@ -16,95 +16,93 @@ review table in [doc/design_review.rst](doc/design_review.rst) and the notes
 for the top level in [doc/integration.rst](doc/integration.rst). Runs are
 recorded in [runs/](runs/README.rst).
 
+**The block is not signed off.** Release 1.0 goes out from route_eleventh
+with antenna, slew and load, shift-mode hold and the clk_core insertion
+still open (runs/release_1_0.rst).
+
 ## Results
 
-Each figure names the run and the commit of the flow that produced it. The
-newest whole sign-off is signoff_tenth, on route_tenth (commit 068d7f5).
-Figures marked "after the ECO" come from the incremental ECO on route_tenth's
-routed database (eco_incremental_3, flow of commit 01907c7), judged by the
-sign-off's own checks on that database without DRC and LVS. Figures of "the
-new trees" come from the clock tree script of commit 51c91a7 on
-route_tenth's placement, read on the global-route estimate only.
+The figures come from signoff_eleventh: `make signoff SIGNOFF_FLAGS=--record`
+at commit b0e457a on route_eleventh, the build of commit 51c91a7 from an empty
+folder, whose stages through the route have the same inputs at b0e457a
+(runs/signoff_eleventh.rst). It finishes from the main route, because the
+incremental ECO's route did not end clean on that route
+(runs/eco_incremental.rst, eco_incremental_5).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, sustained run | 100% | 100% on RTL and on route_tenth's routed netlist | runs/sustained_tenth.rst, 068d7f5 |
-| latency, lane pin to primitive | at most 48 cycles | 24 cycles on RTL and on route_tenth's routed netlist | runs/sustained_tenth.rst, 068d7f5 |
-| bench runs | all pass | 12 of 12 | runs/signoff_tenth.rst (bench check, 20 of 20 items), 068d7f5 |
-| line and branch coverage | 90% each | 99.1% and 99.0% | `make mutants`, f4e7f7c |
-| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `make mutants`, f4e7f7c |
-| synthesized cells | 38,000 planned, 114,000 at most | 65,462 at N_HYP = 2 | runs/signoff_tenth.rst, 068d7f5 |
-| SRAM area | at least 1,907,000 um2 | 1,907,125 um2 | runs/place_third.rst, 8b84243 |
-| starting utilization, outline | 48%, 2:1 | 47.95%, core 3158 x 1580 um, die 5,042,417 um2 | runs/synth_repeatable.rst, e53bc74; runs/signoff_antenna.rst, 5d0c14a |
-| setup at ss after the tree | 0 | +0.036 ns (placement parasitics); +0.255 ns in route_eighth | runs/route_sixth.rst, 0eddf2e; runs/route_eighth.rst, d4c900a |
-| setup and hold, routed, every mode and corner | 0 | setup +0.258 ns at ss, function-mode hold met; shift-mode hold -0.198 ns at tt on lane 0's capture flops (missed); after the ECO +0.241 ns, and shift-mode hold -0.019 ns at tt on one synchronizer input (missed) | runs/signoff_tenth.rst, 068d7f5; runs/eco_incremental.rst, 01907c7 |
-| lane clocks at ss and ff, routed | insertion 3.0 ns, capture skew 0.5 ns, pin setup and hold met | met on every lane; lane 0 2.811 ns, skew 0.209 ns, hold +0.253 ns at ss | runs/lane_table_tenth.rst, 068d7f5 |
-| clk_core tree at ss, routed | insertion 3.5 ns, skew 0.6 ns | 3.972 ns, skew 0.992 ns (missed); port skew 0.454 ns (0.5, met); the new trees give 3.561 ns and 0.453 ns on the global-route estimate, not yet routed | runs/lane_table_tenth.rst, runs/signoff_tenth.rst, 068d7f5; runs/cts_fourth.rst, 51c91a7 |
-| global-route overflow | 0 | 291, cleared by the detailed router (missed); 233 with the new trees | runs/route_tenth.rst, 068d7f5; runs/cts_fourth.rst, 51c91a7 |
-| detailed-route markers, DRC, LVS | clean | clean | runs/signoff_tenth.rst, 068d7f5 |
-| antenna | clean | 66 nets after two repair rounds; 4 after the ECO (missed) | runs/signoff_tenth.rst, 068d7f5; runs/eco_incremental.rst, 01907c7 |
-| slew and load, every corner | the Liberty and SDC limits | 1,245 slew misses at ss (worst 2.308 ns, on antenna diodes), 23 SRAM read-data pins over their load limit; after the ECO 232 slew misses at ss and one SRAM pin at 28.56 fF (missed) | runs/signoff_tenth.rst, 068d7f5; runs/eco_incremental.rst, 01907c7 |
-| clock slew at tt, scan_clk port skew in shift | 150 ps, 1.5 ns | 298.4 ps on 72 pins; 1.873 ns at ss (missed); the new trees leave no pin over 150 ps and no register over 1.5 ns from the mean on the global-route estimate, not yet routed | runs/signoff_tenth.rst, 068d7f5; runs/cts_fourth.rst, 51c91a7 |
-| static IR drop | 3% | 0.36% (6.43 mV) | runs/signoff_tenth.rst, 068d7f5 |
-| power | reported | 152.95 mW | runs/signoff_tenth.rst, 068d7f5 |
-| hand-off timing models against the block, ss and ff | a few ps | within 0.01 ps | runs/model_compare_tenth.rst, adb1c8b |
+| throughput, sustained run | 100% | 100% on RTL and on the routed netlist | runs/sustained_eleventh.rst, b0e457a |
+| latency, lane pin to primitive | at most 48 cycles | 24 cycles on RTL and on the routed netlist | runs/sustained_eleventh.rst, b0e457a |
+| bench runs | all pass | 12 of 12 (bench check, 20 of 20 items) | runs/signoff_eleventh.rst, b0e457a |
+| line and branch coverage | 90% each | 99.1% and 99.0% | runs/signoff_eleventh.rst, b0e457a |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | runs/signoff_eleventh.rst, b0e457a |
+| synthesized cells | 38,000 planned, 114,000 at most | 65,462 at N_HYP = 2 | runs/signoff_eleventh.rst, b0e457a |
+| SRAM area | at least 1,907,000 um2 | 1,907,125 um2 | runs/signoff_eleventh.rst, b0e457a |
+| outline | die area at most 5,042,500 um2 | 3,168.94 by 1,591.20 um, 5,042,417 um2; 54.0% utilization when routed | runs/signoff_eleventh.rst, b0e457a |
+| setup, every mode and corner | 0 | +0.272 ns at ss, +3.483 at tt, +3.718 at ff | runs/signoff_eleventh.rst, b0e457a |
+| hold, function mode | 0 | +0.288 ns at ss, +0.153 at tt, +0.085 at ff | runs/signoff_eleventh.rst, b0e457a |
+| hold, shift mode | 0 | -0.057 ns at ss, -0.128 at tt, -0.086 at ff, on lane 3's pointer synchronizer inputs (missed) | runs/signoff_eleventh.rst, b0e457a |
+| lane clocks at ss and ff | insertion 3.0 ns, capture skew 0.5 ns, pin setup and hold met | met on every lane; at most 2.491 ns, skew 0.076 ns, hold +0.341 ns at ss | runs/lane_table_eleventh.rst, b0e457a |
+| clk_core tree at ss | insertion 3.5 ns, skew 0.6 ns, SRAM pins not late | 3.115 to 3.681 ns (missed), skew 0.566 ns, SRAM lead -0.034 ns | runs/lane_table_eleventh.rst, b0e457a |
+| clock pin slew at tt, port skew | 150 ps; port registers within 3% of the period or 500 ps of the mean, scan_clk 1.5 ns | 121.4 ps; every clock item met, scan_clk 1.063 ns | runs/signoff_eleventh.rst, b0e457a |
+| global-route overflow | 0 | 233 in 96 GCells, cleared by the detailed router (missed) | runs/route_eleventh.rst, 51c91a7 |
+| detailed-route markers, DRC, LVS | clean | clean | runs/signoff_eleventh.rst, b0e457a |
+| antenna | clean | 56 nets (missed) | runs/signoff_eleventh.rst, b0e457a |
+| slew and load, every corner | the Liberty and SDC limits | 1,171 slew misses at ss (worst 1.062 ns, on antenna diodes); 22 SRAM read-data pins over their load limit at ss, 14 at tt, 4 at ff (missed) | runs/signoff_eleventh.rst, b0e457a |
+| static IR drop | 3% | 0.36% (6.46 mV) | runs/signoff_eleventh.rst, b0e457a |
+| power | reported | 153.6 mW | runs/signoff_eleventh.rst, b0e457a |
+| hand-off timing models against the block, ss and ff | a few ps | within 0.01 ps | runs/model_compare_eleventh.rst, b0e457a |
 
 ## Status
 
-The design is **not signed off**. signoff_tenth ended in SIGNOFF OPEN with
-25 checks passed: placement, macros, the power grid, parasitics, corners,
+The design is **not signed off**. signoff_eleventh passed 25 checks:
+placement, macros, the power grid, parasitics, corners, every clock item,
 the constraint checks, IR drop, power, routing, DRC, LVS and every logic
 check (size, structure, equivalence, gate-level simulation, crossings, RTL),
-with the testbench, coverage and mutants. Open there, and listed with their
-figures in signoff/pending: antenna, slack (shift-mode hold), clocks (clock
-slew at tt, scan_clk port skew in shift) and electrical (slew and SRAM
-load), and in the lane table the clk_core insertion and skew at ss. The
+with the testbench, coverage and mutants. Open there and listed in
+signoff/pending: antenna (56 nets), electrical (slew at ss and SRAM read
+load) and slack (shift-mode hold), and in the lane table the clk_core
+insertion at ss. Its verdict line was SIGNOFF FAIL, because the rebuilt
+check found the tt function-mode model's rst_n groups in the other order
+than in the committed views. flow/views.tcl now sorts the groups, and the
+release run checks the views it writes (runs/release_1_0.rst). The
 four-state and scan shift simulations pass, and the sustained workload
 gives one primitive a cycle with 24 cycles of latency on RTL and on the
 routed netlist.
 
-Since signoff_tenth each class of miss has been traced to its cause
-(doc/design_review.rst, rows D6 to D12):
+Closed since signoff_tenth, on a routed and extracted database:
 
-* The scan clock reached lane 0's mux over one 0.735 pF wire routed 6 mm
-  round the SRAM rows, which set the scan_clk port skew and the shift-mode
-  hold misses. A buffered spine along the east strip and the south edge now
-  feeds every mux test input (runs/cts_fourth.rst).
-* The clock slew at tt came from lane 0's reset synchronizer, placed far
-  from the registers it releases, and from three core leaves over 550 um
-  wide. Synchronizers now sit at their registers' centroid and wide leaves
-  are split.
-* The clk_core trunk now runs west so that every arm is about 700 um, and
-  it is driven in two stretches from its middle, so its root net is no
-  longer over the slew limit.
-* The slew, load, antenna and shift-mode hold misses on the routes are
-  repaired by an ECO on the routed database that edits locally and routes
-  only the changed nets (runs/eco_incremental.rst). It is part of
-  `make signoff` since commit 01907c7. On route_tenth it left 4 antenna
-  nets, 232 slew misses at ss (the worst on the scan clock branches, which
-  the new trees replace) and one SRAM pin at 28.56 fF.
-* A wire-length bound and capture flops beside the SRAM read pins at
-  placement made the global route worse and were not kept
-  (runs/place_sixth.rst). That study also found the placement estimate's
-  wire resistance a quarter of the extracted one at ss.
+* The scan_clk port skew in shift mode (1.063 ns, 1.5 allowed) and the
+  clock pin slew at tt (121.4 ps, 150 allowed), by the scan clock spine,
+  the reset synchronizers at their registers and the split leaves
+  (runs/cts_fourth.rst).
+* clk_core skew, from 0.992 to 0.566 ns at ss.
 
-None of these fixes has yet been through a whole sign-off. route_eleventh,
-`make signoff` of commit 51c91a7 from an empty build folder, was in detailed
-routing when this was written. Its synthesis, floorplan and placement equal
-route_tenth's byte for byte. Its global route had an overflow of 233 and
-setup of -0.726 ns at ss before detailed routing. Its ECO stage and sign-off
-are still to run, and commit 01907c7 adds the ECO to the stages that it
-reuses.
+Open, each with its cause:
 
-The RTL is ready to freeze. With the repeatable synthesis its cells take
-485,841 um2 (65,462 cells), which with the ten SRAMs (1,907,126 um2) at 48%
-utilization in a 2:1 rectangle gives a core of 3,157.90 by 1,580.32 um and a
-die of 3,168.94 by 1,591.20 um (5,042,417 um2). That die area is the outline
-goal from here on. Any later RTL change needs a reason from a report, a
-review or a failing test.
+* **clk_core insertion at ss**, 3.681 ns against 3.5. Five clkbuf_16 levels
+  of 0.43 to 0.80 ns each carry the clock from the east-edge pin across 2.4
+  mm to the west half, and 937 registers on whole west leaves are over the
+  limit (runs/route_eleventh.rst). Thirteen tree trials and a routed run did
+  not close it. The next step is a root nearer the middle, which moves the
+  clk_core pin that the floorplan puts on the east edge, or lighter loads on
+  the trunk and tap levels.
+* **Antenna, slew and SRAM read load, shift-mode hold.** The incremental
+  ECO repairs these on the routed database. It closed most of them on
+  route_tenth, but on route_eleventh its route stays at 2,491 markers, most
+  in the centre band, for 30 iterations, and the cause is not known yet
+  (runs/eco_incremental.rst, eco_incremental_5). Until it ends clean, make
+  signoff takes the main route (ECO ?= 0).
+* **Global-route overflow**, 233 in 96 GCells along SRAM row A's read edges
+  and in the east strip, cleared by the detailed router.
 
-The layout above comes from run route_tenth (commit 068d7f5) after routing
-and antenna repair, drawn by `make pictures` without fill, taps and diodes.
+The RTL is frozen. Its cells take 485,841 um2 (65,462 cells), which with the
+ten SRAMs at 48% utilization in a 2:1 rectangle gives the die of 3,168.94
+by 1,591.20 um (5,042,417 um2). That is the outline goal of the
+specification's limits.
+
+The layout above comes from route_eleventh's main route (commit b0e457a),
+drawn by `make pictures` without fill, taps and diodes.
 
 ## Tools
 
@@ -133,7 +131,7 @@ the sustained workload on RTL and on the routed netlist, and the comparison
 of the timing models with the block). `make views` writes the hand-off views
 alone: GDS, the LEF abstract with antenna areas, a Liberty model for each
 corner and mode, the netlist, SPEF and the SDC of each mode. The LEF and Liberty views under views/ were
-written by `make views` on route_tenth's database, one corner per session,
-and the models agree with the block's own timing at ss and ff within
-0.01 ps (runs/model_compare_tenth.rst). `make pictures` draws the layout,
+written by `make views` on route_eleventh's database, one corner per
+session (runs/release_1_0.rst), and the models agree with the block's own
+timing at ss and ff within 0.01 ps (runs/model_compare_eleventh.rst). `make pictures` draws the layout,
 the clock tree and the congestion map of the routed block.
