@@ -509,8 +509,11 @@ What failed or went unchecked
 * The ECO's route did not end clean on route_eleventh, so make signoff now
   finishes the block from the main route (ECO ?= 0) and the release has no
   ECO. The ECO's pass 2 and its antenna rounds did not run on this route.
-* The cause of the markers that stay is not known. We did not try the next
-  step, which is to compare the markers with the cells that the ECO's
-  legalization moved and with the power grid's shapes on met1.
+* The cause of the markers that stay is not known. A first comparison with
+  the 227 cells that the ECO added (76) or resized or moved (151) found 528
+  of the 2,495 markers within 5 um of such a cell, 1,127 within 20 um and
+  2,285 within 100 um. So the markers gather near the edits but mostly not
+  on them. The comparison with the power grid's shapes on met1 has not been
+  done.
 * The DRT-1231 restart cleared the stop in every run, but the reading of
   its cause is not confirmed.

@@ -16,9 +16,10 @@ review table in [doc/design_review.rst](doc/design_review.rst) and the notes
 for the top level in [doc/integration.rst](doc/integration.rst). Runs are
 recorded in [runs/](runs/README.rst).
 
-**The block is not signed off.** Release 1.0 goes out from route_eleventh
-with antenna, slew and load, shift-mode hold and the clk_core insertion
-still open (runs/release_1_0.rst).
+**The block is not signed off.** Release 1.0 is commit 394a104 with the
+layout of route_eleventh. Its release run ends in SIGNOFF FAIL with 28
+checks passed, and antenna, slew and load, shift-mode hold and the clk_core
+insertion at ss are still open (runs/release_1_0.rst).
 
 ## Results
 
@@ -64,8 +65,9 @@ signoff/pending: antenna (56 nets), electrical (slew at ss and SRAM read
 load) and slack (shift-mode hold), and in the lane table the clk_core
 insertion at ss. Its verdict line was SIGNOFF FAIL, because the rebuilt
 check found the tt function-mode model's rst_n groups in the other order
-than in the committed views. flow/views.tcl now sorts the groups, and the
-release run checks the views it writes (runs/release_1_0.rst). The
+than in the committed views. flow/views.tcl now sorts the groups. The
+release run at 394a104 passed the rebuilt, lock and record checks, and
+failed only on the three open checks (runs/release_1_0.rst). The
 four-state and scan shift simulations pass, and the sustained workload
 gives one primitive a cycle with 24 cycles of latency on RTL and on the
 routed netlist.
