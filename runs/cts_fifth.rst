@@ -1,0 +1,102 @@
+Clock trees: an inverter trunk and lighter taps (clk_core insertion at ss)
+==========================================================================
+
+These trials took the placed database of the rebuild at commit b2dc983
+(``4_place.odb``, from an empty build folder at 8 threads, whose stages up to
+placement have the same inputs as route_eleventh's) through
+flow/maule_trg/clock.tcl and flow/shift_hold.tcl at 8 threads, each with one
+change to the clock script. They are cts_fifth_A (the script as committed),
+cts_fifth_B, cts_fifth_C and cts_fifth_D. Figures come from
+scripts/lane_table.tcl and scripts/clock_core_probe.tcl on ``5_hold.odb``
+with the placement estimate at ss, and from an OpenSTA session of our own in
+shift mode on the same estimate (the latest clock pin of each lane's capture
+flops, and the arrivals at the test inputs that flow/maule_trg/clock.tcl
+prints). No global route, detailed route, extraction or sign-off was run on
+them, and none of the changes is kept.
+
+The question
+------------
+
+On route_eleventh clk_core reached its registers at 3.115 to 3.681 ns at ss
+against the 3.5 ns insertion target, through five clkbuf_16 levels (root,
+trunk, tap, branch, leaf) of 0.43 to 0.80 ns each (runs/route_eleventh.rst).
+At ss a clkbuf_16 costs 0.22 to 0.34 ns unloaded and about 2.3 ns per pF
+(the cell's delay table in the ss_n40C_1v44 Liberty, input slews of 0.01 to
+0.22 ns), while a clkinv_16 costs 0.06 to 0.19 ns unloaded and about 1.45
+ns per pF. Its input is 35.6 fF against 6.9 fF, so an inverter only pays
+where it has few loads.
+
+Trials
+------
+
+.. table:: clk_core and shift-mode arrivals on the placement estimate, ss
+
+   ===  ====================================  ===========  =====  =====  ========  ===========  ===========
+   run  change                                clk_core     mean   skew   SRAM      lane 0 test  lane 0 late
+                                              min to max                 lead      input        on the
+                                                                                                core mean
+   ===  ====================================  ===========  =====  =====  ========  ===========  ===========
+   A    none                                  2.814-3.193  2.968  0.379  -0.043    1.63         1.23
+   B    root and both trunk buffers           2.586-2.956  2.740  0.370  -0.042    1.92         1.75
+        clkinv_16
+   C    three branches a tap (19 taps)        2.711-3.176  2.929  0.465  +0.003    1.63         1.27
+   D    as C, six leaves a branch (24 taps,   2.609-3.139  2.887  0.530  -0.001    1.63         1.31
+        68 branches)
+   ===  ====================================  ===========  =====  =====  ========  ===========  ===========
+
+Lane 0 late on the core mean is its test input's arrival plus the 2.57 ns
+that its own tree takes below the mux, less the core mean. It is the figure
+behind the scan_clk port skew (1.063 ns on route_eleventh's extracted routes,
+1.5 ns allowed).
+
+**B, inverter trunk.** Every tap sees two inversions from the port, so the
+clock keeps its polarity, and the clock gates, which hang on the trunk
+stretches, see the clock as before. All of clk_core came 0.237 ns earlier at
+ss (0.067 ns at ff), skew and SRAM lead held, and every lane table item
+passed. The root's 35.6 fF on the port net, which the SDC drives from a
+buf_2, made the root's input 0.18 ns later (0.341 against 0.160 ns). The
+scan spine hangs on the same port net, and its root's output came 0.29 ns
+later (1.088 against 0.800 ns). In shift mode the lanes' test inputs then
+came 0.29 ns later while the core came 0.23 ns earlier, so lane 0's
+registers stood 1.75 ns after the core mean, over the 1.5 ns that the
+scan_clk port skew allows.
+
+**C and D, lighter taps.** Smaller halves give more taps on the trunk. The
+latest registers came only 0.017 and 0.054 ns earlier, and skew rose to
+0.465 and 0.530 ns, because the added taps load the trunk stretches. C also
+left one SRAM clock pin 0.003 ns after its flops, which the lane table
+fails.
+
+Lane trees in shift mode
+------------------------
+
+B fails only on the lanes' lateness in shift mode, which is set by the
+spine and by the lanes' own trees. Lane 0's latest capture flop at ss on
+cts_fifth_A's estimate is reached so (arrival at each buffer's output, ns)::
+
+   u_rx_clock0_mux.u_cell                 mux2_2     at  367.5    5.4             0.351
+   clock_drive_u_rx_clock0_mux_u_cell     clkbuf_16  at  369.8    8.2  fanout 1   0.793
+   clock_feed_u_rx_clock0_mux_u_cell      clkbuf_16  at 1248.4  103.4  fanout 9   1.188
+   clkbuf_regs_1_                         clkbuf_16  at 1251.2   51.7  fanout 1   1.429
+   clkbuf_0_g_lane_reset[0]...clk_regs    clkbuf_16  at 1250.3   57.1  fanout 4   1.776
+   clkbuf_2_0_0_g_lane_reset[0]...        clkbuf_16  at 1013.8   43.5  fanout 4   2.147
+   clkbuf_4_2__f_g_lane_reset[0]...       clkbuf_16  at 1114.1   19.0  fanout 11  2.472
+
+The tree builder's root buffer (``clkbuf_regs_*``) drives only the tree's
+first buffer 6 um away and costs 0.24 ns in lane 0 (0.24 to 0.35 ns in the
+other lanes). Lane 0's mux sits at its pin, 880 um west of its registers.
+The capture flops hang on the gate feed so that they come near the
+domain's mean, which the port budgets follow (flow/maule_trg/clock.tcl,
+ungated registers below a mux). So a faster lane tree in shift mode has to
+move the gated registers with the capture flops. That is the next step for
+the inverter trunk, and it changes the lanes' function-mode trees too.
+
+What is open
+------------
+
+* clk_core insertion at ss stays open (route_eleventh: 3.681 ns). B closes it
+  on the estimate with 0.544 ns to spare (route_eleventh's routed
+  insertion was 0.488 ns above its placement estimate, so B would come to
+  about 3.44 ns routed), but it breaks the scan_clk port skew unless the
+  lanes come about 0.3 ns earlier in shift mode.
+* None of these trees was routed or extracted.
