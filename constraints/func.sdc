@@ -15,8 +15,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # clock muxes
-foreach port {rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk} {
-    set clock_mux [get_cells -of_objects [get_pins -of_objects [get_nets $port] -filter "direction == input"]]
+# They are named, since the clock tree step can put a buffer between each port and its mux (fast_trees in
+# flow/maule_trg/clock.tcl).
+set func_sdc_muxes [get_cells {u_rx_clock0_mux.u_cell u_rx_clock1_mux.u_cell u_rx_clock2_mux.u_cell u_rx_clock3_mux.u_cell u_hclk_mux.u_cell}]
+if {[llength $func_sdc_muxes] != 5} { error "func.sdc: found [llength $func_sdc_muxes] of the 5 clock muxes" }
+foreach clock_mux $func_sdc_muxes {
     # The mux only selects clk_core in test mode. Cutting that input leaves each register with one clock.
     set_disable_timing -from A1 -to X $clock_mux
 }

@@ -55,7 +55,8 @@ the last whole sign-off run and is written by ``signoff run --record``.
    eco_incremental_5_    ECO, route       not read   not read   not read   not read   not read  2,491    not measured
    signoff_eleventh_     whole sign-off   0.272      0.000      0.288      0.085      233       0        2.65 mm2, 53%
    release_1_0_          release run      0.272      0.000      0.288      0.085      233       0        2.65 mm2, 53%
-   cts_fifth_            5_hold, estim.   not read   not read   not read   not read   not run   not run  not measured
+   cts_fifth_            global, unrep.   not read   not read   not read   not read   205       not run  not measured
+   rebuild_twelfth_      6_route, ECO     -0.328     -1.229     0.224      0.030      233       0        not measured
    ====================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
@@ -98,6 +99,7 @@ the last whole sign-off run and is written by ``signoff run --record``.
 .. _signoff_eleventh: signoff_eleventh.rst
 .. _release_1_0: release_1_0.rst
 .. _cts_fifth: cts_fifth.rst
+.. _rebuild_twelfth: rebuild_twelfth.rst
 
 The project's own checks on a run have records of their own:
 lane_table_tenth.rst and lane_table_eleventh.rst (the lane tables of

@@ -5,14 +5,16 @@ These trials took the placed database of the rebuild at commit b2dc983
 (``4_place.odb``, from an empty build folder at 8 threads, whose stages up to
 placement have the same inputs as route_eleventh's) through
 flow/maule_trg/clock.tcl and flow/shift_hold.tcl at 8 threads, each with one
-change to the clock script. They are cts_fifth_A (the script as committed),
-cts_fifth_B, cts_fifth_C and cts_fifth_D. Figures come from
+change to the clock script. They are cts_fifth_A (the script as committed
+at b2dc983), cts_fifth_B to cts_fifth_D, and cts_fifth_G to cts_fifth_J
+further down. Figures come from
 scripts/lane_table.tcl and scripts/clock_core_probe.tcl on ``5_hold.odb``
 with the placement estimate at ss, and from an OpenSTA session of our own in
 shift mode on the same estimate (the latest clock pin of each lane's capture
 flops, and the arrivals at the test inputs that flow/maule_trg/clock.tcl
-prints). No global route, detailed route, extraction or sign-off was run on
-them, and none of the changes is kept.
+prints). Only trial I went on to a global route. No detailed route,
+extraction or sign-off was run on any of them, and none of the changes is
+on in the flow.
 
 The question
 ------------
@@ -91,12 +93,83 @@ ungated registers below a mux). So a faster lane tree in shift mode has to
 move the gated registers with the capture flops. That is the next step for
 the inverter trunk, and it changes the lanes' function-mode trees too.
 
+Lane trees: root buffers and the mux place
+------------------------------------------
+
+Four more trials from the same placed database take that step. The script
+of each is flow/maule_trg/clock.tcl of this commit: the setting
+``fast_trees`` (0 in the flow) switches on trial I.
+
+.. table:: Trials G to J on the placement estimate, ss
+
+   ===  ==========================================  ===========  =====  ===========  ============  ===========
+   run  change from A                               clk_core     skew   lane 0 test  lane 0 tree   lane 0 late
+                                                    min to max          input        below the     on the
+                                                                                     mux           core mean
+   ===  ==========================================  ===========  =====  ===========  ============  ===========
+   G    B, and the root buffers of one load below   2.586-2.956  0.370  1.92         2.54          1.72
+        each mux removed
+   H    the root buffers removed only               2.814-3.193  0.379  1.63         2.54          1.20
+   I    G, and each mux moved from its pin to its   2.586-2.956  0.370  1.69         2.16          1.11
+        loads, with its pin buffer on the port
+   J    H, and the muxes moved as in I              2.814-3.193  0.379  1.40         2.16          0.59
+   ===  ==========================================  ===========  =====  ===========  ============  ===========
+
+Removing the root buffer alone gains little (G, H), because the capture
+flops then lead their domain's mean by more (0.53 to 0.81 ns against 0.15
+to 0.62 ns) and the step that moves them on to the gate feed still does so.
+Moving the mux is what counts. The buffer that drove the wire from the mux
+to its loads now stands at the pin on the functional clock port, and the
+mux sits among its loads, so the function path keeps two cells and the
+test input on the spine reaches the mux without the buffer. Every lane
+table item passed on I and J, with setup +0.225 ns at ss after the tree
+(+0.224 on A). The lane clocks' function-mode insertion at ss went to
+1.914 to 2.480 ns (1.985 to 2.473 on A), and the hold slack at the pins of
+lane 1 fell from +0.397 to +0.100 ns at ss. The SDC found each mux as the
+port net's load, which is the pin buffer in I and J, so constraints/func.sdc
+now names the five muxes.
+
+**I on the global route.** flow/global_route.tcl on trial I routed with an
+overflow of 205 (233 on route_eleventh's), and then stopped in the timing
+repair on the incremental router::
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (309, 152) usage=65535 limit=2200
+
+The same stage with ``fast_trees 0`` does not stop there on the same placement. With
+``fast_trees 0`` the script writes the same 5_cts.odb, byte for byte, as at b2dc983. A
+second run with ``ROUTE_REPAIR=0`` gave a global route without the data
+repair, on which clock nets are as the repair leaves them. On the global
+route's estimate at ss, against A's global route (route_eleventh's, with
+repair):
+
+.. table:: Trial I against A on the global route, ss
+
+   ===================================================  ===========  ===========
+   figure                                               A            I
+   ===================================================  ===========  ===========
+   clk_core registers, min to max (ns)                  3.108-3.561  2.871-3.367
+   shift mode, all clock pins, mean (ns)                3.532        3.309
+   shift mode, latest capture flop of lanes 0 to 3      4.415,       3.781,
+   (ns)                                                 4.112,       3.972,
+                                                        3.976,       3.560,
+                                                        3.079        2.846
+   global-route overflow                                233          205
+   ===================================================  ===========  ===========
+
+On route_eleventh clk_core came 0.120 ns later on the extracted routes than
+on the global route (3.681 against 3.561 ns), so I would land near 3.49 ns,
+just inside the 3.5 ns target. In shift mode the latest lane capture flop
+stands 0.66 ns after the mean of all clock pins on I, against 0.88 ns on A.
+The clocks check of the sign-off was not run on I.
+
 What is open
 ------------
 
-* clk_core insertion at ss stays open (route_eleventh: 3.681 ns). B closes it
-  on the estimate with 0.544 ns to spare (route_eleventh's routed
-  insertion was 0.488 ns above its placement estimate, so B would come to
-  about 3.44 ns routed), but it breaks the scan_clk port skew unless the
-  lanes come about 0.3 ns earlier in shift mode.
-* None of these trees was routed or extracted.
+* clk_core insertion at ss stays open (route_eleventh: 3.681 ns). Trial I
+  is the first tree that brings it under 3.5 ns on a global route (3.367
+  ns) and keeps the lanes inside the scan_clk port skew in shift mode, but
+  its global route's timing repair stops on GRT-0229, whose cause is not
+  known. The flow keeps ``fast_trees 0``.
+* None of these trees was detailed-routed, extracted or signed off. The
+  equivalence check of the sign-off, which follows each register's clock,
+  has not seen the inverter pair.

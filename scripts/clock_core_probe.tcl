@@ -64,7 +64,9 @@ foreach key [lsort [dict keys $groups]] {
 foreach inst [lsort -dictionary [lmap inst [$block getInsts] { $inst getName }]] {
     if {![regexp {^(clock_core_(root|trunk|centre|feed|half|gate)|scan_clock_(root|spine|delay))\d*$} $inst]} continue
     set box [[$block findInst $inst] getBBox]
-    puts [format "tap: %-24s at %7.1f %7.1f  A %.3f X %.3f" $inst [expr {[$box xMin] / double($dbu)}] \
-        [expr {[$box yMin] / double($dbu)}] [get_property [get_pins $inst/A] arrival_max_rise] \
-        [get_property [get_pins $inst/X] arrival_max_rise]]
+    # an inverter's output is Y
+    set output [expr {[[$block findInst $inst] findITerm X] eq "NULL" ? "Y" : "X"}]
+    puts [format "tap: %-24s at %7.1f %7.1f  A %.3f %s %.3f" $inst [expr {[$box xMin] / double($dbu)}] \
+        [expr {[$box yMin] / double($dbu)}] [get_property [get_pins $inst/A] arrival_max_rise] $output \
+        [get_property [get_pins $inst/$output] arrival_max_rise]]
 }

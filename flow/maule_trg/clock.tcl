@@ -18,7 +18,8 @@ proc add_clock_buffer {name master location input} {
     [$inst findITerm A] connect $input
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
-    [$inst findITerm X] connect $output
+    # an inverter's output is Y
+    [$inst findITerm [expr {[$inst findITerm X] eq "NULL" ? "Y" : "X"}]] connect $output
     return $output
 }
 
@@ -294,9 +295,19 @@ proc trunk_point {x} {
 # the trunk. The extra level costs about 0.4 ns at ss, and the half buffers below the taps went to pay for
 # it. A tap buffer now drives its arm and the half's branches, 0.3 to 0.4 pF.
 set trunk_cut [expr {($west_x + [lindex $trunk_east 0]) / 2.0}]
-set root_net [add_clock_buffer clock_core_root sky130_fd_sc_hd__clkbuf_16 $trunk_east $clock_net]
-set west_stretch [add_clock_buffer clock_core_trunk0 sky130_fd_sc_hd__clkbuf_16 [trunk_point $trunk_cut] $root_net]
-set east_stretch [add_clock_buffer clock_core_trunk1 sky130_fd_sc_hd__clkbuf_16 \
+# Faster trees (runs/cts_fifth.rst, trial I). With fast_trees 1 the root and the two trunk buffers are clkinv_16.
+# A clkbuf_16 is two inverters and costs 0.22 to 0.34 ns at ss unloaded and about 2.3 ns/pF; a clkinv_16 costs
+# 0.06 to 0.19 ns and about 1.45 ns/pF. Every tap then sees two inversions from the pin and keeps the clock's
+# polarity. Two steps further down go with it, since the inverter root's load on the port net makes the scan
+# spine later: the lane and hclk trees lose their root buffers of one load, and each clock mux moves from its
+# pin to its loads behind a pin buffer. On the global route that brought clk_core to 3.367 ns at ss (3.561 as
+# committed) and lane 0's capture flops in shift mode from 4.415 to 3.781 ns, but the repair after global
+# routing then stopped on GRT-0229, so the flow keeps 0 until that is understood.
+set fast_trees 0
+set trunk_cell [expr {$fast_trees ? "sky130_fd_sc_hd__clkinv_16" : "sky130_fd_sc_hd__clkbuf_16"}]
+set root_net [add_clock_buffer clock_core_root $trunk_cell $trunk_east $clock_net]
+set west_stretch [add_clock_buffer clock_core_trunk0 $trunk_cell [trunk_point $trunk_cut] $root_net]
+set east_stretch [add_clock_buffer clock_core_trunk1 $trunk_cell \
     [trunk_point [expr {($trunk_cut + [lindex $trunk_east 0]) / 2.0}]] $root_net]
 puts [format "clock: trunk from %.0f to %.0f um, cut at %.0f um" [lindex $trunk_east 0] $west_x $trunk_cut]
 
@@ -456,6 +467,26 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable -apply_ndr none -clk_nets [join $tree_nets " "]
 
+# Root buffers of one load (fast_trees)
+# Below each clock mux the tree builder puts a root buffer (clkbuf_regs_*) that drives only the first buffer of
+# its tree, a few microns away, and costs 0.24 to 0.35 ns at ss (runs/cts_fifth.rst). Its load moves to its input.
+set bypassed 0
+foreach inst [expr {$fast_trees ? [$block getInsts] : {}}] {
+    if {![string match clkbuf_regs_* [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} continue
+    set loads [lmap iterm [$output getITerms] { if {[$iterm getInst] eq $inst} continue; set iterm }]
+    if {[llength $loads] != 1 || [llength [$output getBTerms]]} continue
+    set input [[$inst findITerm A] getNet]
+    set load [lindex $loads 0]
+    $load disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    $load connect $input
+    incr bypassed
+}
+if {$fast_trees} { puts "clock: $bypassed root buffers of one load bypassed" }
+
 # Gate feeds below the clock muxes
 # The tree builder hangs the clock gates below a mux as sinks of its tree, level with the ungated registers,
 # so the registers behind the gates come a gate and a subtree later. For hclk the 400 registers behind its
@@ -597,13 +628,33 @@ for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
 }
 
+# the functional clock port of a mux, straight or through its pin buffer
+proc mux_port {mux} {
+    set net [[$mux findITerm A0] getNet]
+    if {![llength [$net getBTerms]]} { set net [[[[$net getFirstOutput] getInst] findITerm A] getNet] }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
 # Mux drive buffers
 # A mux2_2 at the pin drove the wire to its tree's root at the sinks' centroid, 0.23 pF for lane 0, in 1.5 ns
 # at ss, and the root buffer then took 0.7 ns on that slew. A clkbuf_16 beside each mux now drives the wire.
+# With fast_trees that buffer stands on the functional clock port instead and drives the wire to the
+# mux, which moves to the end of it among the loads that it drives. The function path keeps its two cells, and
+# the test input on the scan spine reaches the mux without the buffer (runs/cts_fifth.rst).
 foreach mux $clock_muxes {
     set mux_net [[$mux findITerm X] getNet]
     set loads [lmap iterm [$mux_net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
     set name clock_drive_[regsub -all {[^A-Za-z0-9]+} [$mux getName] _]
+    if {$fast_trees} {
+        set input [$mux findITerm A0]
+        set port_net [$input getNet]
+        $input disconnect
+        $input connect [add_clock_buffer $name sky130_fd_sc_hd__clkbuf_16 [centre_of $mux] $port_net]
+        lassign [clear_of_macros [centroid [lmap iterm $loads { centre_of [$iterm getInst] }]]] x y
+        $mux setPlacementStatus PLACED
+        $mux setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        continue
+    }
     set drive_net [add_clock_buffer $name sky130_fd_sc_hd__clkbuf_16 [centre_of $mux] $mux_net]
     foreach iterm $loads {
         $iterm disconnect
@@ -611,6 +662,7 @@ foreach mux $clock_muxes {
     }
 }
 detailed_placement
+foreach mux $clock_muxes { $mux setPlacementStatus FIRM }
 estimate_parasitics -placement
 
 # Ungated registers below a mux
@@ -638,9 +690,10 @@ proc tree_sinks {net} {
 set moved_trees 0
 foreach mux $clock_muxes {
     set mux_net [[[$block findInst clock_drive_[regsub -all {[^A-Za-z0-9]+} [$mux getName] _]] findITerm X] getNet]
+    if {$fast_trees} { set mux_net [[$mux findITerm X] getNet] }
     set feed [$block findInst clock_feed_[regsub -all {[^A-Za-z0-9]+} [$mux getName] _]]
     if {$feed eq "NULL"} continue
-    set port [[lindex [[[$mux findITerm A0] getNet] getBTerms] 0] getName]
+    set port [mux_port $mux]
     set domain_mean [mean_arrival [all_registers -clock $port -clock_pins -edge_triggered]]
     set roots [lmap iterm [$mux_net getITerms] {
         if {[$iterm isOutputSignal] || [$iterm getInst] eq $feed} continue
@@ -748,7 +801,7 @@ detailed_placement
 # alone.
 proc test_input_timing {iterm core_mean} {
     set name [[$iterm getInst] getName]
-    set port [get_full_name [get_ports -of_objects [get_nets -of_objects [get_pins $name/A0]]]]
+    set port [mux_port [$iterm getInst]]
     set below [expr {[mean_arrival [all_registers -clock $port -clock_pins -edge_triggered]] - [late_arrival $name/A0]}]
     set arrival [late_arrival $name/A1]
     return [list [expr {$core_mean - $below - $arrival}] $arrival $below $port $name]

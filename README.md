@@ -86,15 +86,21 @@ Open, each with its cause:
   of 0.43 to 0.80 ns each carry the clock from the east-edge pin across 2.4
   mm to the west half, and 937 registers on whole west leaves are over the
   limit (runs/route_eleventh.rst). Thirteen tree trials and a routed run did
-  not close it. The next step is a root nearer the middle, which moves the
-  clk_core pin that the floorplan puts on the east edge, or lighter loads on
-  the trunk and tap levels.
+  not close it. Of seven more trials (runs/cts_fifth.rst), a clkinv_16 root
+  and trunk with each lane's clock mux moved to its loads reached 3.367 ns
+  on the global route and kept the lanes inside the scan_clk port skew, but
+  that stage's timing repair stopped on GRT-0229, so the flow keeps the
+  setting (``fast_trees``) off until the stop is understood.
 * **Antenna, slew and SRAM read load, shift-mode hold.** The incremental
   ECO repairs these on the routed database. It closed most of them on
   route_tenth, but on route_eleventh its route stays at 2,491 markers, most
   in the centre band, for 30 iterations, and the cause is not known yet
   (runs/eco_incremental.rst, eco_incremental_5). Until it ends clean, make
-  signoff takes the main route (ECO ?= 0).
+  signoff takes the main route (ECO ?= 0). A rebuild from an empty folder on
+  a new machine repeated route_eleventh figure for figure, and the ECO on it
+  repeated those markers with the main route's layer reserve added to its
+  incremental global routes, so the reserve is not the cause
+  (runs/rebuild_twelfth.rst).
 * **Global-route overflow**, 233 in 96 GCells along SRAM row A's read edges
   and in the east strip, cleared by the detailed router.
 
