@@ -135,7 +135,11 @@ repair on the incremental router::
 
    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (309, 152) usage=65535 limit=2200
 
-The same stage with ``fast_trees 0`` does not stop there on the same placement. With
+Edge (309, 152) is the vertical edge between the GCells at x = 2,132 to
+2,139 um and y = 1,049 to 1,063 um, in the centre band. On the global route
+without repair, below, 24 nets have guides there, none of them a net that
+the trial changed; the nets that the repair had changed by then were not
+read. The same stage with ``fast_trees 0`` does not stop there on the same placement. With
 ``fast_trees 0`` the script writes the same 5_cts.odb, byte for byte, as at b2dc983. A
 second run with ``ROUTE_REPAIR=0`` gave a global route without the data
 repair, on which clock nets are as the repair leaves them. On the global
