@@ -12,9 +12,9 @@ scripts/lane_table.tcl and scripts/clock_core_probe.tcl on ``5_hold.odb``
 with the placement estimate at ss, and from an OpenSTA session of our own in
 shift mode on the same estimate (the latest clock pin of each lane's capture
 flops, and the arrivals at the test inputs that flow/maule_trg/clock.tcl
-prints). Only trial I went on to a global route. No detailed route,
-extraction or sign-off was run on any of them, and none of the changes is
-on in the flow.
+prints). Trials I and M went on to a global route. No detailed route,
+extraction or sign-off was run on any of them. The flow now builds trial M
+(see the end).
 
 The question
 ------------
@@ -166,14 +166,39 @@ just inside the 3.5 ns target. In shift mode the latest lane capture flop
 stands 0.66 ns after the mean of all clock pins on I, against 0.88 ns on A.
 The clocks check of the sign-off was not run on I.
 
+**M, trial I without the root-buffer bypass.** The same global-route
+stage, with its repair, ended on trial M, which is trial I with the lane and
+hclk root buffers left in place. So the bypass, which removes cells and
+nets with odb after the tree builder, is the likely trigger of GRT-0229;
+how it does so was not found. On M's global route at ss:
+
+.. table:: Trial M against A on the global route with repair, ss
+
+   ===================================================  ===========  ===========
+   figure                                               A            M
+   ===================================================  ===========  ===========
+   setup WNS, TNS after repair (ns)                     -0.726,      -0.438,
+                                                        -5.303       -2.102
+   clk_core registers, min to max (ns)                  3.108-3.561  2.907-3.332
+   shift mode, all clock pins, mean (ns)                3.532        3.338
+   latest lane capture flop in shift mode (ns)          4.415        4.056
+                                                        (lane 0)     (lane 1)
+   global-route overflow                                233          195
+   ===================================================  ===========  ===========
+
+The flow now builds trial M (``fast_trees 1``, ``bypass_root_buffers 0``
+in flow/maule_trg/clock.tcl). With the 0.120 ns that route_eleventh's
+extraction added to its global route, clk_core would come to about 3.45 ns.
+
 What is open
 ------------
 
-* clk_core insertion at ss stays open (route_eleventh: 3.681 ns). Trial I
-  is the first tree that brings it under 3.5 ns on a global route (3.367
-  ns) and keeps the lanes inside the scan_clk port skew in shift mode, but
-  its global route's timing repair stops on GRT-0229, whose cause is not
-  known. The flow keeps ``fast_trees 0``.
-* None of these trees was detailed-routed, extracted or signed off. The
-  equivalence check of the sign-off, which follows each register's clock,
-  has not seen the inverter pair.
+* clk_core insertion at ss stays open until a routed and extracted run
+  shows it under 3.5 ns. Trial M, which the flow now builds, reached 3.332
+  ns on its global route and kept the lanes inside the scan_clk port skew
+  there. It has not been detailed-routed, extracted or signed off: the
+  sign-off's equivalence check (which follows each register's clock) and
+  its clocks check (port registers near their domain's mean, scan_clk port
+  skew) have not seen it.
+* The root-buffer bypass (trial I) stops the repair after global routing on
+  GRT-0229, cause unknown, and stays off.

@@ -295,15 +295,17 @@ proc trunk_point {x} {
 # the trunk. The extra level costs about 0.4 ns at ss, and the half buffers below the taps went to pay for
 # it. A tap buffer now drives its arm and the half's branches, 0.3 to 0.4 pF.
 set trunk_cut [expr {($west_x + [lindex $trunk_east 0]) / 2.0}]
-# Faster trees (runs/cts_fifth.rst, trial I). With fast_trees 1 the root and the two trunk buffers are clkinv_16.
-# A clkbuf_16 is two inverters and costs 0.22 to 0.34 ns at ss unloaded and about 2.3 ns/pF; a clkinv_16 costs
-# 0.06 to 0.19 ns and about 1.45 ns/pF. Every tap then sees two inversions from the pin and keeps the clock's
-# polarity. Two steps further down go with it, since the inverter root's load on the port net makes the scan
-# spine later: the lane and hclk trees lose their root buffers of one load, and each clock mux moves from its
-# pin to its loads behind a pin buffer. On the global route that brought clk_core to 3.367 ns at ss (3.561 as
-# committed) and lane 0's capture flops in shift mode from 4.415 to 3.781 ns, but the repair after global
-# routing then stopped on GRT-0229, so the flow keeps 0 until that is understood.
-set fast_trees 0
+# Faster trees (runs/cts_fifth.rst, trials I and M). With fast_trees 1 the root and the two trunk buffers are
+# clkinv_16. A clkbuf_16 is two inverters and costs 0.22 to 0.34 ns at ss unloaded and about 2.3 ns/pF; a
+# clkinv_16 costs 0.06 to 0.19 ns and about 1.45 ns/pF. Every tap then sees two inversions from the pin and
+# keeps the clock's polarity. The inverter root's load on the port net makes the scan spine later, so each
+# clock mux also moves from its pin to its loads behind a pin buffer. On the global route of trial M that
+# brought clk_core to 3.332 ns at ss (3.561 with 0) and the latest lane capture flop in shift mode to 0.72 ns
+# after the mean (0.88 with 0). Neither has been detailed-routed or signed off yet.
+set fast_trees 1
+# Bypassing the lane and hclk trees' root buffers of one load as well (trial I) stopped the repair after
+# global routing on GRT-0229, so it stays off.
+set bypass_root_buffers 0
 set trunk_cell [expr {$fast_trees ? "sky130_fd_sc_hd__clkinv_16" : "sky130_fd_sc_hd__clkbuf_16"}]
 set root_net [add_clock_buffer clock_core_root $trunk_cell $trunk_east $clock_net]
 set west_stretch [add_clock_buffer clock_core_trunk0 $trunk_cell [trunk_point $trunk_cut] $root_net]
@@ -467,11 +469,11 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable -apply_ndr none -clk_nets [join $tree_nets " "]
 
-# Root buffers of one load (fast_trees)
+# Root buffers of one load (bypass_root_buffers)
 # Below each clock mux the tree builder puts a root buffer (clkbuf_regs_*) that drives only the first buffer of
 # its tree, a few microns away, and costs 0.24 to 0.35 ns at ss (runs/cts_fifth.rst). Its load moves to its input.
 set bypassed 0
-foreach inst [expr {$fast_trees ? [$block getInsts] : {}}] {
+foreach inst [expr {$bypass_root_buffers ? [$block getInsts] : {}}] {
     if {![string match clkbuf_regs_* [$inst getName]]} continue
     set output [[$inst findITerm X] getNet]
     if {$output eq "NULL"} continue
@@ -485,7 +487,7 @@ foreach inst [expr {$fast_trees ? [$block getInsts] : {}}] {
     $load connect $input
     incr bypassed
 }
-if {$fast_trees} { puts "clock: $bypassed root buffers of one load bypassed" }
+if {$bypass_root_buffers} { puts "clock: $bypassed root buffers of one load bypassed" }
 
 # Gate feeds below the clock muxes
 # The tree builder hangs the clock gates below a mux as sinks of its tree, level with the ungated registers,

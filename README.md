@@ -86,11 +86,14 @@ Open, each with its cause:
   of 0.43 to 0.80 ns each carry the clock from the east-edge pin across 2.4
   mm to the west half, and 937 registers on whole west leaves are over the
   limit (runs/route_eleventh.rst). Thirteen tree trials and a routed run did
-  not close it. Of seven more trials (runs/cts_fifth.rst), a clkinv_16 root
-  and trunk with each lane's clock mux moved to its loads reached 3.367 ns
-  on the global route and kept the lanes inside the scan_clk port skew, but
-  that stage's timing repair stopped on GRT-0229, so the flow keeps the
-  setting (``fast_trees``) off until the stop is understood.
+  not close it. Of eight more trials (runs/cts_fifth.rst), a clkinv_16 root
+  and trunk with each lane's clock mux moved to its loads (trial M) reached
+  3.332 ns on the global route with setup at -0.438 ns and overflow 195, and
+  kept the lanes inside the scan_clk port skew. The flow now builds it
+  (``fast_trees 1`` in flow/maule_trg/clock.tcl), so the next build from an
+  empty folder differs from route_eleventh from the clock tree on, and the
+  committed views (from route_eleventh) will not match it until `make views`
+  writes them again. It has not been detailed-routed or signed off.
 * **Antenna, slew and SRAM read load, shift-mode hold.** The incremental
   ECO repairs these on the routed database. It closed most of them on
   route_tenth, but on route_eleventh its route stays at 2,491 markers, most
