@@ -187,7 +187,8 @@ how it does so was not found. On M's global route at ss:
    ===================================================  ===========  ===========
 
 The flow now builds trial M (``fast_trees 1``, ``bypass_root_buffers 0``
-in flow/maule_trg/clock.tcl). With the 0.120 ns that route_eleventh's
+in flow/maule_trg/clock.tcl), and the script as committed writes M's
+5_cts.odb byte for byte. With the 0.120 ns that route_eleventh's
 extraction added to its global route, clk_core would come to about 3.45 ns.
 
 What is open
