@@ -265,19 +265,26 @@ pictures: $(BUILD)/$(ROUTED)
 	$(PYTHON_EXE) scripts/layout_png.py $(PICTURES)/shapes.txt $(PICTURES)/congestion.png congestion $(BUILD)/reports/6_congestion.rpt
 
 # hand-off views: abstract and netlist, then a timing model for each corner and mode and the constraints of
-# each mode, every one in a session of its own
+# each mode, every one in a session of its own. A corner's function-mode session extracts the SPEF that its
+# other sessions read, so the sessions run side by side in two waves, each logging to its own file.
+view_session = (export VIEW_STEP=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) && \
+	$(OPENROAD) flow/views.tcl > $(LOGS)/$(4).log 2>&1 && echo "views: $(4) done" || \
+	{ echo "views: $(4) failed, see $(LOGS)/$(4).log"; exit 1; })
 views: $(BUILD)/7_final.odb $(BUILD)/7_final.gds
-	export VIEW_STEP=abstract && $(call stage,flow/views.tcl,views_abstract)
+	@mkdir -p $(LOGS)
+	$(call view_session,abstract,,,views_abstract) & pids=$$!; \
 	for corner in slow fast typical; do \
-	    for mode in func shift; do \
-	        export VIEW_STEP=model VIEW_CORNER=$$corner VIEW_MODE=$$mode && \
-	            $(call stage,flow/views.tcl,views_$${corner}_$$mode) || exit 1; \
-	    done; \
-	done
+	    $(call view_session,model,$$corner,func,views_$${corner}_func) & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	pids=""; \
+	for corner in slow fast typical; do \
+	    $(call view_session,model,$$corner,shift,views_$${corner}_shift) & pids="$$pids $$!"; \
+	done; \
 	for mode in func shift; do \
-	    export VIEW_STEP=constraints VIEW_CORNER=slow VIEW_MODE=$$mode && \
-	        $(call stage,flow/views.tcl,views_$${mode}_constraints) || exit 1; \
-	done
+	    $(call view_session,constraints,slow,$$mode,views_$${mode}_constraints) & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	cp $(BUILD)/7_final.gds $(BUILD)/handoff/maule_trg.gds
 
 # the timing models against the block at ss and ff, after make views

@@ -101,6 +101,17 @@ proc antenna_pins {report} {
     return $pins
 }
 
+# With eco_route_all every other net loses its wires too, and the whole block is routed again on its guides.
+if {$eco_route_all} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "eco_route: $cleared more nets lose their wires, and the whole block is routed again on its guides"
+}
 puts "eco_route: [unrouted_nets] nets to route"
 set markers [route_clean "ECO nets"]
 write_db $build/$eco_routed

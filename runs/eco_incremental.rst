@@ -517,3 +517,54 @@ What failed or went unchecked
   done.
 * The DRT-1231 restart cleared the stop in every run, but the reading of
   its cause is not confirmed.
+
+eco_incremental_6: where the markers lie, and the whole block routed again
+==========================================================================
+
+This trial ran on route_eleventh's databases as the rebuild of runs/rebuild_twelfth.rst left them, in a build
+folder of its own at 6 threads, while route_thirteenth's detailed route ran beside it at 8 threads. The ECO
+session was flow/maule_trg/eco.tcl of commit 45b16b1, unchanged, with the extracted parasitics and the
+shift-mode list of rebuild_twelfth. Its edits were those of eco_incremental_5: 501 ECO nets and 227 added or
+changed cells.
+
+Where the markers lie
+---------------------
+
+The route of the ECO nets alone (flow/eco_route.tcl of 45b16b1 with 12 iterations a call and no retry)
+stopped once on DRT-1231 at the same pin as before, started again, and repeated eco_incremental_5 marker for
+marker: 8032, 3833, 3515, 2907, 2754, 2630, 2589, 2579, 2573, 2543, 2495, 2491, 2491. So the route repeats at
+6 threads as at 8. scripts/eco_sets.tcl listed the ECO's nets and cells, and scripts/eco_markers.py sorted
+the 2,491 markers of the final report by what they name::
+
+   2491 markers
+     1997  ECO net and kept net
+      385  ECO net
+       86  ECO net and supply net
+       13  added or changed cell and kept net
+       10  ECO net and other cell
+     1358  Short on met1, 301 on met2, 217 on met3; 223 met1 spacing
+     1165  at y = 800 to 1,000 um, 540 at 1,000 to 1,200, 402 at 200 to 400
+
+Four markers in five are an ECO net laid over a net that kept its wires. In 838 kept nets named this way,
+no iteration took the kept wires away, so the ECO nets had no room in the crowded centre band and the count
+stood still. The cause of the standing markers is therefore the split itself: the router moves only what
+it routes, and the ECO nets need tracks that kept nets hold. On route_tenth (eco_incremental_2) the same
+split ended clean, because that block had the room.
+
+The whole block routed again
+----------------------------
+
+The ECO session's database was then routed with every signal and clock net's wires removed (78,071 nets
+more than the ECO's 501), each net on its guide: the kept nets on the main route's guides, the ECO nets on
+those of the ECO's incremental global route. This is what ``eco_route_all 1`` in flow/maule_trg/eco_setup.tcl
+now does. Markers by iteration::
+
+   80375 56167 51997 19743 9058 5315 3517 2469 1872 1587 691 490 343 203 131 117 89 89 54 39 32 30 30
+   28 28 28 23 8 8 0
+   eco_route: ECO nets, 0 markers, 7267 s
+
+The route ended clean after 30 iterations in 2 h 1 min. route_eleventh's main route was clean after 15
+(runs/route_eleventh.rst), and route_thirteenth's, beside this trial, after 17. The first antenna round then
+put 217 diodes beside the gates of 190 nets, and the route of their stubs, with every other wire kept, came
+down from 9,659 markers to 0 in 15 iterations (2,134 s). The second round gave 34 nets 11 diodes and 25
+buffers.
