@@ -178,7 +178,7 @@ Faults found during the design work get the same treatment.
    * - D12
      - The ECO stage removed every wire and routed the whole block again, which did not end clean (202 markers, runs/eco_full_route.rst).
      - high
-     - Open. The ECO now edits locally on the extracted routes and routes only the nets whose pins changed or moved, in two passes. On route_tenth it ended clean with its antenna rounds. On route_eleventh the route of 501 ECO nets stood at 2,495 markers after ten iterations, most in the centre band (runs/eco_incremental.rst, eco_incremental_5), so make signoff finishes from the main route (ECO=0) until it ends clean.
+     - Open. The ECO now edits locally on the extracted routes and routes only the nets whose pins changed or moved, in two passes. On route_tenth it ended clean with its antenna rounds. On route_eleventh the route of 501 ECO nets stood at 2,495 markers after ten iterations, most in the centre band (runs/eco_incremental.rst, eco_incremental_5), so make signoff finishes from the main route (ECO=0) until it ends clean. D17 found why, and with the whole block routed again after the edits the ECO's route and antenna rounds ended clean on route_eleventh (eco_incremental_6).
      - sign-off routing check on the ECO's database
    * - D13
      - The ECO read the slew limit in seconds and converted it, though this OpenSTA gives it in ns, so its limit was 7.5e8 ns. Every net counted as fixed after its first larger size, and no resize was checked against the limit.
@@ -200,3 +200,8 @@ Faults found during the design work get the same treatment.
      - low
      - Tried and left out: with the reserve the ECO route repeated eco_incremental_5 marker for marker (8032, 3833, 3515, 2907, 2754), so it is not the cause of the standing markers (runs/rebuild_twelfth.rst).
      - ECO route log
+   * - D17
+     - The route of the 501 ECO nets alone on route_eleventh stood at 2,491 markers. 1,997 of them were an ECO net laid over one of 838 nets that kept their wires, mostly met1 shorts in the centre band, and no iteration moved the kept wires.
+     - high
+     - ``eco_route_all 1`` in flow/maule_trg/eco_setup.tcl: every net loses its wires after the edits and the whole block is routed again on its guides. On route_eleventh that route ended clean in 30 iterations, both antenna rounds ended clean, and the sign-off found 0 antenna nets, shift-mode hold met at every corner, and 212 slew misses at ss and 6 SRAM read pins over their load left for the second pass (runs/eco_incremental.rst, eco_incremental_6).
+     - sign-off routing, antenna, slack and electrical checks on the ECO's database

@@ -57,6 +57,7 @@ the last whole sign-off run and is written by ``signoff run --record``.
    release_1_0_          release run      0.272      0.000      0.288      0.085      233       0        2.65 mm2, 53%
    cts_fifth_            global, unrep.   not read   not read   not read   not read   205       not run  not measured
    rebuild_twelfth_      6_route, ECO     -0.328     -1.229     0.224      0.030      233       0        not measured
+   eco_incremental_6_    ECO, sign-off    0.307      0.000      0.285      0.089      not read  0        not measured
    ====================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
@@ -100,6 +101,7 @@ the last whole sign-off run and is written by ``signoff run --record``.
 .. _release_1_0: release_1_0.rst
 .. _cts_fifth: cts_fifth.rst
 .. _rebuild_twelfth: rebuild_twelfth.rst
+.. _eco_incremental_6: eco_incremental.rst
 
 The project's own checks on a run have records of their own:
 lane_table_tenth.rst and lane_table_eleventh.rst (the lane tables of

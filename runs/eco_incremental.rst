@@ -568,3 +568,46 @@ The route ended clean after 30 iterations in 2 h 1 min. route_eleventh's main ro
 put 217 diodes beside the gates of 190 nets, and the route of their stubs, with every other wire kept, came
 down from 9,659 markers to 0 in 15 iterations (2,134 s). The second round gave 34 nets 11 diodes and 25
 buffers.
+The second round's route ended clean as well (918 s), and the stage closed with no net over an antenna ratio,
+after 228 diodes and 25 buffers.
+
+Sign-off on the result
+----------------------
+
+flow/finish.tcl (FINAL_SOURCE=6_eco_route.odb) and flow/gds.py ran on the trial's database, and then
+``signoff run signoff/maule_trg.toml --only routing,antenna,electrical,slack,clocks,placement,crossings``.
+routing (no violation, open or short), placement, crossings (10 of 10) and clocks (25 of 25) passed.
+antenna and slack failed only on their pending rows, which cover nothing now.
+
+.. table:: eco_incremental_6 against signoff_eleventh (route_eleventh without the ECO)
+
+   ==========================  ==================================  ==================================
+   item                        signoff_eleventh                    eco_incremental_6
+   ==========================  ==================================  ==================================
+   routing                     0 violations, no open or short      0 violations, no open or short
+   antenna                     56 nets                             0 nets
+   slew at ss                  1,171 pins (1.062 ns)               212 pins (1.262 ns)
+   slew at tt / ff             met / met                           met / met
+   SRAM read load, ss/tt/ff    22 / 14 / 4 pins (37.22 fF)         6 / 2 / 1 pins (33.6 fF)
+   setup, function, ss         +0.272 ns                           +0.307 ns
+   hold, function, ff          +0.085 ns                           +0.089 ns
+   hold, shift, ss / tt / ff   -0.057 / -0.128 / -0.086 ns         +0.285 / +0.122 / +0.065 ns
+   scan_clk port skew, ss      1.063 ns                            1.162 ns
+   clock slew at tt            121.4 ps                            119.8 ps
+   ==========================  ==================================  ==================================
+
+The worst slew pin is eco_hold_pad2931367/A, the shift-mode pad that the ECO put on shadow_config[31]
+(1.262 ns at ss, the driver's Q at 1.261 ns). The ECO session had listed that net among its detours (600 um
+of guide for a 59 um box), so the pad's net took the long way round, and the full route follows its guide.
+The SRAM pin left worst is bank 1's dout1[0] at 33.6 fF. This is what the ECO's second pass is for: it
+extracts the routed result again and repairs what the antenna rounds and the new wires put over a limit.
+
+What failed or went unchecked
+-----------------------------
+
+* The trial ran ``eco_route_all`` as an environment setting of the trial's copy of flow/eco_route.tcl; the
+  committed setting in flow/maule_trg/eco_setup.tcl runs the same code. The committed flow has not run the
+  whole stage by make.
+* The second pass did not run on this route when this was written. DRC, LVS, the equivalence and other
+  logic checks, the four-state and scan shift simulations and the lane table did not run on it.
+* The ECO nets whose incremental global route detoured (28 of them) keep those guides in the full route.
