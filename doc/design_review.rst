@@ -158,12 +158,12 @@ Faults found during the design work get the same treatment.
    * - D8
      - The clk_core tree reached 3.972 ns with 0.992 ns of skew at ss (3.5 and 0.6 allowed). The latest registers hung at the end of a 1,530 um arm and the earliest on one of 190 um.
      - high
-     - Open after three attempts. The trunk runs west so that every arm is about 700 um, wide leaves are split, the trunk is driven in two stretches and the half level is gone (runs/cts_fourth.rst, 13 trials). Routed and extracted on route_eleventh: 3.115 to 3.681 ns, skew 0.566 ns (met). The 937 registers over 3.5 ns all hang on whole leaves of the west half; five clkbuf_16 levels of 0.43 to 0.80 ns from the east-edge pin set the insertion (runs/route_eleventh.rst). A clkinv_16 root and trunk with each lane's clock mux moved to its loads (``fast_trees`` in flow/maule_trg/clock.tcl) reached 2.871 to 3.367 ns on its global route before repair (trial I), and trial M, the same without the root-buffer bypass, 2.907 to 3.332 ns with its repair; the flow builds trial M, not yet routed (runs/cts_fifth.rst, D15).
+     - Closed in route_thirteenth: 2.806 to 3.372 ns at ss, skew 0.566 ns, SRAM lead -0.041 ns, routed and extracted (runs/lane_table_thirteenth.rst). The way there: the trunk runs west so that every arm is about 700 um, wide leaves are split, the trunk is driven in two stretches and the half level is gone (runs/cts_fourth.rst, 13 trials). Routed and extracted on route_eleventh: 3.115 to 3.681 ns, skew 0.566 ns (met). The 937 registers over 3.5 ns all hang on whole leaves of the west half; five clkbuf_16 levels of 0.43 to 0.80 ns from the east-edge pin set the insertion (runs/route_eleventh.rst). A clkinv_16 root and trunk with each lane's clock mux moved to its loads (``fast_trees`` in flow/maule_trg/clock.tcl) reached 2.871 to 3.367 ns on its global route before repair (trial I), and trial M, the same without the root-buffer bypass, 2.907 to 3.332 ns with its repair; the flow builds trial M (runs/cts_fifth.rst, D15), and route_thirteenth routed it.
      - lane table
    * - D9
      - In shift mode ``scan_clk`` reached lane 0's mux through one 0.735 pF wire that the router sent 6 mm round the SRAM rows, so the ring words came 1.9 ns after the mean (1.5 allowed) and lane 0's capture flip-flops missed hold from their pins by up to 0.198 ns at tt.
      - high
-     - Port skew closed: a spine of clkbuf_16 along the east strip and the south edge feeds each mux test input from the segment passing it, and route_eleventh passes every clock item of the sign-off in shift mode. Shift-mode hold is open: lane 3's pointer synchronizers miss by up to 0.128 ns at tt, and the ECO's pads for them (the crossing check passes through a delay cell) did not reach a clean route (runs/eco_incremental.rst, eco_incremental_5).
+     - Port skew closed: a spine of clkbuf_16 along the east strip and the south edge feeds each mux test input from the segment passing it, and route_eleventh passes every clock item of the sign-off in shift mode. Shift-mode hold is open: on route_thirteenth lane 3's pointer synchronizer g_sync[3] misses by 0.004 ns at ff (0.128 ns at tt on route_eleventh). The ECO's pads for these, with the whole block routed again, met shift-mode hold at every corner on route_eleventh (runs/eco_incremental.rst, eco_incremental_6).
      - sign-off clocks and slack checks, mode shift
    * - D10
      - 72 clock pins were over 150 ps at tt. 14 sat on stock leaves to lane 0's reset synchronizer, which placement had left at x = 2,205 um while the registers it releases lie between 757 and 1,736 um, and 58 on three core leaves that spanned 551 to 1,066 um.
@@ -193,7 +193,7 @@ Faults found during the design work get the same treatment.
    * - D15
      - A clkinv_16 root and trunk bring clk_core 0.237 ns earlier at ss, but the root's 35.6 fF on the port net, driven from a buf_2 in the SDC, makes the scan spine 0.29 ns later, and lane 0's capture flip-flops then come 1.75 ns after the core mean in shift mode (1.5 allowed) on the placement estimate.
      - medium
-     - Open. Each clock mux moves from its pin to its loads behind a clkbuf_16 on the functional clock port, so the spine reaches the mux without that buffer: lane 0 at 1.11 ns on the estimate, and the latest lane capture flop 0.66 ns after the shift-mode mean on the global route. With the lane and hclk root buffers also bypassed, the global route's timing repair stopped on GRT-0229 (edge usage 65535); without the bypass (trial M) it ended, with clk_core at 3.332 ns on the global route. The flow builds trial M; no detailed route or sign-off has run on it yet (runs/cts_fifth.rst).
+     - Open. Each clock mux moves from its pin to its loads behind a clkbuf_16 on the functional clock port, so the spine reaches the mux without that buffer: lane 0 at 1.11 ns on the estimate, and the latest lane capture flop 0.66 ns after the shift-mode mean on the global route. With the lane and hclk root buffers also bypassed, the global route's timing repair stopped on GRT-0229 (edge usage 65535); without the bypass (trial M) it ended, with clk_core at 3.332 ns on the global route. The flow builds trial M. Routed and signed off in route_thirteenth, it passed every clock item: scan_clk port skew 1.070 ns at ss, and every lane item of the lane table, though lane 1's hold at its pins is only +0.006 ns at ss (runs/route_thirteenth.rst).
      - lane table, shift-mode arrivals on the global route
    * - D16
      - The ECO's incremental global routes did not set the layer reserve of the main global route (0.45 on met1 to 0.15 on met4).

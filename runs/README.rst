@@ -58,6 +58,8 @@ the last whole sign-off run and is written by ``signoff run --record``.
    cts_fifth_            global, unrep.   not read   not read   not read   not read   205       not run  not measured
    rebuild_twelfth_      6_route, ECO     -0.328     -1.229     0.224      0.030      233       0        not measured
    eco_incremental_6_    ECO, sign-off    0.307      0.000      0.285      0.089      not read  0        not measured
+   route_thirteenth_     6_route          -0.116     -0.218     0.053      0.036      195       0        not measured
+   signoff_thirteenth_   whole sign-off   0.173      0.000      0.006      0.078      195       0        2.65 mm2, 53%
    ====================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
@@ -102,6 +104,8 @@ the last whole sign-off run and is written by ``signoff run --record``.
 .. _cts_fifth: cts_fifth.rst
 .. _rebuild_twelfth: rebuild_twelfth.rst
 .. _eco_incremental_6: eco_incremental.rst
+.. _route_thirteenth: route_thirteenth.rst
+.. _signoff_thirteenth: route_thirteenth.rst
 
 The project's own checks on a run have records of their own:
 lane_table_tenth.rst and lane_table_eleventh.rst (the lane tables of
