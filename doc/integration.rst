@@ -11,10 +11,12 @@ picked up at the strap ends on all four edges.
 
 This page is for the owner of the chip's top level. The ports and registers
 are in the interface description and the processing in the specification.
-Figures come from run route_eleventh and its sign-off run signoff_eleventh
-(commit b0e457a), which is release 1.0 (runs/release_1_0.rst), and the model
-figures from the comparison of runs/model_compare_eleventh.rst on the same
-database. The block is not signed off, and the open items that concern the
+Figures come from run route_thirteenth and its sign-off run
+signoff_thirteenth (commit 0cebdc3, runs/route_thirteenth.rst), whose views
+are the ones under views/, and the model figures from the comparison of
+runs/model_compare_thirteenth.rst on the same database. Release 1.0
+(commit 394a104, runs/release_1_0.rst) carries route_eleventh's views and
+figures instead. The block is not signed off, and the open items that concern the
 top level are listed at the end.
 
 Pins
@@ -74,7 +76,7 @@ points.
 
 The chip's static IR-drop limit is shared between the levels, because their
 drops add. The block's share is 3% of the supply per rail (54 mV at 1.8 V),
-counted from the strap ends. signoff_eleventh measured 6.46 mV (0.36%) at the
+counted from the strap ends. signoff_thirteenth measured 6.46 mV (0.36%) at the
 typical corner with the workload's 153.6 mW, which is about 85 mA per rail.
 The drop from the chip's supply pads to the strap ends comes on top of this
 and must fit the top level's own share.
@@ -92,25 +94,25 @@ the delay from the clock pin to the block's registers. We give the mean
 arrival at the registers, since every port budget below counts from it, and
 for the lanes and ``clk_core`` also the spread from the earliest to the
 latest register. For example, a top-level register that talks to
-``trig_out`` is balanced with the block when its clock arrives 3.22 ns after
+``trig_out`` is balanced with the block when its clock arrives 2.93 ns after
 the ``clk_core`` edge at the block's pin (ss).
 
-.. table:: Clock insertion in function mode, ns (signoff_eleventh; spread from runs/lane_table_eleventh.rst)
+.. table:: Clock insertion in function mode, ns (signoff_thirteenth; spread from runs/lane_table_thirteenth.rst)
 
    ==========  ==========  ==============  ==========  ==============
    clock       mean at ss  spread at ss    mean at ff  spread at ff
    ==========  ==========  ==============  ==========  ==============
-   clk_core    3.215       3.115 to 3.681  1.182       1.140 to 1.349
-   hclk        2.322                       0.840
-   rx_clk0     2.496       2.415 to 2.491  0.913       0.905 to 0.940
-   rx_clk1     2.256       2.182 to 2.240  0.820       0.806 to 0.833
-   rx_clk2     2.120       2.050 to 2.110  0.768       0.763 to 0.789
-   rx_clk3     1.999       1.961 to 1.985  0.724       0.730 to 0.740
+   clk_core    2.934       2.806 to 3.372  1.114       1.054 to 1.273
+   hclk        2.587                       0.925
+   rx_clk0     2.618       2.570 to 2.629  0.959       0.962 to 0.991
+   rx_clk1     2.812       2.748 to 2.807  0.998       0.988 to 1.014
+   rx_clk2     2.272       2.202 to 2.262  0.818       0.813 to 0.838
+   rx_clk3     2.161       2.136 to 2.156  0.775       0.786 to 0.795
    ==========  ==========  ==============  ==========  ==============
 
 The lane spreads are those of the capture flip-flops alone, which is why a
 mean over all of a lane's registers can lie outside them. In shift mode
-``scan_clk`` reaches the registers at 3.404 ns (ss) and 1.248 ns (ff) on
+``scan_clk`` reaches the registers at 3.191 ns (ss) and 1.187 ns (ff) on
 average. The timing models also give each clock pin a smallest and a largest
 insertion (``min_clock_tree_path`` and ``max_clock_tree_path``) as
 ``write_timing_model`` finds them, without derates. A timer uses them only
@@ -175,25 +177,28 @@ block leaves the margin below, which is the limit on that skew: a lane's
 clock may reach its pin later than its data by at most the hold margin, and
 its data later than its clock by at most the setup margin.
 
-.. table:: Skew limits between a lane's data and its rx_clk at the pins, ns (runs/lane_table_eleventh.rst)
+.. table:: Skew limits between a lane's data and its rx_clk at the pins, ns (runs/lane_table_thirteenth.rst)
 
    ====  ========================  ========================  =============
    lane  data later (setup, ss)    clock later (hold, ss)    hold at ff
    ====  ========================  ========================  =============
-   0     2.597                     0.496                     0.722
-   1     2.821                     0.341                     0.680
-   2     3.085                     0.371                     0.685
-   3     3.223                     0.469                     0.724
+   0     2.695                     0.021                     0.547
+   1     2.841                     0.006                     0.569
+   2     3.175                     0.210                     0.632
+   3     3.370                     0.297                     0.669
    ====  ========================  ========================  =============
 
 For example, a deserializer that meets exactly 4.5 and 1.0 ns at its outputs
-may drive lane 1 through wires on which ``rx_clk1`` is at most 0.341 ns
-slower than the slowest data bit. The timing models carry the setup and hold
+may drive lane 1 through wires on which ``rx_clk1`` is at most 0.006 ns
+slower than the slowest data bit. Lanes 0 and 1 leave the top level almost
+no such skew at ss, because their clocks now reach the capture flip-flops
+later than on route_eleventh (0.496 and 0.341 ns there); this is an open
+item below. The timing models carry the setup and hold
 of every lane bit against its own ``rx_clkN``, so the top level can also
 time its lane wires directly. Their values hold for an ideal edge at the
 pin, while this table, like the sign-off, drives every pin with a
 ``sky130_fd_sc_hd__buf_2``. The two differed by up to 0.02 ns on
-route_tenth, which we did not measure again on route_eleventh.
+route_tenth, which we did not measure again on later runs.
 
 The lanes may also arrive up to 3 words apart from each other at the pins,
 counted from the earliest to the latest lane and including the phase of
@@ -234,7 +239,7 @@ the reset synchronizers are bypassed so that the tester controls the resets.
 ``scan_en`` at 1 shifts the chains and opens every clock gate. Shift runs at
 20 MHz. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and none
 crosses a clock domain. The chain lengths below come from the scan shift
-simulation of signoff_eleventh, which flushed every chain.
+simulation of signoff_thirteenth, which flushed every chain.
 
 .. table:: Scan chains
 
@@ -304,9 +309,10 @@ the late arc for setup and the early arc for hold.
 models at ss and ff against the block. For every lane, trigger and AHB port
 it compares the slack of the model in a wrapper with that of the block with
 its SPEF, rise and fall apart, under the same budgets, and it fails on any
-difference above 3 ps. On route_tenth and on route_eleventh every pair
-agreed within 0.01 ps, the rounding of the Liberty values
-(runs/model_compare_tenth.rst, runs/model_compare_eleventh.rst). As
+difference above 3 ps. On route_tenth, route_eleventh and route_thirteenth
+every pair agreed within 0.01 ps, the rounding of the Liberty values
+(runs/model_compare_tenth.rst, runs/model_compare_eleventh.rst,
+runs/model_compare_thirteenth.rst). As
 ``write_timing_model`` wrote them, before the corrections, the models were
 up to 0.48 ns optimistic at ss. The shift-mode and typical models were not
 compared.
@@ -328,16 +334,17 @@ Open items
 The block is not signed off. These items of signoff/pending concern the top
 level:
 
-* ``clk_core`` insertion is up to 3.681 ns at ss against a target of 3.5 ns;
-  its skew is 0.566 ns against 0.6 ns. Port timing is met, since the
-  sign-off's clock items passed at every corner.
-* In shift mode, hold misses by up to 0.128 ns inside the block, at 2, 8 and
-  21 endpoints at ss, tt and ff. The worst run from lane 3's pointer
-  synchronizer inputs into their first stages. No such path touches a port,
-  so the tester's timing does not change. We have not worked out which
-  chain bits a miss could corrupt, and the scan shift simulation, which has
-  no delays, does not show it.
-* 56 nets inside the block break an antenna rule, 1,171 pins are over the
-  0.75 ns slew limit at ss, and up to 22 SRAM read-data pins drive more than
-  their 27.56 fF. The pins themselves carry their antenna areas in the
-  abstract, so the top level's own check covers the wires outside.
+* Lanes 0 and 1 meet hold at their pins at ss by only 0.021 and 0.006 ns,
+  so ``rx_clk0`` and ``rx_clk1`` may reach their pins later than their
+  lane's data by no more than those few picoseconds (see the skew limits
+  above).
+* In shift mode, hold misses by 0.004 ns at ff at 2 endpoints inside the
+  block, from lane 3's pointer synchronizer input into its first stage. No
+  such path touches a port, so the tester's timing does not change. We have
+  not worked out which chain bits a miss could corrupt, and the scan shift
+  simulation, which has no delays, does not show it.
+* 49 nets inside the block break an antenna rule, 928 pins are over the
+  0.75 ns slew limit at ss and 1 at tt, and up to 18 SRAM read-data pins
+  drive more than their 27.56 fF. The pins themselves carry their antenna
+  areas in the abstract, so the top level's own check covers the wires
+  outside.
