@@ -64,8 +64,10 @@ set eco_route_iterations 40
 set eco_marker_retries 1
 # On route_eleventh, 1,997 of the 2,491 markers that stayed were between an ECO net and a net that kept its
 # wires (runs/eco_incremental.rst, eco_incremental_6). With eco_route_all 1 every net loses its wires and the
-# whole block is routed again on its guides, the ECO nets on their new ones, as in the main route.
-set eco_route_all 1
+# whole block is routed again on its guides, the ECO nets on their new ones, as in the main route. The first
+# pass does so. The second pass's 117 nets on the same route came to 0 markers among the kept wires, so that
+# pass routes only its own nets.
+set eco_route_all [expr {$eco_pass == 1}]
 # Routes that stop at a pin without an access point are started again this many times at most.
 set eco_access_retries 10
 
