@@ -608,6 +608,24 @@ What failed or went unchecked
 * The trial ran ``eco_route_all`` as an environment setting of the trial's copy of flow/eco_route.tcl; the
   committed setting in flow/maule_trg/eco_setup.tcl runs the same code. The committed flow has not run the
   whole stage by make.
-* The second pass did not run on this route when this was written. DRC, LVS, the equivalence and other
-  logic checks, the four-state and scan shift simulations and the lane table did not run on it.
+* DRC, LVS, the equivalence and other logic checks, the four-state and scan shift simulations and the lane
+  table did not run on either pass's result.
 * The ECO nets whose incremental global route detoured (28 of them) keep those guides in the full route.
+
+The second pass
+---------------
+
+The second pass (ECO=2, flow/maule_trg/eco_setup.tcl of 1fb5a2c) then ran on the first pass's result in the
+same build: extraction at ss, tt and ff from the first pass's routes, and the ECO session on them. It
+touched 117 nets, added 13 cells and resized 34. With only those nets' wires removed and every other wire
+kept, the incremental route ended with 0 markers (1,636 s), and its one antenna round put 3 diodes and
+ended clean, with no net over an antenna ratio. Only the first pass now routes the whole block again
+(``eco_route_all`` is 1 in the first pass and 0 in the second).
+
+What failed or went unchecked in the second pass
+------------------------------------------------
+
+* The sign-off subset on the second pass's result was started, and the machine that held the build was
+  replaced before its report was read. The second pass has no slew, SRAM-load or slack figure, and whether
+  it clears the 212 slew pins and 6 SRAM pins of the first pass is not known.
+* Neither pass has run on a route from an empty build folder by ``make``.
