@@ -60,6 +60,8 @@ the last whole sign-off run and is written by ``signoff run --record``.
    eco_incremental_6_    ECO, sign-off    0.307      0.000      0.285      0.089      not read  0        not measured
    route_thirteenth_     6_route          -0.116     -0.218     0.053      0.036      195       0        not measured
    signoff_thirteenth_   whole sign-off   0.173      0.000      0.006      0.078      195       0        2.65 mm2, 53%
+   signoff_fourteenth_   whole sign-off   0.173      0.000      0.006      0.078      195       0        2.65 mm2, 53%
+   route_compressed_     ECO, sign-off    0.401      0.000      not read   0.032      195      0        not measured
    ====================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
@@ -106,6 +108,8 @@ the last whole sign-off run and is written by ``signoff run --record``.
 .. _eco_incremental_6: eco_incremental.rst
 .. _route_thirteenth: route_thirteenth.rst
 .. _signoff_thirteenth: route_thirteenth.rst
+.. _signoff_fourteenth: signoff_fourteenth.rst
+.. _route_compressed: route_compressed.rst
 
 The project's own checks on a run have records of their own:
 lane_table_tenth.rst and lane_table_eleventh.rst (the lane tables of
