@@ -205,3 +205,8 @@ Faults found during the design work get the same treatment.
      - high
      - ``eco_route_all 1`` in flow/maule_trg/eco_setup.tcl: every net loses its wires after the edits and the whole block is routed again on its guides. On route_eleventh that route ended clean in 30 iterations, both antenna rounds ended clean, and the sign-off found 0 antenna nets, shift-mode hold met at every corner, and 212 slew misses at ss and 6 SRAM read pins over their load left for the second pass (runs/eco_incremental.rst, eco_incremental_6).
      - sign-off routing, antenna, slack and electrical checks on the ECO's database
+   * - D18
+     - In route_compressed the ECO's second antenna round stopped flow/eco_route.tcl with EST-0104 (inconsistent parasitics state) at ``estimate_parasitics -placement``, after the first round's detailed route. On route_eleventh the same code ran its second round.
+     - medium
+     - Open. The cause is not found; the second round and the second ECO pass did not run on that trial (runs/route_compressed.rst). The committed flow has the same code.
+     - ECO route log

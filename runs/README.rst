@@ -61,7 +61,7 @@ the last whole sign-off run and is written by ``signoff run --record``.
    route_thirteenth_     6_route          -0.116     -0.218     0.053      0.036      195       0        not measured
    signoff_thirteenth_   whole sign-off   0.173      0.000      0.006      0.078      195       0        2.65 mm2, 53%
    signoff_fourteenth_   whole sign-off   0.173      0.000      0.006      0.078      195       0        2.65 mm2, 53%
-   route_compressed_     ECO, sign-off    0.401      0.000      not read   0.032      195      0        not measured
+   route_compressed_     ECO, sign-off    0.401      0.000      not read   0.032      195       0        not measured
    ====================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst

@@ -18,18 +18,21 @@ recorded in [runs/](runs/README.rst).
 
 **The block is not signed off.** Release 1.0 is commit 394a104 with the
 layout of route_eleventh, whose release run ended in SIGNOFF FAIL
-(runs/release_1_0.rst). The newest build, route_thirteenth, closes the
-clk_core insertion at ss; antenna, slew and SRAM read load, and shift-mode
-hold at ff are still open there (runs/route_thirteenth.rst).
+(runs/release_1_0.rst). The newest whole run, signoff_fourteenth, is `make
+signoff` from an empty build folder at commit 1fb5a2c: SIGNOFF OPEN, 27
+checks passed, with antenna, electrical (slew and SRAM read load) and slack
+(shift-mode hold at ff) pending. It repeats route_thirteenth stage for stage,
+global route included, and every figure below (runs/signoff_fourteenth.rst).
+The release run was not run on it.
 
 ## Results
 
 The figures come from signoff_thirteenth: `make signoff SIGNOFF_FLAGS=--record`
 at commit 0cebdc3 on route_thirteenth, built by `make route` at commit 45b16b1
-(runs/route_thirteenth.rst). 0cebdc3 changes no input of a stage up to the
-route. That build's global route database was taken from trial M's build of
-the same script on a byte-identical input, so a clean build has still to
-repeat it. The block is finished from the main route (ECO=0).
+(runs/route_thirteenth.rst). signoff_fourteenth, the same flow from an empty
+build folder at commit 1fb5a2c in one run, repeated them: its global route,
+route, runs/signoff.csv, views and lane table came out the same
+(runs/signoff_fourteenth.rst). The block is finished from the main route (ECO=0).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -91,6 +94,15 @@ Open, each with its cause:
   0.006 ns at ss, since the lane clocks came later with the clock muxes at
   their loads (2.807 ns at most, 2.240 before).
 * **Global-route overflow**, 195 (233 before), cleared by the detailed router.
+* **Run time.** A whole `make signoff` with the ECO takes more than one
+  working session (the main route's two antenna rounds alone take 2 h).
+  route_compressed repaired antennas on the global routes instead and ran
+  the ECO's first pass after one detailed route: a clean route 2 h sooner,
+  slack met at every corner, 37 antenna nets, 163 slew pins and one SRAM
+  pin left. Its second antenna round stopped on EST-0104 in
+  flow/eco_route.tcl (design review D18), so the second round and the second
+  pass did not run (runs/route_compressed.rst). This order is not yet the
+  committed flow.
 
 The RTL is frozen. Its cells take 485,841 um2 (65,462 cells), which with the
 ten SRAMs at 48% utilization in a 2:1 rectangle gives the die of 3,168.94
