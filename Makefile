@@ -164,9 +164,9 @@ eco: $(BUILD)/6_eco2_route.odb
 
 # finish
 # ECO=2 finishes the block from the incremental ECO's second pass, ECO=1 from its first pass, and ECO=0 from
-# the main route. The ECO's route did not end clean on route_eleventh (runs/eco_incremental.rst,
-# eco_incremental_5), so the default is the main route until it does.
-ECO ?= 0
+# the main route. The main route leaves its antenna misses to the ECO's antenna rounds, so the default is
+# the second pass.
+ECO ?= 2
 ROUTED := $(if $(filter 2,$(ECO)),6_eco2_route.odb,$(if $(filter 1,$(ECO)),6_eco_route.odb,6_route.odb))
 final gds: $(BUILD)/7_final.gds
 

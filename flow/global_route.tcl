@@ -38,12 +38,14 @@ if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
     global_route -end_incremental {*}$route_options
 }
 
-# ROUTE_ANTENNA_ITERATIONS sets rounds of antenna repair on the global routes (default 0). Each round routes
-# the changed nets again through the overflowing GCells, and the first round had not ended after an hour, so
-# antennas are repaired on the detailed routes instead (flow/route.tcl).
-set antenna_iterations [expr {[info exists ::env(ROUTE_ANTENNA_ITERATIONS)] ? $::env(ROUTE_ANTENNA_ITERATIONS) : 0}]
+# ROUTE_ANTENNA_ITERATIONS sets rounds of antenna repair on the global routes (default 5). Each round routes
+# the changed nets again and, like the route above, goes on through the overflowing GCells. Five rounds put
+# 11,253 diodes and left one detailed route without antenna rounds clean, 2 h sooner than two antenna rounds
+# on the detailed routes (runs/route_compressed.rst). What breaks the rule after the detailed route is
+# repaired in the ECO's antenna rounds (flow/eco_route.tcl), which keep every other wire.
+set antenna_iterations [expr {[info exists ::env(ROUTE_ANTENNA_ITERATIONS)] ? $::env(ROUTE_ANTENNA_ITERATIONS) : 5}]
 if {$antenna_iterations > 0} {
-    repair_antennas -iterations $antenna_iterations -ratio_margin 30
+    repair_antennas -iterations $antenna_iterations -ratio_margin 30 {*}$route_options
 }
 global_connect
 check_placement -verbose

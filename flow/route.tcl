@@ -11,11 +11,11 @@ apply_detour_guides $build/detour_guides.txt
 
 detailed_route -output_drc $build/reports/6_route_drc.rpt -verbose 1
 
-# Antenna repair on the detailed routes, then detailed routing again. On the global routes a round of repair
-# routed the changed nets again through the overflowing GCells and had not ended after an hour. Each round
-# here routes the whole block again (about 40 minutes). Two rounds left 70 nets in signoff_antenna against
-# 1,394 without (runs/signoff_antenna.rst). ROUTE_DRT_ANTENNA_ITERATIONS sets the rounds (default 2).
-set antenna_rounds [expr {[info exists ::env(ROUTE_DRT_ANTENNA_ITERATIONS)] ? $::env(ROUTE_DRT_ANTENNA_ITERATIONS) : 2}]
+# Antenna repair on the detailed routes, then detailed routing again. Each round routes the whole block again
+# (about 40 minutes), and two rounds left 70 nets in signoff_antenna against 1,394 without
+# (runs/signoff_antenna.rst). The antennas are now repaired on the global routes (flow/global_route.tcl) and in
+# the ECO's antenna rounds, so ROUTE_DRT_ANTENNA_ITERATIONS sets these rounds to 0 by default.
+set antenna_rounds [expr {[info exists ::env(ROUTE_DRT_ANTENNA_ITERATIONS)] ? $::env(ROUTE_DRT_ANTENNA_ITERATIONS) : 0}]
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
     if {![repair_antennas -ratio_margin 30]} break
     detailed_route -output_drc $build/reports/6_route_drc.rpt -verbose 1
