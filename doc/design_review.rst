@@ -208,5 +208,5 @@ Faults found during the design work get the same treatment.
    * - D18
      - In route_compressed the ECO's second antenna round stopped flow/eco_route.tcl with EST-0104 (inconsistent parasitics state) at ``estimate_parasitics -placement``, after the first round's detailed route. On route_eleventh the same code ran its second round.
      - medium
-     - Open. The cause is not found; the second round and the second ECO pass did not run on that trial (runs/route_compressed.rst). The committed flow has the same code.
+     - Open. The cause is not found. A session that read the trial's first-round database and ran two more rounds, each with its detailed route (three iterations), called the estimate in both without the error, so the stop was not repeated. flow/eco_route.tcl now estimates once, before the rounds, and a later round takes its slack from that estimate. The run that shows the stage end with the change is the next clean build (runs/route_compressed.rst).
      - ECO route log

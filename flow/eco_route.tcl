@@ -128,6 +128,11 @@ set diode_master [[ord::get_db] findMaster $eco_diode_cell]
 set diode_pins {}
 set diode_count 0
 set buffer_count 0
+# The slack that decides between a diode and a buffer comes from one placement estimate before the rounds.
+# A second call in a later round, after the round's detailed route, stopped the session with EST-0104
+# (inconsistent parasitics state) on route_compressed (runs/route_compressed.rst); a later round's diodes and
+# buffers change the loads of its nets by a few fF, which eco_antenna_buffer_slack covers.
+estimate_parasitics -placement
 for {set round 1} {$round <= $eco_antenna_rounds && $markers == 0} {incr round} {
     set start [clock milliseconds]
     set report $build/reports/6_eco${eco_suffix}_antenna_$round.rpt
@@ -135,7 +140,6 @@ for {set round 1} {$round <= $eco_antenna_rounds && $markers == 0} {incr round} 
     if {$violations == 0} break
     set pins [antenna_pins $report]
     if {[dict size $pins] == 0} { error "eco_route: read no pin from $report, which has $violations nets" }
-    estimate_parasitics -placement
 
     global_route -start_incremental -allow_congestion
     set placed {}
