@@ -3,23 +3,23 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+: > build/ci/results
 
+# Each step appends its verdict to build/ci/results and prints it in one write, so that the two groups below
+# can run side by side.
 step() {
     local name=$1
     shift
     local started=$SECONDS
+    local message
     if "$@" > build/ci/$name.log 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - started)) s)"
+        message="PASS $name ($((SECONDS - started)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL $name ($((SECONDS - started)) s), last lines of build/ci/$name.log:"
-        tail -n 15 build/ci/$name.log
+        message="FAIL $name ($((SECONDS - started)) s), last lines of build/ci/$name.log:
+$(tail -n 15 build/ci/$name.log)"
     fi
+    echo "$message"
+    echo "${message%%$'\n'*}" >> build/ci/results
 }
 
 # a check that must fail on its bad input, and say why
@@ -37,20 +37,39 @@ refuses() {
 }
 
 # function: model, cases, bench, mutants
-step model python3 -m pytest -q model/test_model.py
-step cases python3 model/make_cases.py --check
-step signoff-function signoff run signoff/maule_trg.toml --only lock,design,bench,coverage,mutants --out build/ci/function
-step fourstate tests/fourstate/run.sh
-step fourstate-refuses refuses "FOURSTATE FAIL" tests/fourstate/run.sh +skip_reset
+function_checks() {
+    step model python3 -m pytest -q model/test_model.py
+    step cases python3 model/make_cases.py --check
+    step signoff-function signoff run signoff/maule_trg.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+    step fourstate tests/fourstate/run.sh
+    step fourstate-refuses refuses "FOURSTATE FAIL" tests/fourstate/run.sh +skip_reset
+}
 
 # flow through global placement, and the checks on its database
-step place make ci-place
-step targets env BLOCK=maule_trg TARGET_ODB=build/maule_trg/4_gplace.odb TARGET_GLOBAL=1 openroad -no_init -exit scripts/check_targets.tcl
-step targets-refuse-orientation refuses "bank 7 is R0" env BLOCK=maule_trg TARGET_ODB=build/maule_trg/4_gplace.odb TARGET_GLOBAL=1 TARGET_BREAK=orientation \
-    openroad -no_init -exit scripts/check_targets.tcl
-step targets-refuse-chain refuses "chain 5 does not reach" env BLOCK=maule_trg TARGET_ODB=build/maule_trg/4_gplace.odb TARGET_GLOBAL=1 TARGET_BREAK=chain \
-    openroad -no_init -exit scripts/check_targets.tcl
+place_checks() {
+    step place make ci-place
+    step targets env BLOCK=maule_trg TARGET_ODB=build/maule_trg/4_gplace.odb TARGET_GLOBAL=1 openroad -no_init -exit scripts/check_targets.tcl
+    step targets-refuse-orientation refuses "bank 7 is R0" env BLOCK=maule_trg TARGET_ODB=build/maule_trg/4_gplace.odb TARGET_GLOBAL=1 TARGET_BREAK=orientation \
+        openroad -no_init -exit scripts/check_targets.tcl
+    step targets-refuse-chain refuses "chain 5 does not reach" env BLOCK=maule_trg TARGET_ODB=build/maule_trg/4_gplace.odb TARGET_GLOBAL=1 TARGET_BREAK=chain \
+        openroad -no_init -exit scripts/check_targets.tcl
+}
 
-echo "ci: ${failures[*]:-no failures}"
+# The simulations of the first group are single-threaded and the flow of the second takes the flow's threads,
+# so the groups run side by side and CI takes about as long as the flow to global placement.
+function_checks &
+function_group=$!
+place_checks
+wait $function_group
+
+passed=$(grep -c '^PASS' build/ci/results || true)
+failed=$(grep -c '^FAIL' build/ci/results || true)
+expected=9
+if [ $((passed + failed)) -ne $expected ]; then
+    echo "ci: $((passed + failed)) of $expected steps gave a verdict"
+    exit 1
+fi
+failures=$(grep '^FAIL' build/ci/results | cut -d' ' -f2 | tr '\n' ' ')
+echo "ci: ${failures:-no failures}"
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ "$failed" -eq 0 ]
