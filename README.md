@@ -25,6 +25,12 @@ checks passed, with antenna, electrical (slew and SRAM read load) and slack
 global route included, and every figure below (runs/signoff_fourteenth.rst).
 The release run was not run on it.
 
+Since commit 92e5508 the flow runs in the order of the route_compressed trial:
+antenna repair on the global routes, one detailed route without antenna
+rounds, and the block finished from the ECO's second pass (`ECO ?= 2`). No
+whole run of this flow has finished yet, so the figures below come from the
+flow of commit 1fb5a2c, which finished from the main route.
+
 ## Results
 
 The figures come from signoff_thirteenth: `make signoff SIGNOFF_FLAGS=--record`
@@ -88,8 +94,8 @@ Open, each with its cause:
   rounds ended clean, and a sign-off of the checks concerned found 0 antenna
   nets, shift-mode hold met at every corner, and 212 slew pins at ss and 6
   SRAM read pins left (runs/eco_incremental.rst, eco_incremental_6). Its
-  second pass and a whole sign-off have not run on it, so make signoff
-  still finishes from the main route (ECO ?= 0).
+  second pass and a whole sign-off have not run on it. Since commit 92e5508
+  make signoff finishes from the ECO's second pass (ECO ?= 2).
 * **Lane hold margin.** Lane 1's inputs meet hold at their pins by only
   0.006 ns at ss, since the lane clocks came later with the clock muxes at
   their loads (2.807 ns at most, 2.240 before).
@@ -101,8 +107,10 @@ Open, each with its cause:
   slack met at every corner, 37 antenna nets, 163 slew pins and one SRAM
   pin left. Its second antenna round stopped on EST-0104 in
   flow/eco_route.tcl (design review D18), so the second round and the second
-  pass did not run (runs/route_compressed.rst). This order is not yet the
-  committed flow.
+  pass did not run (runs/route_compressed.rst). This order is the committed
+  flow since commit 92e5508, and since commit 0a10a49 the ECO's antenna
+  rounds estimate parasitics once, before the first round. No whole run of
+  it has finished yet.
 
 The RTL is frozen. Its cells take 485,841 um2 (65,462 cells), which with the
 ten SRAMs at 48% utilization in a 2:1 rectangle gives the die of 3,168.94
