@@ -206,7 +206,7 @@ Faults found during the design work get the same treatment.
      - ``eco_route_all 1`` in flow/maule_trg/eco_setup.tcl: every net loses its wires after the edits and the whole block is routed again on its guides. On route_eleventh that route ended clean in 30 iterations, both antenna rounds ended clean, and the sign-off found 0 antenna nets, shift-mode hold met at every corner, and 212 slew misses at ss and 6 SRAM read pins over their load left for the second pass (runs/eco_incremental.rst, eco_incremental_6).
      - sign-off routing, antenna, slack and electrical checks on the ECO's database
    * - D18
-     - In route_compressed the ECO's second antenna round stopped flow/eco_route.tcl with EST-0104 (inconsistent parasitics state) at ``estimate_parasitics -placement``, after the first round's detailed route. On route_eleventh the same code ran its second round.
-     - medium
-     - Open. The cause is not found. A session that read the trial's first-round database and ran two more rounds, each with its detailed route (three iterations), called the estimate in both without the error, so the stop was not repeated. flow/eco_route.tcl now estimates once, before the rounds, and a later round takes its slack from that estimate. The run that shows the stage end with the change is the next clean build (runs/route_compressed.rst).
+     - The ECO's second antenna round stopped flow/eco_route.tcl with EST-0104 (inconsistent parasitics state) in route_compressed and again in signoff_fifteenth's first ECO pass, after estimating parasitics once before the rounds had been tried as a fix. A fresh session that read route_compressed's first-round database and ran the round with a print at each step stopped at the first insert_buffer, which came after a diode made through the database in the same round. On route_eleventh the same code had run its second round.
+     - high
+     - The round now decides each pin's repair first, inserts the buffers and only then makes the diodes. The same fresh session with this order placed 24 buffers and 32 diodes without the error (runs/signoff_fifteenth.rst). The stage with the fix has not yet run in a whole build.
      - ECO route log

@@ -128,11 +128,6 @@ set diode_master [[ord::get_db] findMaster $eco_diode_cell]
 set diode_pins {}
 set diode_count 0
 set buffer_count 0
-# The slack that decides between a diode and a buffer comes from one placement estimate before the rounds.
-# A second call in a later round, after the round's detailed route, stopped the session with EST-0104
-# (inconsistent parasitics state) on route_compressed (runs/route_compressed.rst); a later round's diodes and
-# buffers change the loads of its nets by a few fF, which eco_antenna_buffer_slack covers.
-estimate_parasitics -placement
 for {set round 1} {$round <= $eco_antenna_rounds && $markers == 0} {incr round} {
     set start [clock milliseconds]
     set report $build/reports/6_eco${eco_suffix}_antenna_$round.rpt
@@ -140,13 +135,18 @@ for {set round 1} {$round <= $eco_antenna_rounds && $markers == 0} {incr round} 
     if {$violations == 0} break
     set pins [antenna_pins $report]
     if {[dict size $pins] == 0} { error "eco_route: read no pin from $report, which has $violations nets" }
+    estimate_parasitics -placement
 
     global_route -start_incremental -allow_congestion
     set placed {}
     set buffered 0
+    # Each pin first gets its repair decided, then the buffers go in and then the diodes. An insert_buffer
+    # after a diode made through the database in the same round stopped the session with EST-0104
+    # (inconsistent parasitics state), on route_compressed and on signoff_fifteenth's first ECO pass
+    # (doc/design_review.rst, D18).
+    set buffer_pins {}
+    set diode_list {}
     dict for {pin net_name} $pins {
-        set gate [$block findInst [file dirname $pin]]
-        set box [$gate getBBox]
         set sta_pin [get_pins [string map {\\ {}} $pin]]
         set slack [get_property $sta_pin slack_max]
         set clock [expr {[[$block findNet $net_name] getSigType] eq "CLOCK"}]
@@ -155,17 +155,28 @@ for {set round 1} {$round <= $eco_antenna_rounds && $markers == 0} {incr round} 
             continue
         }
         if {[dict exists $diode_pins $pin] && ($slack eq "" || $slack > $eco_antenna_buffer_slack)} {
-            set name ${eco_prefix}_antenna_buffer$buffer_count
-            insert_buffer -load_pins $sta_pin -buffer_cell $eco_antenna_buffer_cell \
-                -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-                -buffer_name $name -net_name ${name}_net
-            # insert_buffer may add a number to the name it is given, so the buffer is found from its load.
-            set buffer [[[[sta::sta_to_db_pin $sta_pin] getNet] getFirstOutput] getInst]
-            dict set placed $buffer $gate
-            incr buffer_count
-            incr buffered
-            continue
+            lappend buffer_pins $pin
+        } else {
+            lappend diode_list $pin $net_name
         }
+    }
+    foreach pin $buffer_pins {
+        set gate [$block findInst [file dirname $pin]]
+        set box [$gate getBBox]
+        set sta_pin [get_pins [string map {\\ {}} $pin]]
+        set name ${eco_prefix}_antenna_buffer$buffer_count
+        insert_buffer -load_pins $sta_pin -buffer_cell $eco_antenna_buffer_cell \
+            -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+            -buffer_name $name -net_name ${name}_net
+        # insert_buffer may add a number to the name it is given, so the buffer is found from its load.
+        set buffer [[[[sta::sta_to_db_pin $sta_pin] getNet] getFirstOutput] getInst]
+        dict set placed $buffer $gate
+        incr buffer_count
+        incr buffered
+    }
+    foreach {pin net_name} $diode_list {
+        set gate [$block findInst [file dirname $pin]]
+        set box [$gate getBBox]
         set diode [odb::dbInst_create $block $diode_master ${eco_prefix}_antenna_diode$diode_count]
         [$diode findITerm $eco_diode_pin] connect [$block findNet $net_name]
         $diode setOrient [$gate getOrient]
