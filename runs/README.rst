@@ -62,6 +62,7 @@ the last whole sign-off run and is written by ``signoff run --record``.
    signoff_thirteenth_   whole sign-off   0.173      0.000      0.006      0.078      195       0        2.65 mm2, 53%
    signoff_fourteenth_   whole sign-off   0.173      0.000      0.006      0.078      195       0        2.65 mm2, 53%
    route_compressed_     ECO, sign-off    0.401      0.000      not read   0.032      195       0        not measured
+   signoff_fifteenth_    ECO, stopped     -0.489     -2.223     0.078      0.096      195       0        not measured
    ====================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
@@ -110,6 +111,7 @@ the last whole sign-off run and is written by ``signoff run --record``.
 .. _signoff_thirteenth: route_thirteenth.rst
 .. _signoff_fourteenth: signoff_fourteenth.rst
 .. _route_compressed: route_compressed.rst
+.. _signoff_fifteenth: signoff_fifteenth.rst
 
 The project's own checks on a run have records of their own:
 lane_table_tenth.rst and lane_table_eleventh.rst (the lane tables of

@@ -27,9 +27,14 @@ The release run was not run on it.
 
 Since commit 92e5508 the flow runs in the order of the route_compressed trial:
 antenna repair on the global routes, one detailed route without antenna
-rounds, and the block finished from the ECO's second pass (`ECO ?= 2`). No
-whole run of this flow has finished yet, so the figures below come from the
-flow of commit 1fb5a2c, which finished from the main route.
+rounds, and the block finished from the ECO's second pass (`ECO ?= 2`). Its
+first whole build, signoff_fifteenth, repeated route_compressed to the ECO
+and stopped, like it, in the ECO's second antenna round on EST-0104. The
+cause was found (a buffer inserted after a diode made in the same round) and
+commit daa622e inserts the buffers first; that build went on from the ECO's
+route stage, and no sign-off of this flow has run yet
+(runs/signoff_fifteenth.rst). The figures below therefore come from the flow
+of commit 1fb5a2c, which finished from the main route.
 
 ## Results
 
@@ -100,6 +105,8 @@ Open, each with its cause:
   0.006 ns at ss, since the lane clocks came later with the clock muxes at
   their loads (2.807 ns at most, 2.240 before).
 * **Global-route overflow**, 195 (233 before), cleared by the detailed router.
+  It lies in 80 GCells, most at the south edge of row A's banks 3 and 4 and
+  in the east strip between the rows (runs/signoff_fifteenth.rst).
 * **Run time.** A whole `make signoff` with the ECO takes more than one
   working session (the main route's two antenna rounds alone take 2 h).
   route_compressed repaired antennas on the global routes instead and ran
@@ -108,9 +115,10 @@ Open, each with its cause:
   pin left. Its second antenna round stopped on EST-0104 in
   flow/eco_route.tcl (design review D18), so the second round and the second
   pass did not run (runs/route_compressed.rst). This order is the committed
-  flow since commit 92e5508, and since commit 0a10a49 the ECO's antenna
-  rounds estimate parasitics once, before the first round. No whole run of
-  it has finished yet.
+  flow since commit 92e5508. signoff_fifteenth stopped at the same place;
+  the stop comes from an insert_buffer after a diode made in the same round,
+  and since commit daa622e a round inserts its buffers first. The whole ECO
+  stage with this order has not run yet (runs/signoff_fifteenth.rst).
 
 The RTL is frozen. Its cells take 485,841 um2 (65,462 cells), which with the
 ten SRAMs at 48% utilization in a 2:1 rectangle gives the die of 3,168.94
