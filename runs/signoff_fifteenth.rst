@@ -60,8 +60,19 @@ such pair stops a round is inferred from this one case and was not tested, nor w
 second round, which ran, had such a pair.
 
 Commit daa622e decides every pin's repair first, inserts the buffers and then makes the diodes, and
-estimates again in each round as before 0a10a49. The same test session with this order placed 24 buffers
-and 32 diodes without the error and went on to route them. The change has not been through a whole build.
+estimates again in each round as before 0a10a49. A test session ran the committed rounds with this order
+on route_compressed's first-round database at 6 threads. It differed from the stage in three ways: it
+skipped the ECO nets' route, it began the names of new cells after the first round's, and it took as pins
+with a diode those of the 37 whose net held a first-round diode (24 pins), where the stage knows them from
+its own first round. Its rounds:
+
+* 37 nets: 24 buffers, then 32 diodes, no error; the route of the changes clean in 970 s.
+* 2 nets: 4 diodes, after a detailed route and an incremental global route in the same session, with the
+  estimate made again; the route clean in 946 s.
+* check: 0 nets over an antenna ratio.
+
+Its two rounds take the place of the stage's second and third rounds of the first pass (three rounds in
+all, eco_antenna_rounds). The change has not been through a whole build.
 
 Started again
 -------------
