@@ -107,3 +107,49 @@ What this decides, and what failed or went unchecked
 * DRC, LVS, the equivalence and other logic checks, the views, the four-state and scan shift simulations,
   the lane table and the sustained run did not run on this trial. Its thread count (6) differs from the
   committed flow's (8).
+
+Continued: the rest of the first pass and the second pass
+---------------------------------------------------------
+
+After D18 was traced (runs/signoff_fifteenth.rst), the trial went on in its own build folder at 6 threads.
+The test session of that record stands in for the first pass's second and third antenna rounds: on the
+first round's database it put 24 buffers and 32 diodes, then 4 diodes, each route clean, and left 0
+antenna nets. It is not the stage's own run (it skipped the ECO nets' route and took the pins with a diode
+from the database). Its database then took the place of 6_eco_route.odb, and the second pass ran in the
+order of the Makefile's ``eco_pass`` with flow/eco_route.tcl of commit daa622e:
+
+* On the extracted routes before the pass: setup +0.404 ns at ss, hold +0.032 ns at ss and +0.080 ns at
+  ff; no shift-mode endpoint needed a pad.
+* The ECO session: 179 pins over the slew or load limit on 40 nets, 24 drivers resized, 6 SRAM read-data
+  pins and 10 nets buffered, 17 cells added, 108 nets touched, 12 of them on detours of their guides. No
+  setup or hold repair was needed.
+* The route of the touched nets, every other wire kept: 0 markers in 901 s. Antenna rounds: 6 nets and 6
+  diodes (route 430 s), then 2 nets and 2 buffers (457 s), then 0 nets.
+
+flow/finish.tcl (FINAL_SOURCE=6_eco2_route.odb), flow/gds.py and ``signoff run signoff/maule_trg.toml
+--only routing,antenna,electrical,slack,clocks,placement,crossings``, with the pending list of commit
+325f436:
+
+.. table:: route_compressed after the ECO's second pass
+
+   ==========================  ==================================================================
+   item                        figure
+   ==========================  ==================================================================
+   routing, placement,         passed (6, 4, 10 and 25 items)
+   crossings, clocks
+   antenna                     0 nets; the check failed only because its pending row covered
+                               nothing
+   slack                       every item met (setup +0.238 ns, hold +0.032 ns); failed only
+                               because its pending row covered nothing
+   slew at ss                  32 pins, worst _075476_/B 1.337 ns
+   slew at tt                  8 pins, worst 0.777 ns
+   SRAM read load              1 pin at ss and tt, bank 6 dout1[21], 29.15 fF at ss
+   ==========================  ==================================================================
+
+The worst slew pins hang on two nets of placement buffers, net24178 (place24178 to five gates, 1.335 ns)
+and net23489 (place23489, 1.269 ns). The second pass touched both (its session lists them among its touched nets on
+detours), and their new global routes run 1,138 um and 1,242 um of guide for boxes of 142 um and 105 um. So
+the misses that are left come from the ECO's incremental global route sending its touched nets on detours,
+which the pass reports and does not correct. The SRAM pin and the rest were not traced one by one.
+
+DRC, LVS, the logic checks, the views and the project's checks did not run on this trial.

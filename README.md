@@ -118,7 +118,13 @@ Open, each with its cause:
   flow since commit 92e5508. signoff_fifteenth stopped at the same place;
   the stop comes from an insert_buffer after a diode made in the same round,
   and since commit daa622e a round inserts its buffers first. The whole ECO
-  stage with this order has not run yet (runs/signoff_fifteenth.rst).
+  stage with this order has not run yet (runs/signoff_fifteenth.rst). The
+  trial route_compressed, carried on with that order through the ECO's
+  second pass, came to 0 antenna nets and slack met in both modes at every
+  corner, with 32 slew pins at ss, 8 at tt and one SRAM read pin left, on
+  nets whose ECO global routes took detours (runs/route_compressed.rst). So
+  signoff/pending now holds only the electrical row, set from that trial;
+  the next whole build decides whether it matches.
 
 The RTL is frozen. Its cells take 485,841 um2 (65,462 cells), which with the
 ten SRAMs at 48% utilization in a 2:1 rectangle gives the die of 3,168.94
