@@ -208,5 +208,5 @@ Faults found during the design work get the same treatment.
    * - D18
      - The ECO's second antenna round stopped flow/eco_route.tcl with EST-0104 (inconsistent parasitics state) in route_compressed and again in signoff_fifteenth's first ECO pass, after estimating parasitics once before the rounds had been tried as a fix. A fresh session that read route_compressed's first-round database and ran the round with a print at each step stopped at the first insert_buffer, which came after a diode made through the database in the same round. On route_eleventh the same code had run its second round.
      - high
-     - The round now decides each pin's repair first, inserts the buffers and only then makes the diodes. A test session with this order, on route_compressed's first-round database, placed 24 buffers and 32 diodes without the error, then 4 diodes in a second round, and left 0 antenna nets (runs/signoff_fifteenth.rst). The stage with the fix has not yet run in a whole build.
+     - The round now decides each pin's repair first, inserts the buffers and only then makes the diodes. A test session with this order, on route_compressed's first-round database, placed 24 buffers and 32 diodes without the error, then 4 diodes in a second round, and left 0 antenna nets (runs/signoff_fifteenth.rst). In signoff_fifteenth's build, started again at daa622e, the stage's own second round put 24 buffers and 32 diodes without the error; the rest of that build had not ended when this was written.
      - ECO route log

@@ -79,7 +79,10 @@ Started again
 
 ``make signoff SIGNOFF_FLAGS=--record`` at daa622e in the same build folder at 19:02. Only the ECO's route
 stage and the stages after it run again: every earlier stage's inputs are the same at daa622e, so make
-kept their databases. The record of that run follows when it ends.
+kept their databases. The whole-block route of the ECO's nets was again clean (4,145 s), the first antenna
+round again found 175 nets and put 225 diodes (route clean in 1,489 s), and the second round, where the
+first build had stopped, found 37 nets and put 24 buffers and 32 diodes without the error, as the test
+session had. The record of that run follows when it ends.
 
 Open
 ----
