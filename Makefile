@@ -107,7 +107,7 @@ $(HASH)/global: $(BUILD)/5_hold.odb flow/global_route.tcl flow/global_route_setu
 $(BUILD)/6_global.odb: $(HASH)/global
 	$(call stage,flow/global_route.tcl,6_global)
 
-$(HASH)/detour_guides: $(BUILD)/6_global.odb flow/detour_guides.tcl flow/detour_guides_apply.tcl flow/global_route_setup.tcl \
+$(HASH)/detour_guides: $(BUILD)/6_global.odb flow/detour_guides.tcl flow/detour_guides_apply.tcl flow/detour_guides_alone.tcl flow/global_route_setup.tcl \
 		$(OPENROAD_SCRIPTS) FORCE
 	@flow/hash.sh $@ $(filter-out FORCE,$^)
 
@@ -123,8 +123,10 @@ $(BUILD)/6_route.odb: $(HASH)/route
 
 # ECO on the routed database: parasitics extracted at each corner, the shift-mode hold analysis in a session
 # of its own, local repairs with an incremental global route, then detailed routing of the changed nets and
-# antenna rounds. The second pass starts from the first pass's route, with parasitics extracted again, and
-# repairs what the antenna rounds and the new wires put over a limit.
+# antenna rounds. Touched nets whose incremental global routes take detours are routed alone in a scratch
+# session (flow/eco_detours.tcl) and take the shorter guides. Each later pass starts from the route of the
+# pass before it, with parasitics extracted again, and repairs what the antenna rounds and the new wires put
+# over a limit.
 ECO_SETUP := $(SETUP)/eco_setup.tcl
 
 # $(call eco_pass,PASS,SUFFIX,SOURCE)
@@ -145,7 +147,8 @@ $$(BUILD)/eco$(2)/shift.tcl: $$(HASH)/eco$(2)_analysis
 	export ECO_PASS=$(1) && $$(call stage,flow/eco_analysis.tcl,6_eco$(2)_shift)
 
 $$(HASH)/eco$(2): $$(BUILD)/$(3) $$(BUILD)/eco$(2)/slow.spef $$(BUILD)/eco$(2)/typical.spef $$(BUILD)/eco$(2)/fast.spef \
-		$$(BUILD)/eco$(2)/shift.tcl $$(SETUP)/eco.tcl $$(ECO_SETUP) $$(CONSTRAINTS) $$(OPENROAD_SCRIPTS) FORCE
+		$$(BUILD)/eco$(2)/shift.tcl $$(SETUP)/eco.tcl flow/eco_detours.tcl flow/detour_guides_apply.tcl \
+		flow/detour_guides_alone.tcl flow/global_route_setup.tcl $$(ECO_SETUP) $$(CONSTRAINTS) $$(OPENROAD_SCRIPTS) FORCE
 	@flow/hash.sh $$@ $$(filter-out FORCE,$$^)
 
 $$(BUILD)/6_eco$(2).odb: $$(HASH)/eco$(2)
@@ -160,14 +163,17 @@ endef
 
 $(eval $(call eco_pass,1,,6_route.odb))
 $(eval $(call eco_pass,2,2,6_eco_route.odb))
-eco: $(BUILD)/6_eco2_route.odb
+$(eval $(call eco_pass,3,3,6_eco2_route.odb))
 
 # finish
-# ECO=2 finishes the block from the incremental ECO's second pass, ECO=1 from its first pass, and ECO=0 from
-# the main route. The main route leaves its antenna misses to the ECO's antenna rounds, so the default is
-# the second pass.
-ECO ?= 2
-ROUTED := $(if $(filter 2,$(ECO)),6_eco2_route.odb,$(if $(filter 1,$(ECO)),6_eco_route.odb,6_route.odb))
+# ECO=N finishes the block from the incremental ECO's pass N (1 to 3), and ECO=0 from the main route. The
+# main route leaves its antenna misses to the ECO's antenna rounds. After a second pass, each pass's own
+# route had moved a few nets it had not chosen a few percent over the slew limit; a third pass repaired the
+# 21 pins left on four nets with five cells and a route of 11 nets (runs/eco_detours.rst), so the default
+# is the third pass.
+ECO ?= 3
+ROUTED := $(if $(filter 0,$(ECO)),6_route.odb,6_eco$(filter-out 1,$(ECO))_route.odb)
+eco: $(BUILD)/$(ROUTED)
 final gds: $(BUILD)/7_final.gds
 
 $(HASH)/final: $(BUILD)/$(ROUTED) flow/finish.tcl flow/gds.py $(OPENROAD_SCRIPTS) FORCE

@@ -148,12 +148,12 @@ Faults found during the design work get the same treatment.
    * - D6
      - At ss 1,245 pins were over the 0.75 ns slew limit on route_tenth, on 301 nets with a median routed length of 427 um, mostly placement buffers driving long wires that carry antenna diodes. 66 nets broke the antenna rule after two repair rounds.
      - high
-     - Open. A wire-length bound at placement crowded the SRAM gaps with buffers and raised the overflow (runs/place_sixth.rst), so it was not kept. The incremental ECO sizes the drivers and buffers the far loads on the extracted routes, and its own antenna rounds put a diode, then a buffer, beside each failing gate: on route_tenth it left 4 antenna nets and 232 slew misses at ss (runs/eco_incremental.rst). On route_eleventh its route did not end clean (eco_incremental_5), so the release keeps the main route's 56 antenna nets and 1,171 slew misses at ss (runs/route_eleventh.rst).
+     - Open. A wire-length bound at placement crowded the SRAM gaps with buffers and raised the overflow (runs/place_sixth.rst), so it was not kept. The incremental ECO sizes the drivers and buffers the far loads on the extracted routes, and its own antenna rounds put a diode, then a buffer, beside each failing gate: on route_tenth it left 4 antenna nets and 232 slew misses at ss (runs/eco_incremental.rst). On route_eleventh its route did not end clean (eco_incremental_5), so the release keeps the main route's 56 antenna nets and 1,171 slew misses at ss (runs/route_eleventh.rst). What the ECO's second pass left, and its repair in trials: D19.
      - sign-off electrical and antenna checks
    * - D7
      - 23 SRAM read-data pins drove more than their 27.56 fF at ss, because the global router detoured the short nets to their capture flip-flops and the repair then added a buffer beyond the pin's reach.
      - medium
-     - Open. Capture flip-flops placed beside the pins lost the gain at global route (runs/place_sixth.rst). The incremental ECO puts a buf_4 12 um from each overloaded pin, which left one pin at 28.56 fF on route_tenth (runs/eco_incremental.rst). route_eleventh without the ECO has 22 pins over at ss (worst 37.22 fF).
+     - Open. Capture flip-flops placed beside the pins lost the gain at global route (runs/place_sixth.rst). The incremental ECO puts a buf_4 12 um from each overloaded pin, which left one pin at 28.56 fF on route_tenth (runs/eco_incremental.rst). route_eleventh without the ECO has 22 pins over at ss (worst 37.22 fF). What the ECO's second pass left, and its repair in trials: D19.
      - sign-off electrical check
    * - D8
      - The clk_core tree reached 3.972 ns with 0.992 ns of skew at ss (3.5 and 0.6 allowed). The latest registers hung at the end of a 1,530 um arm and the earliest on one of 190 um.
@@ -210,3 +210,8 @@ Faults found during the design work get the same treatment.
      - high
      - The round now decides each pin's repair first, inserts the buffers and only then makes the diodes. A test session with this order, on route_compressed's first-round database, placed 24 buffers and 32 diodes without the error, then 4 diodes in a second round, and left 0 antenna nets (runs/signoff_fifteenth.rst). In signoff_fifteenth's build, started again at daa622e, the stage's own second round put 24 buffers and 32 diodes without the error; the rest of that build had not ended when this was written.
      - ECO route log
+   * - D19
+     - After the ECO's second pass, route_compressed kept 32 slew pins at ss on seven nets and one SRAM read-data pin over its load limit. Three nets were touched nets that the pass's incremental global route sent up to 1,242 um round a box of 105 um; a flip-flop at its largest size still drove the wire to its far buffer; a buf_8 put beside a buf_16 drove the same 1,350 um wire; two nets were moved over the limit by the pass's own route; and the SRAM net read 26.7 fF in the pass's extraction and 29.15 fF in the sign-off's.
+     - medium
+     - Touched nets over twice their box and 300 um are routed alone in a scratch session (flow/eco_detours.tcl) and take the shorter guide, with the pin's own GCell added where the route alone put it in the next one. SRAM read-data nets within 12% of their limit are buffered; a driver that is not a buffer and lies over 500 um from its far buffer gets a buffer beside it; one far load beyond 800 um takes repeaters; and a third pass repairs what the second pass's route moved. In trial E of runs/eco_detours.rst every electrical item passed at ss, tt and ff in both modes, with slack met. Not yet in a whole build.
+     - sign-off electrical check (runs/eco_detours.rst)

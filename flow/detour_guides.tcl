@@ -6,22 +6,19 @@
 # detour, 2.3 ns of setup (runs/signoff_eighth.rst). This scratch session reads the global route
 # (6_global.odb), takes every clock net and every signal net whose guide is over twice its pins'
 # half-perimeter and at least 300 um longer, removes all other signal nets, and routes the rest again on
-# the same layers and adjustments, where nothing else competes. Where a clock net's guide on the full route
-# is over 1.25 times as long as that and at least 50 um longer, or a signal net's over 1.5 times and at
-# least 300 um longer, its new guide is written to build/DESIGN/detour_guides.txt; flow/route.tcl gives it to
-# the net before detailed routing. Clock nets count from 50 um since every detour there is skew; on signal
-# nets only the long detours cost timing, and each new guide puts load back into the crowded GCells that the
-# router avoided. The database is not written.
+# the same layers and adjustments, where nothing else competes (flow/detour_guides_alone.tcl). Where a clock
+# net's guide on the full route is over 1.25 times as long as that and at least 50 um longer, or a signal
+# net's over 1.5 times and at least 300 um longer, its new guide is written to build/DESIGN/detour_guides.txt;
+# flow/route.tcl gives it to the net before detailed routing. The database is not written.
 source flow/open.tcl
 read_stage 6_global.odb
 source flow/detour_guides_apply.tcl
+source flow/detour_guides_alone.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 set candidate_ratio 2.0
 set candidate_excess_um 300.0
-# limits for taking the new guide: {ratio excess_um} for clock and signal nets
-set guide_limits {CLOCK {1.25 50.0} SIGNAL {1.5 300.0}}
 set own {}
 set removed 0
 set clock_count 0
@@ -45,25 +42,17 @@ foreach net [$block getNets] {
 puts "detour guides: $clock_count clock nets and [expr {[dict size $own] - $clock_count}] long signal nets kept, $removed signal nets removed"
 if {$clock_count == 0} { error "detour guides: no clock net" }
 
-source flow/global_route_setup.tcl
-global_route -allow_congestion -verbose
-
+set results [route_alone $own "detour guides"]
 set file [open $build/detour_guides.txt w]
 set nets 0
 set saved 0
-dict for {name length} $own {
-    set net [$block findNet $name]
-    set clean [net_guide_length $net]
-    if {$clean == 0} { error "detour guides: $name has no guide on the second route" }
-    lassign [dict get $guide_limits [expr {[$net getSigType] eq "CLOCK" ? "CLOCK" : "SIGNAL"}]] ratio_limit excess_um
-    if {$length <= $ratio_limit * $clean || ($length - $clean) / double($dbu) <= $excess_um} continue
-    puts [format "detour guides: %s %s %.0f um, %.0f um alone" [$net getSigType] $name [expr {$length / double($dbu)}] [expr {$clean / double($dbu)}]]
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        set via [$guide getViaLayer]
-        puts $file [list $name [[$guide getLayer] getName] [expr {$via eq "NULL" ? "-" : [$via getName]}] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
+dict for {name result} $results {
+    lassign $result clean taken records
+    if {!$taken} continue
+    set length [dict get $own $name]
+    puts [format "detour guides: %s %s %.0f um, %.0f um alone" [[$block findNet $name] getSigType] $name \
+              [expr {$length / double($dbu)}] [expr {$clean / double($dbu)}]]
+    foreach record $records { puts $file [list $name {*}$record] }
     incr nets
     set saved [expr {$saved + ($length - $clean) / double($dbu)}]
 }

@@ -63,6 +63,7 @@ the last whole sign-off run and is written by ``signoff run --record``.
    signoff_fourteenth_   whole sign-off   0.173      0.000      0.006      0.078      195       0        2.65 mm2, 53%
    route_compressed_     ECO, sign-off    0.401      0.000      not read   0.032      195       0        not measured
    signoff_fifteenth_    ECO, stopped     -0.489     -2.223     0.078      0.096      195       0        not measured
+   eco_detours_          ECO, sign-off    0.405      0.000      0.032      0.078      195       0        2.66 mm2, 54%
    ====================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
@@ -112,6 +113,7 @@ the last whole sign-off run and is written by ``signoff run --record``.
 .. _signoff_fourteenth: signoff_fourteenth.rst
 .. _route_compressed: route_compressed.rst
 .. _signoff_fifteenth: signoff_fifteenth.rst
+.. _eco_detours: eco_detours.rst
 
 The project's own checks on a run have records of their own:
 lane_table_tenth.rst and lane_table_eleventh.rst (the lane tables of

@@ -131,6 +131,27 @@ set_max_transition $slew_limit [current_design]
 puts [format "eco: %d pins over %.3f ns of slew or over the capacitance limit, on %d nets" [llength $violators] $repair_slew \
           [dict size $violating_nets]]
 
+# SRAM read-data nets within the margin of their load limit, at any corner, are taken in too.
+if {![regexp {bus\(dout1\)\{[^\}]*max_capacitance : ([0-9.eE+-]+)} [read [set handle [open $sram_lib]]] -> sram_cap_limit]} {
+    error "eco: no max_capacitance for dout1 in $sram_lib"
+}
+close $handle
+set sram_cap_repair [expr {$sram_cap_limit * 1e-12 * (1.0 - $eco_sram_cap_margin)}]
+set sram_near 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram"] -filter "direction == output"] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [dict exists $violating_nets [$net getName]]} continue
+    foreach corner [dict keys $corners] {
+        if {[sta::Net_capacitance [get_nets [$net getName]] [sta::find_scene $corner] max] > $sram_cap_repair} {
+            dict set violating_nets [$net getName] 1
+            incr sram_near
+            break
+        }
+    }
+}
+puts [format "eco: %d SRAM read-data nets over %.1f fF, within %.0f%% of the limit" $sram_near \
+          [expr {$sram_cap_repair * 1e15}] [expr {100 * $eco_sram_cap_margin}]]
+
 # Each net first gets a larger driver. A net driven by a port or an SRAM, and one that is still over the
 # limit at the largest size tried, gets a buffer instead.
 set resized 0
@@ -229,8 +250,11 @@ foreach name $left {
         set sum_y [expr {$sum_y + $y}]
     }
     # A buffer at the only far load would still leave the driver with the whole wire, so that net gets its
-    # buffer beside the driver, which then drives only the buffer's input.
-    if {[llength $far] == 1} {
+    # buffer beside the driver, which then drives only the buffer's input. Past the repeater spacing the
+    # wire's resistance sets the slew, and a buffer beside the driver does not help: a buf_16 with one load
+    # 1,350 um off got a buf_8 beside it and ended at 0.756 ns at ss (runs/eco_detours.rst). Such a net
+    # takes the far buffer and its repeaters below.
+    if {[llength $far] == 1 && $reach <= $eco_repeater_spacing} {
         insert_buffer -net $name -buffer_cell $eco_buffer_cell -location [list $driver_x $driver_y] \
             -buffer_name ${eco_prefix}_drive_buffer$far_buffered -net_name ${eco_prefix}_drive_buffer${far_buffered}_net
         puts [format "eco: %s (%s, %.3f ns at %.0f um) gets %s beside its driver, since its far half holds one load" \
@@ -243,6 +267,11 @@ foreach name $left {
     set far_y [expr {$sum_y / [llength $far]}]
     insert_buffer -load_pins $far -buffer_cell $cell -location [list $far_x $far_y] \
         -buffer_name ${eco_prefix}_far_buffer$far_buffered -net_name ${eco_prefix}_far_buffer${far_buffered}_net
+    # A driver at its largest size tried that is not a buffer still drives the wire up to the far buffer, so
+    # from eco_drive_buffer_reach on it gets a buffer beside it, which drives that wire and the near loads.
+    set master [get_property [get_cells -of_objects $driver] ref_name]
+    set far_reach [expr {abs($far_x - $driver_x) + abs($far_y - $driver_y)}]
+    set drive_buffer [expr {$far_reach > $eco_drive_buffer_reach && ![string match *__buf_* $master] && ![string match *__clkbuf_* $master]}]
     # On a wire longer than the repeater spacing the resistance sets the slew, so more buffers go in along
     # the L from the driver to the far buffer, each ahead of the one placed before it.
     set length [expr {abs($far_x - $driver_x) + abs($far_y - $driver_y)}]
@@ -265,8 +294,12 @@ foreach name $left {
             -net_name ${repeater}_net
         set far [list $next]
     }
-    puts [format "eco: %s (%s, %.3f ns at %.0f um) gets %d of %s for %d of %d loads" $name \
-              [get_property [get_cells -of_objects $driver] ref_name] $slew $reach $count $cell $far_count [llength $loads]]
+    if {$drive_buffer} {
+        insert_buffer -net $name -buffer_cell $eco_buffer_cell -location [list $driver_x $driver_y] \
+            -buffer_name ${eco_prefix}_drive_buffer$far_buffered -net_name ${eco_prefix}_drive_buffer${far_buffered}_net
+    }
+    puts [format "eco: %s (%s, %.3f ns at %.0f um) gets %d of %s for %d of %d loads%s" $name $master $slew $reach $count \
+              $cell $far_count [llength $loads] [expr {$drive_buffer ? ", and one beside its driver" : ""}]]
     incr far_buffered
 }
 puts "eco: $far_buffered nets buffered at their far loads or beside their drivers"
@@ -338,8 +371,10 @@ puts "eco: [dict size $touched] nets touched, $unrouted of them lose their wires
 global_route -end_incremental -allow_congestion
 step_done "incremental global route" $start
 
-# Guides much longer than the net's box show a detour round full GCells.
-set detours 0
+# Guides much longer than the net's box show a detour round full GCells. The bound is the candidates' of
+# flow/detour_guides.tcl, twice the box and 300 um more. At three times and 300 um, a sdfxtp_4 net with a
+# guide of 1,518 um for a box of 460 um was not listed and ended at 1.11 ns of slew at ss (runs/eco_detours.rst).
+set detours {}
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
@@ -349,14 +384,30 @@ foreach name [dict keys $touched] {
         set length [expr {$length + max([$box dx], [$box dy])}]
     }
     set box [$net getTermBBox]
-    if {$length > 3 * ([$box dx] + [$box dy]) + 300 * $dbu} {
-        incr detours
+    set hpwl [expr {[$box dx] + [$box dy]}]
+    if {$length > 2 * $hpwl && $length - $hpwl > 300 * $dbu} {
+        lappend detours $name
         puts [format "eco: %s guides %.0f um for a box of %.0f um" $name [expr {$length / double($dbu)}] \
                   [expr {([$box dx] + [$box dy]) / double($dbu)}]]
     }
 }
-puts "eco: $detours touched nets on detours"
+puts "eco: [llength $detours] touched nets on detours"
 
 global_connect
 check_placement -verbose
 write_db $build/$eco_database
+
+# The nets on detours are routed alone in a scratch session on the database just written
+# (flow/eco_detours.tcl), and each takes the shorter guide found there.
+if {[llength $detours] > 0} {
+    set start [clock milliseconds]
+    set handle [open $eco_dir/detours.txt w]
+    foreach name $detours { puts $handle [list $name] }
+    close $handle
+    file delete $eco_dir/detour_guides.txt
+    exec openroad -no_init -exit flow/eco_detours.tcl >& $build/logs/6_eco${eco_suffix}_detours.log
+    source flow/detour_guides_apply.tcl
+    apply_detour_guides $eco_dir/detour_guides.txt
+    write_db $build/$eco_database
+    step_done "detour guides" $start
+}

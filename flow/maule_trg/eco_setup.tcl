@@ -5,11 +5,11 @@
 # parasitics extracted again. A pass names its folder, databases and new cells with its number, because
 # dbInst_create refuses a name that a cell of an earlier pass holds.
 set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
-if {![string is integer -strict $eco_pass] || $eco_pass < 1 || $eco_pass > 2} {
-    error "eco_setup: ECO_PASS must be 1 or 2, not $eco_pass"
+if {![string is integer -strict $eco_pass] || $eco_pass < 1 || $eco_pass > 3} {
+    error "eco_setup: ECO_PASS must be 1, 2 or 3, not $eco_pass"
 }
 set eco_suffix [expr {$eco_pass == 1 ? "" : $eco_pass}]
-set eco_source [expr {$eco_pass == 1 ? "6_route.odb" : "6_eco_route.odb"}]
+set eco_source [expr {$eco_pass == 1 ? "6_route.odb" : "6_eco[expr {$eco_pass == 2 ? "" : $eco_pass - 1}]_route.odb"}]
 set eco_dir $build/eco$eco_suffix
 set eco_database 6_eco$eco_suffix.odb
 set eco_routed 6_eco${eco_suffix}_route.odb
@@ -49,6 +49,15 @@ set eco_repeater_spacing 800.0
 # A buffer on an SRAM read-data pin sits this far outside the macro edge, past its halo.
 set eco_sram_buffer_cell sky130_fd_sc_hd__buf_4
 set eco_sram_buffer_offset 12.0
+# An SRAM read-data net counts as over its load limit from this fraction below it. On route_compressed's
+# second pass this ECO's extraction gave bank 6's dout1[21] 26.7 fF, its wire and its load's pin, and the
+# sign-off 29.15 fF at ss against the limit of 27.56 fF, 9% more (runs/eco_detours.rst).
+set eco_sram_cap_margin 0.12
+# A driver that is not a buffer and lies farther than this from the far buffer of its net gets a buffer
+# beside it as well. On route_compressed's second pass a sdfxtp_4 whose loads lay up to 595 um off kept the
+# wire to its far buffer, and its slew at ss went from 0.760 to 0.871 ns once routed; one whose loads lay
+# at most 448 um off ended under the limit (runs/eco_detours.rst).
+set eco_drive_buffer_reach 500.0
 
 # timing repair, used only when the repairs above leave a miss
 set eco_setup_margin 0.05

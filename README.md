@@ -36,6 +36,14 @@ route stage, and no sign-off of this flow has run yet
 (runs/signoff_fifteenth.rst). The figures below therefore come from the flow
 of commit 1fb5a2c, which finished from the main route.
 
+The ECO's second pass left slew misses at ss and one SRAM read load over its
+limit. Their causes were traced, and the flow now routes the ECO's detoured
+nets alone for shorter guides (flow/eco_detours.tcl), buffers SRAM read data
+within 12% of its limit and weak drivers far from their far buffers, and
+finishes from a third pass (`ECO ?= 3`). In trials on route_compressed's
+database every electrical item then passed, with slack met
+(runs/eco_detours.rst, trial E). No whole build of this flow has run.
+
 ## Results
 
 The figures come from signoff_thirteenth: `make signoff SIGNOFF_FLAGS=--record`
