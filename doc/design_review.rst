@@ -178,7 +178,7 @@ Faults found during the design work get the same treatment.
    * - D12
      - The ECO stage removed every wire and routed the whole block again, which did not end clean (202 markers, runs/eco_full_route.rst).
      - high
-     - Open. The ECO now edits locally on the extracted routes and routes only the nets whose pins changed or moved, in two passes. On route_tenth it ended clean with its antenna rounds. On route_eleventh the route of 501 ECO nets stood at 2,495 markers after ten iterations, most in the centre band (runs/eco_incremental.rst, eco_incremental_5), so make signoff finishes from the main route (ECO=0) until it ends clean. D17 found why, and with the whole block routed again after the edits the ECO's route and antenna rounds ended clean on route_eleventh (eco_incremental_6).
+     - Open. The ECO now edits locally on the extracted routes and routes only the nets whose pins changed or moved, in two passes. On route_tenth it ended clean with its antenna rounds. On route_eleventh the route of 501 ECO nets stood at 2,495 markers after ten iterations, most in the centre band (runs/eco_incremental.rst, eco_incremental_5), so make signoff finishes from the main route (ECO=0) until it ends clean. D17 found why, and with the whole block routed again after the edits the ECO's route and antenna rounds ended clean on route_eleventh (eco_incremental_6). In signoff_fifteenth, inside make signoff, both passes and their antenna rounds ended with no marker and the sign-off's routing check passed; the first pass still routes the whole block again on its guides, and only the later passes keep the unchanged wires (runs/signoff_fifteenth.rst).
      - sign-off routing check on the ECO's database
    * - D13
      - The ECO read the slew limit in seconds and converted it, though this OpenSTA gives it in ns, so its limit was 7.5e8 ns. Every net counted as fixed after its first larger size, and no resize was checked against the limit.
@@ -208,7 +208,7 @@ Faults found during the design work get the same treatment.
    * - D18
      - The ECO's second antenna round stopped flow/eco_route.tcl with EST-0104 (inconsistent parasitics state) in route_compressed and again in signoff_fifteenth's first ECO pass, after estimating parasitics once before the rounds had been tried as a fix. A fresh session that read route_compressed's first-round database and ran the round with a print at each step stopped at the first insert_buffer, which came after a diode made through the database in the same round. On route_eleventh the same code had run its second round.
      - high
-     - The round now decides each pin's repair first, inserts the buffers and only then makes the diodes. A test session with this order, on route_compressed's first-round database, placed 24 buffers and 32 diodes without the error, then 4 diodes in a second round, and left 0 antenna nets (runs/signoff_fifteenth.rst). In signoff_fifteenth's build, started again at daa622e, the stage's own second round put 24 buffers and 32 diodes without the error; the rest of that build had not ended when this was written.
+     - The round now decides each pin's repair first, inserts the buffers and only then makes the diodes. A test session with this order, on route_compressed's first-round database, placed 24 buffers and 32 diodes without the error, then 4 diodes in a second round, and left 0 antenna nets (runs/signoff_fifteenth.rst). In signoff_fifteenth's build the stage's own second round put 24 buffers and 32 diodes without the error, a third round 8 diodes, and the build's sign-off found 0 antenna nets (runs/signoff_fifteenth.rst).
      - ECO route log
    * - D19
      - After the ECO's second pass, route_compressed kept 32 slew pins at ss on seven nets and one SRAM read-data pin over its load limit. Three nets were touched nets that the pass's incremental global route sent up to 1,242 um round a box of 105 um; a flip-flop at its largest size still drove the wire to its far buffer; a buf_8 put beside a buf_16 drove the same 1,350 um wire; two nets were moved over the limit by the pass's own route; and the SRAM net read 26.7 fF in the pass's extraction and 29.15 fF in the sign-off's.

@@ -11,10 +11,10 @@ picked up at the strap ends on all four edges.
 
 This page is for the owner of the chip's top level. The ports and registers
 are in the interface description and the processing in the specification.
-Figures come from run route_thirteenth and its sign-off run
-signoff_thirteenth (commit 0cebdc3, runs/route_thirteenth.rst), whose views
+Figures come from run signoff_fifteenth, the flow of commit f8c805e from an
+empty build folder and its sign-off (runs/signoff_fifteenth.rst), whose views
 are the ones under views/, and the model figures from the comparison of
-runs/model_compare_thirteenth.rst on the same database. Release 1.0
+runs/model_compare_fifteenth.rst on the same database. Release 1.0
 (commit 394a104, runs/release_1_0.rst) carries route_eleventh's views and
 figures instead. The block is not signed off, and the open items that concern the
 top level are listed at the end.
@@ -76,8 +76,8 @@ points.
 
 The chip's static IR-drop limit is shared between the levels, because their
 drops add. The block's share is 3% of the supply per rail (54 mV at 1.8 V),
-counted from the strap ends. signoff_thirteenth measured 6.46 mV (0.36%) at the
-typical corner with the workload's 153.6 mW, which is about 85 mA per rail.
+counted from the strap ends. signoff_fifteenth measured 6.46 mV (0.36%) at the
+typical corner with the workload's 153.9 mW, which is about 85 mA per rail.
 The drop from the chip's supply pads to the strap ends comes on top of this
 and must fit the top level's own share.
 
@@ -97,22 +97,22 @@ latest register. For example, a top-level register that talks to
 ``trig_out`` is balanced with the block when its clock arrives 2.93 ns after
 the ``clk_core`` edge at the block's pin (ss).
 
-.. table:: Clock insertion in function mode, ns (signoff_thirteenth; spread from runs/lane_table_thirteenth.rst)
+.. table:: Clock insertion in function mode, ns (signoff_fifteenth; spread from runs/lane_table_fifteenth.rst)
 
    ==========  ==========  ==============  ==========  ==============
    clock       mean at ss  spread at ss    mean at ff  spread at ff
    ==========  ==========  ==============  ==========  ==============
-   clk_core    2.934       2.806 to 3.372  1.114       1.054 to 1.273
-   hclk        2.587                       0.925
-   rx_clk0     2.618       2.570 to 2.629  0.959       0.962 to 0.991
-   rx_clk1     2.812       2.748 to 2.807  0.998       0.988 to 1.014
-   rx_clk2     2.272       2.202 to 2.262  0.818       0.813 to 0.838
-   rx_clk3     2.161       2.136 to 2.156  0.775       0.786 to 0.795
+   clk_core    2.929       2.808 to 3.355  1.104       1.062 to 1.254
+   hclk        2.607                       0.935
+   rx_clk0     2.626       2.582 to 2.638  0.958       0.961 to 0.987
+   rx_clk1     2.819       2.779 to 2.842  0.996       0.993 to 1.019
+   rx_clk2     2.253       2.184 to 2.257  0.810       0.806 to 0.837
+   rx_clk3     2.148       2.122 to 2.143  0.770       0.781 to 0.789
    ==========  ==========  ==============  ==========  ==============
 
 The lane spreads are those of the capture flip-flops alone, which is why a
 mean over all of a lane's registers can lie outside them. In shift mode
-``scan_clk`` reaches the registers at 3.191 ns (ss) and 1.187 ns (ff) on
+``scan_clk`` reaches the registers at 3.203 ns (ss) and 1.185 ns (ff) on
 average. The timing models also give each clock pin a smallest and a largest
 insertion (``min_clock_tree_path`` and ``max_clock_tree_path``) as
 ``write_timing_model`` finds them, without derates. A timer uses them only
@@ -153,7 +153,7 @@ Counted from the pin instead, the budgets of the other interfaces give the
 slacks below (model comparison, block side). They show how far the top
 level's clock may move against the block's. For example, an AHB input that
 changes right at the ``hclk`` edge at the pin misses hold inside the block
-by 1.90 ns at ss. The mean arrival of 2.31 ns, which the budget includes, is
+by 1.83 ns at ss. The mean arrival of 2.61 ns, which the budget includes, is
 what covers it.
 
 .. table:: Worst slack with the budget counted from the clock pin, ns
@@ -161,9 +161,9 @@ what covers it.
    ===========  ===========  ==========  ===========  ==========
    interface    setup at ss  hold at ss  setup at ff  hold at ff
    ===========  ===========  ==========  ===========  ==========
-   trig_out     0.264        3.745       4.591        1.334
-   AHB inputs   5.723        -1.898      9.058        -0.693
-   AHB outputs  5.580        3.179       8.807        1.107
+   trig_out     0.490        3.583       4.666        1.267
+   AHB inputs   5.961        -1.826      9.140        -0.660
+   AHB outputs  5.311        3.403       8.720        1.179
    ===========  ===========  ==========  ===========  ==========
 
 Lane skew
@@ -177,23 +177,23 @@ block leaves the margin below, which is the limit on that skew: a lane's
 clock may reach its pin later than its data by at most the hold margin, and
 its data later than its clock by at most the setup margin.
 
-.. table:: Skew limits between a lane's data and its rx_clk at the pins, ns (runs/lane_table_thirteenth.rst)
+.. table:: Skew limits between a lane's data and its rx_clk at the pins, ns (runs/lane_table_fifteenth.rst)
 
    ====  ========================  ========================  =============
    lane  data later (setup, ss)    clock later (hold, ss)    hold at ff
    ====  ========================  ========================  =============
-   0     2.695                     0.021                     0.547
-   1     2.841                     0.006                     0.569
-   2     3.175                     0.210                     0.632
-   3     3.370                     0.297                     0.669
+   0     2.754                     0.087                     0.577
+   1     2.860                     0.032                     0.591
+   2     3.382                     0.225                     0.639
+   3     3.359                     0.311                     0.675
    ====  ========================  ========================  =============
 
 For example, a deserializer that meets exactly 4.5 and 1.0 ns at its outputs
-may drive lane 1 through wires on which ``rx_clk1`` is at most 0.006 ns
-slower than the slowest data bit. Lanes 0 and 1 leave the top level almost
-no such skew at ss, because their clocks now reach the capture flip-flops
-later than on route_eleventh (0.496 and 0.341 ns there); this is an open
-item below. The timing models carry the setup and hold
+may drive lane 1 through wires on which ``rx_clk1`` is at most 0.032 ns
+slower than the slowest data bit. Lanes 0 and 1 leave the top level little
+such skew at ss, because their clocks reach the capture flip-flops later
+than on route_eleventh (0.496 and 0.341 ns there); this is an open item
+below. The timing models carry the setup and hold
 of every lane bit against its own ``rx_clkN``, so the top level can also
 time its lane wires directly. Their values hold for an ideal edge at the
 pin, while this table, like the sign-off, drives every pin with a
@@ -239,7 +239,7 @@ the reset synchronizers are bypassed so that the tester controls the resets.
 ``scan_en`` at 1 shifts the chains and opens every clock gate. Shift runs at
 20 MHz. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and none
 crosses a clock domain. The chain lengths below come from the scan shift
-simulation of signoff_thirteenth, which flushed every chain.
+simulation of signoff_fifteenth, which flushed every chain.
 
 .. table:: Scan chains
 
@@ -309,10 +309,10 @@ the late arc for setup and the early arc for hold.
 models at ss and ff against the block. For every lane, trigger and AHB port
 it compares the slack of the model in a wrapper with that of the block with
 its SPEF, rise and fall apart, under the same budgets, and it fails on any
-difference above 3 ps. On route_tenth, route_eleventh and route_thirteenth
-every pair agreed within 0.01 ps, the rounding of the Liberty values
-(runs/model_compare_tenth.rst, runs/model_compare_eleventh.rst,
-runs/model_compare_thirteenth.rst). As
+difference above 3 ps. On route_tenth, route_eleventh, route_thirteenth and
+signoff_fifteenth every pair agreed within 0.01 ps, the rounding of the
+Liberty values (runs/model_compare_tenth.rst, runs/model_compare_eleventh.rst,
+runs/model_compare_thirteenth.rst, runs/model_compare_fifteenth.rst). As
 ``write_timing_model`` wrote them, before the corrections, the models were
 up to 0.48 ns optimistic at ss. The shift-mode and typical models were not
 compared.
@@ -334,17 +334,11 @@ Open items
 The block is not signed off. These items of signoff/pending concern the top
 level:
 
-* Lanes 0 and 1 meet hold at their pins at ss by only 0.021 and 0.006 ns,
+* Lanes 0 and 1 meet hold at their pins at ss by only 0.087 and 0.032 ns,
   so ``rx_clk0`` and ``rx_clk1`` may reach their pins later than their
-  lane's data by no more than those few picoseconds (see the skew limits
-  above).
-* In shift mode, hold misses by 0.004 ns at ff at 2 endpoints inside the
-  block, from lane 3's pointer synchronizer input into its first stage. No
-  such path touches a port, so the tester's timing does not change. We have
-  not worked out which chain bits a miss could corrupt, and the scan shift
-  simulation, which has no delays, does not show it.
-* 49 nets inside the block break an antenna rule, 928 pins are over the
-  0.75 ns slew limit at ss and 1 at tt, and up to 18 SRAM read-data pins
-  drive more than their 27.56 fF. The pins themselves carry their antenna
-  areas in the abstract, so the top level's own check covers the wires
-  outside.
+  lane's data by no more than that (see the skew limits above).
+* 22 pins inside the block are over the 0.75 ns slew limit at ss and 6 at
+  tt, and one SRAM read-data pin drives 28.11 fF against its 27.56 fF
+  (signoff/pending). None of them is a port. Every net meets the antenna
+  rule, and the pins carry their antenna areas in the abstract, so the top
+  level's own check covers the wires outside.

@@ -62,7 +62,7 @@ the last whole sign-off run and is written by ``signoff run --record``.
    signoff_thirteenth_   whole sign-off   0.173      0.000      0.006      0.078      195       0        2.65 mm2, 53%
    signoff_fourteenth_   whole sign-off   0.173      0.000      0.006      0.078      195       0        2.65 mm2, 53%
    route_compressed_     ECO, sign-off    0.401      0.000      not read   0.032      195       0        not measured
-   signoff_fifteenth_    ECO, stopped     -0.489     -2.223     0.078      0.096      195       0        not measured
+   signoff_fifteenth_    whole sign-off   0.218      0.000      0.032      0.079      195       0        2.66 mm2, 54%
    eco_detours_          ECO, sign-off    0.405      0.000      0.032      0.078      195       0        2.66 mm2, 54%
    ====================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
