@@ -184,7 +184,7 @@ $(BUILD)/7_final.odb $(BUILD)/7_final.gds &: $(HASH)/final
 	$(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOGS)/7_gds.log
 
 # CI: placement checks in both modes and early sign-off on the globally placed design. From a clean
-# build this takes about 25 minutes on 8 threads, most of it in global placement.
+# build this took about 25 minutes at 8 threads, most of it in global placement.
 ci-place: check-place early
 
 check-place: $(BUILD)/4_gplace.odb

@@ -75,9 +75,11 @@ set_output_delay {*}$ahb_outside -max 9.0 $ahb_outputs
 set_output_delay {*}$ahb_outside -min 0.0 $ahb_outputs
 
 # reset
-# rst_n is asserted asynchronously and only reaches reset synchronizers, so it gets a bound of one period.
+# rst_n is asserted asynchronously. It reaches the reset synchronizers of the core and the lanes and, on the
+# hclk side, only the first stage of the synchronizers of core signals, so it gets a bound of one period.
 set_max_delay 13.333 -ignore_clock_latency -from [get_ports rst_n]
-# Its release is resynchronized in every domain, so it has no hold relation to any clock.
+# Its release is resynchronized in the core and the lanes, and the hclk first stages then hold their reset
+# value at their inputs, so it has no hold relation to any clock.
 set_false_path -hold -from [get_ports rst_n]
 
 # scan ports

@@ -2,8 +2,9 @@
 // write freezes the configuration in a shadow copy and raises the apply request,
 // and status arrives through repeated snapshots, captured here unless STATUS_HOLD
 // is set. hrdata comes from a register loaded at the end of the address phase.
-// The synchronizers of core signals are reset by rst_n, not hresetn, so they
-// show the core's real state from the first cycle after hresetn.
+// The synchronizers of core signals take rst_n, not hresetn, so they show the
+// core's real state from the first cycle after hresetn. rst_n resets only their
+// first stage, so every other hclk flip-flop sees it on an hclk edge.
 module ahb_regs
   import maule_pkg::*;
 #(
@@ -56,21 +57,21 @@ module ahb_regs
   logic apply_acknowledge_sync;
   logic snapshot_acknowledge_sync;
 
-  sync_bit #(.RESET_VALUE(1'b1)) u_core_reset_sync (
+  sync_bit #(.RESET_VALUE(1'b1), .FIRST_STAGE_RESET(1'b1)) u_core_reset_sync (
     .clk      (hclk),
     .rst_n    (rst_n),
     .data_in  (core_in_reset),
     .data_out (core_reset)
   );
 
-  sync_bit u_apply_acknowledge_sync (
+  sync_bit #(.FIRST_STAGE_RESET(1'b1)) u_apply_acknowledge_sync (
     .clk      (hclk),
     .rst_n    (rst_n),
     .data_in  (apply_acknowledge),
     .data_out (apply_acknowledge_sync)
   );
 
-  sync_bit u_snapshot_acknowledge_sync (
+  sync_bit #(.FIRST_STAGE_RESET(1'b1)) u_snapshot_acknowledge_sync (
     .clk      (hclk),
     .rst_n    (rst_n),
     .data_in  (snapshot_acknowledge),
@@ -298,8 +299,11 @@ module ahb_regs
     end
   end
 
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
+  // Only resets of both sides at once (a power-on) forget the applied values.
+  // hresetn alone keeps them, so that a later core reset still brings the
+  // reissue. The overlap is seen at an hclk edge, two edges after rst_n falls.
+  always_ff @(posedge hclk) begin
+    if (!hresetn && core_reset) begin
       shadow_valid_q <= 1'b0;
     end else if (command_write && hwdata[0]) begin
       shadow_valid_q <= 1'b1;

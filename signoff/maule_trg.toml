@@ -49,7 +49,7 @@ reason = "four-phase request and acknowledge levels, and the Gray write pointer 
 scheme = "reset"
 from = ["rst_n", "u_core_reset.stage_q[1]"]
 modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through a reset synchronizer in each domain; the core's synchronized reset reaches the hclk side only through a synchronizer"
+reason = "rst_n is asserted asynchronously and released through a reset synchronizer in the core and in each lane domain; on the hclk side it resets only the first stage of the synchronizers of core signals, whose inputs hold the reset value at its release, and the core's synchronized reset reaches the hclk side only through a synchronizer"
 
 [[crossing]]
 scheme = "other"

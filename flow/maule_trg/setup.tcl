@@ -4,7 +4,7 @@
 set design maule_trg
 set build build/$design
 set design_json [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
-set threads 8
+set threads 12
 
 # kit
 set pdk_dir $::env(PDK_ROOT)/sky130A
