@@ -226,8 +226,11 @@ an AHB input. It alone returns the AHB registers to their defaults while
 the core keeps its applied configuration and keeps running. A transfer in
 the first ``hclk`` cycle after its release is taken. During ``hresetn`` the
 outputs are ``hreadyout = 1``, ``hresp = 0`` and ``hrdata = 0``. The
-specification (Resets) gives every outcome, and the interface description
-the cases where requests meet.
+``hclk`` side takes resets of both sides as overlapping, and so as a power-on
+reset, when ``hresetn`` is low at an ``hclk`` edge at which it sees the core
+in reset. An overlap of two ``hclk`` cycles or more is therefore always seen.
+The specification (Resets) gives every outcome, and the interface
+description the cases where requests meet.
 
 Test mode
 ---------

@@ -80,7 +80,7 @@ Registers
 
 The configuration registers (0x010 to 0x034) are read back as written. The
 core uses them only after an APPLY. Registers of hypotheses h >= ``N_HYP``
-read 0 and ignore writes.
+read 0 and ignore writes. Bits outside the fields read 0.
 
 .. table:: Register map
 
@@ -119,7 +119,8 @@ With ``N_HYP = 4`` the gradient defaults are -24, -8, 8 and 24 (-1.5 to +1.5
 samples per half pitch).
 
 The registers from 0x040 on are read from the last status snapshot. They read
-0 while STATUS.CORE_RESET is 1. ALIGN_COUNT counts completed alignments and
+0 while STATUS.CORE_RESET is 1 and after ``hresetn`` until the first snapshot
+lands. ALIGN_COUNT counts completed alignments and
 saturates at 255. OVERFLOW, FRAME_ERROR, the masks and the counters are
 sticky until CLEAR_STATUS or ``rst_n``. ALIGNED is the current state.
 
@@ -131,7 +132,8 @@ The transfer carries the configuration registers as they are at that write and
 the three command bits. APPLY makes the core load the configuration,
 CLEAR_STATUS clears the sticky flags, masks and counters, and REALIGN restarts
 the lane alignment. Bits may be combined. STATUS.BUSY is 1 from the write
-until the acknowledge has returned low, typically 8 ``hclk`` cycles.
+until the acknowledge has returned low, typically 8 and at most 12 ``hclk``
+cycles. It is also 1 while the core is in reset and a reissue is due.
 STATUS_HOLD is an ordinary bit of the ``hclk`` side, written by every write to
 CONTROL.
 
@@ -157,10 +159,12 @@ Where requests meet
    AHB transfer in the first cycle after rst_n      taken; STATUS.CORE_RESET stays 1 for two to three hclk
    ends                                             cycles after the core's synchronizer releases, and commands
                                                     get ERROR until it falls
-   hresetn while an apply is in flight              the apply completes with the values it carried, or has
-                                                    no effect; the core never takes defaults or a mixture
+   hresetn while a command is in flight             the command completes with the values it carried, or
+                                                    has no effect; the core never takes defaults or a mixture
    rst_n while a snapshot is in flight              the hclk side clears its capture while CORE_RESET is 1,
                                                     so status reads 0 until a new snapshot lands
+   command write as rst_n falls                     ERROR; or OKAY when rst_n falls after its address phase,
+                                                    and then its APPLY is carried by the reissue after the reset
    ===============================================  ================================================================
 
 Trigger output

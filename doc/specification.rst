@@ -104,6 +104,11 @@ With 8 words, about 3 cycles of pointer synchronization and one word of
 margin, the lanes may arrive up to 3 words apart at the pins. At 4 words the
 early lane overflows on every attempt.
 
+A lane clock that stops for 8 cycles or more while ``rst_n`` is high can leave
+the alignment that follows with that lane's first words from before the stop,
+so software must issue REALIGN once the clock runs again. An aligned block
+shows such a stop as that lane's OVERFLOW.
+
 The training check compares every word that the core reads from a lane with
 valid = 0 against the training pattern repeated in every byte. Each differing
 bit sets its bit in the lane's sticky mismatch mask (112 bits for lane 0, 64
@@ -279,14 +284,16 @@ shadow always holds the last applied configuration. The shadow is frozen from
 the request until the acknowledge has returned low. The core synchronizes the
 request, takes the shadow in one cycle (the configuration only when APPLY is
 set) and raises its acknowledge, which is synchronized back. Both directions
-are four-phase, so a level, not an edge, carries each transfer.
+are four-phase, so a level, not an edge, carries each transfer. The stages
+take the new values as their pairs pass, and the hypotheses take new
+gradients one per core cycle, so the primitives of pairs in flight when an
+apply lands can mix the old and the new configuration.
 
 The core's status reaches AHB the same way in the other direction. The
 ``hclk`` side requests a snapshot, the core copies its status into snapshot
 registers and acknowledges, and the ``hclk`` side captures them. The
 ``hclk`` side repeats this without pause unless STATUS_HOLD is set, so a
-status read is at most a few microseconds old and every word comes from one
-snapshot.
+status read is at most 0.5 us old and every word comes from one snapshot.
 
 The shadow and the snapshot registers have no reset. After its own reset a
 side neither loads them nor raises a request until it has seen the other
@@ -317,12 +324,12 @@ Until it lands, about 20 core cycles after the core's reset synchronizer
 releases, the core works with the defaults, so a baseline update in those
 cycles uses the default SHIFT and MARGIN. After a power-on reset of both
 sides there is no applied configuration, and no reissue is made until the
-first APPLY.
+first APPLY. Resets of both sides that overlap count as a power-on reset.
 
 ``hresetn`` alone returns the AHB registers to their defaults and clears
-STATUS_HOLD. The core keeps its applied copy and keeps running. An apply that
-is in flight when ``hresetn`` is asserted either completes with the values it
-carried or has no effect. A transfer in the first ``hclk`` cycle after
+STATUS_HOLD. The core keeps its applied copy and keeps running. A command
+that is in flight when ``hresetn`` is asserted either completes with the values
+it carried or has no effect. A transfer in the first ``hclk`` cycle after
 ``hresetn`` is released is accepted.
 
 No port accepts a transfer while the logic behind it is in reset. During
