@@ -388,6 +388,26 @@ def case_reset_ahb():
     return Case("reset_ahb", stream, writes=writes, events=events)
 
 
+# The values of the apply that hresetn must not make the core forget. BASELINE and TRAINING stay
+# at their defaults, because the core runs on defaults until the reissue lands after rst_n.
+SEQUENCE_WRITES = [
+    (model.ADDRESS_PIXEL_THRESHOLD, 0x1E),
+    (model.ADDRESS_PATCH_THRESHOLD, 0x96),
+] + gradient_writes([0xFF, 0xE3, 0x18, 0xC8, 0x30, 0xB0])
+
+
+def case_reset_sequence():
+    rng = random.Random(1201)
+    stream = Stream(marker(14) + 200, noise=1.2, seed=1202)
+    stream.mark_frames()
+    stream.add_night_sky(0.003)
+    core_reset = marker(13) + 4
+    random_showers(stream, rng, 16, core_reset, spacing=(8, 16))
+    random_showers(stream, rng, marker(14) + 8, stream.words - 8, spacing=(8, 16))
+    events = [Event(EVENT_AHB_RESET, marker(3) + 4), Event(EVENT_CORE_RESET, core_reset)]
+    return Case("reset_sequence", stream, writes=list(SEQUENCE_WRITES), events=events)
+
+
 APPLY_VALUES = [
     (model.ADDRESS_PIXEL_THRESHOLD, 0x078),
     (model.ADDRESS_PATCH_THRESHOLD, 0x05FF),
@@ -469,6 +489,7 @@ CASE_BUILDERS = [
     case_pedestal,
     case_reset_core,
     case_reset_ahb,
+    case_reset_sequence,
     case_apply,
     case_skew3,
     case_skew4,
@@ -595,6 +616,28 @@ def check_resets(case):
         require(any(p & 0x4000 for p in segment.primitives), segment.number)
 
 
+def check_reset_sequence(case):
+    result = case.result
+    require(len(result.segments) == 2)
+    kinds = [event.kind for event in sorted(case.events, key=lambda event: event.word)]
+    require(kinds == [EVENT_AHB_RESET, EVENT_CORE_RESET], kinds)
+    for segment in result.segments:
+        require(any(p & 0x4000 for p in segment.primitives), segment.number)
+
+    # A core that came back on the defaults must miss the lines after rst_n from pair 64 on.
+    hypotheses = result.applied.hypotheses
+    require(result.applied != model.Config.defaults(hypotheses))
+    events = [Event(event.kind, event.word) for event in case.events]
+    plain = model.run(case.words, case.skews, [], events, hypotheses)
+    require(len(plain.segments) == 2 and plain.segments[1].first_word == result.segments[1].first_word)
+    applied = result.segments[1].primitives
+    defaults = plain.segments[1].primitives
+    require(applied[model.WARMUP_PAIRS] != defaults[model.WARMUP_PAIRS])
+    differing = sum(1 for a, d in zip(applied, defaults) if a != d)
+    valid = sum(1 for a in applied if a & 0x8000)
+    require(2 * differing >= valid, (differing, valid))
+
+
 def check_apply(case):
     fields = fields_of(case)
     require(len(case.result.segments) == 2)
@@ -638,6 +681,7 @@ CASE_CHECKS = {
     "pedestal": check_pedestal,
     "reset_core": check_resets,
     "reset_ahb": check_resets,
+    "reset_sequence": check_reset_sequence,
     "apply": check_apply,
     "skew3": check_skew3,
     "skew4": check_skew4,

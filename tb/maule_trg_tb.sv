@@ -7,7 +7,7 @@ module maule_trg_tb;
   localparam int MAX_WRITES = 256;
   localparam int MAX_SEGMENTS = 256;
   localparam int MAX_FAILURES = 5;
-  localparam int MAX_QUEUE = 32;
+  localparam int MAX_QUEUE = 64;
   localparam int EDGE_HISTORY = 512;
 
   // A segment that ends on a reset, a REALIGN or a lane error may lose the pairs still in the
@@ -20,6 +20,9 @@ module maule_trg_tb;
   localparam real HCLK_PHASE = 3.1;
   localparam real DRIVE_DELAY = 2.0;
   localparam real SNAPSHOT_WAIT = 2000.0;
+
+  // STATUS reads after rst_n, one per hclk cycle for 1 us
+  localparam int RELEASE_READS = 50;
 
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CONTROL = 12'h004;
@@ -1057,6 +1060,8 @@ module maule_trg_tb;
     real release_time;
     int polls;
     bit saw_busy;
+    int fall;
+    string trace;
     logic [31:0] status;
     logic [15:0] previous;
 
@@ -1092,32 +1097,46 @@ module maule_trg_tb;
     release_time = $realtime;
     clear_end = release_time + 3.0 * period;
 
-    ahb_read(STATUS, status);
-    if (!status[1]) fail("STATUS.CORE_RESET is 0 in the first hclk cycle after rst_n rose");
+    // STATUS back to back from the first hclk cycle after the release
+    queue_clear();
+    for (int i = 0; i < RELEASE_READS; i++) queue_read_any(STATUS);
+    ahb_issue();
+    if (!transfer_rdata[0][1]) fail("STATUS.CORE_RESET is 0 in the first hclk cycle after rst_n rose");
 
+    // The reissue of the applied copy must show as BUSY once CORE_RESET has fallen.
+    fall = -1;
     saw_busy = 0;
-    polls = 0;
-    forever begin
-      ahb_read(STATUS, status);
-      polls++;
-      if (status[0]) saw_busy = 1;
-      if (status[1:0] == 2'b00) break;
-      if (polls > 60) begin
-        fail($sformatf("rst_n at word %0d: STATUS still 0x%08h %0.0f ns after rst_n rose", word, status,
-                       $realtime - release_time));
-        break;
-      end
+    trace = "";
+    for (int i = 0; i < RELEASE_READS; i++) begin
+      status = transfer_rdata[i];
+      trace = {trace, $sformatf("%0h", status[1:0])};
+      if (status[31:2] != 0) fail($sformatf("STATUS 0x%08h has unused bits set", status));
+      if (fall < 0 && !status[1]) fall = i;
+      if (fall >= 0 && status[1]) fail($sformatf("rst_n at word %0d: STATUS.CORE_RESET set again in read %0d", word, i));
+      if (fall >= 0 && status[0]) saw_busy = 1;
     end
-    if (!saw_busy) fail($sformatf("rst_n at word %0d: STATUS.BUSY never seen during the reissued apply", word));
+    $display("NOTE %s STATUS after rst_n at word %0d, one read per hclk cycle: %s", case_name, word, trace);
+    if (fall < 0) begin
+      fail($sformatf("rst_n at word %0d: STATUS.CORE_RESET still 1 %0.0f ns after rst_n rose", word,
+                     $realtime - release_time));
+    end else if (!saw_busy) begin
+      fail($sformatf("rst_n at word %0d: STATUS.BUSY never seen after STATUS.CORE_RESET fell, so no reissued apply",
+                     word));
+    end else if (status[1:0] != 2'b00) begin
+      fail($sformatf("rst_n at word %0d: STATUS still 0x%08h %0.0f ns after rst_n rose", word, status,
+                     $realtime - release_time));
+    end
+    wait_idle($sformatf("rst_n at word %0d", word), polls, saw_busy);
     check_configuration();
   endtask
 
   // While the registers still equal the applied copy, an APPLY is left in flight across the pulse. Either
-  // outcome the specification allows then leaves the core's configuration unchanged.
+  // outcome the specification allows then leaves the core's configuration unchanged. reset_sequence sends no
+  // command here, so only the apply before traffic can bring the reissue after its later rst_n.
   task automatic ahb_reset_pulse(input int word);
     int polls;
     bit saw_busy;
-    if (register_value == applied_value) begin
+    if (register_value == applied_value && case_name != "reset_sequence") begin
       wait_idle($sformatf("APPLY before hresetn at word %0d", word), polls, saw_busy);
       ahb_write(CONTROL, APPLY | STATUS_HOLD);
     end else begin
