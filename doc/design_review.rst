@@ -215,3 +215,13 @@ Faults found during the design work get the same treatment.
      - medium
      - Touched nets over twice their box and 300 um are routed alone in a scratch session (flow/eco_detours.tcl) and take the shorter guide, with the pin's own GCell added where the route alone put it in the next one. SRAM read-data nets within 12% of their limit are buffered; a driver that is not a buffer and lies over 500 um from its far buffer gets a buffer beside it; one far load beyond 800 um takes repeaters; and a third pass repairs what the second pass's route moved. In trial E of runs/eco_detours.rst every electrical item passed at ss, tt and ff in both modes, with slack met. Not yet in a whole build.
      - sign-off electrical check (runs/eco_detours.rst)
+   * - D20
+     - After ``hresetn`` alone, with the core still running on an applied configuration, a later ``rst_n`` brought no reissue. STATUS read CORE_RESET and then 0, BUSY never rose, and the core went on with the default thresholds and gradients. ``hresetn`` cleared the flag that marks the shadow as holding an applied configuration, and the reissue is armed only while that flag is set.
+     - high
+     - The flag is cleared only at an ``hclk`` edge where ``hresetn`` is low and the ``hclk`` side sees the core in reset, so only resets of both sides that overlap count as a power-on reset.
+     - bench ``reset_sequence``
+   * - D21
+     - ``rst_n`` reset every stage of the three ``hclk``-side synchronizers of core signals (core reset, apply acknowledge, snapshot acknowledge). Their outputs then changed between ``hclk`` edges at the D inputs of eight ``hclk`` registers, ``command_guard_q`` and ``read_data_q`` among them, so a read whose address phase ended as ``rst_n`` fell could return a word mixed from the snapshot and zeros. The crossing waiver of ``rst_n`` and the comment on its constraints said that ``rst_n`` reached the ``hclk`` side only through a synchronizer.
+     - medium
+     - ``rst_n`` resets only the first stage of those synchronizers, whose inputs hold the reset value when it is released, and the later stages follow on ``hclk`` edges. The core's reset synchronizer keeps its reset for two core edges after ``rst_n`` rises, so a short pulse still reaches the output stage. The waiver and the comment now say so.
+     - sign-off crossings check with the waiver's reason; bench ``reset_core``, ``reset_ahb`` and ``skew3`` (``rst_n`` pulses of three core cycles)
