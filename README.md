@@ -28,6 +28,16 @@ electrical (slew and one SRAM read load) is pending
 (runs/signoff_fifteenth.rst). The release run was not run on it, since
 an open item fails the release bars.
 
+Commit 0f259bb changed the RTL of the `hclk` side (design review D20 and
+D21): a core reset after `hresetn` alone now brings the reissue of the
+applied configuration, and `rst_n` resets only the first stage of the
+`hclk` side's synchronizers of core signals. The bench case
+`reset_sequence` fails on the RTL before it and passes after it. Every
+layout figure below is of signoff_fifteenth, which was built from the RTL
+before that change, so none of them is yet of the current RTL. A whole build
+of 0f259bb from an empty folder (flow of f1fd9e7, finished from the ECO's
+third pass, 12 threads) is running and has not ended.
+
 The flow of signoff_fifteenth repairs antennas on the global routes, routes
 once in detail, and finishes from the ECO's second pass. That pass left 22
 slew pins at ss, 6 at tt and one SRAM read-data pin over its load limit.
@@ -41,8 +51,8 @@ ended yet.
 
 ## Results
 
-The figures come from signoff_fifteenth: `make signoff SIGNOFF_FLAGS=--record`
-from an empty build folder with the flow of commit f8c805e, finished from the
+The figures come from signoff_fifteenth, on the RTL before commit 0f259bb:
+`make signoff SIGNOFF_FLAGS=--record` from an empty build folder with the flow of commit f8c805e, finished from the
 ECO's second pass, and its sign-off run again at commit 6b85018 with its
 views committed (runs/signoff_fifteenth.rst). The project's own checks ran
 in the make run.
@@ -111,10 +121,12 @@ Open, each with its cause:
   (about 6.5 h with two ECO passes, and more with three), so builds are
   resumed from their saved stages.
 
-The RTL is frozen. Its cells take 485,841 um2 (65,462 cells), which with the
-ten SRAMs at 48% utilization in a 2:1 rectangle gives the die of 3,168.94
-by 1,591.20 um (5,042,417 um2). That is the outline goal of the
-specification's limits.
+The die of 3,168.94 by 1,591.20 um (5,042,417 um2) is the outline goal of
+the specification's limits. It was derived from the cells of the RTL before
+0f259bb (485,841 um2, 65,462 cells) with the ten SRAMs at 48% utilization
+in a 2:1 rectangle. The current RTL synthesizes to 65,985 cells (63,994
+without buffers and ties) and 487,319 um2, which leaves the utilization at
+48%.
 
 The layout above is signoff_fifteenth's routed database after the ECO's
 second pass, drawn by the commands of `make pictures` without fill, taps
