@@ -83,7 +83,6 @@
       "+test=pedestal",
       "+test=reset_core",
       "+test=reset_ahb",
-      "+test=reset_sequence",
       "+test=apply",
       "+test=skew3",
       "+test=skew4",

@@ -219,7 +219,7 @@ Faults found during the design work get the same treatment.
      - After ``hresetn`` alone, with the core still running on an applied configuration, a later ``rst_n`` brought no reissue. STATUS read CORE_RESET and then 0, BUSY never rose, and the core went on with the default thresholds and gradients. ``hresetn`` cleared the flag that marks the shadow as holding an applied configuration, and the reissue is armed only while that flag is set.
      - high
      - The flag is cleared only at an ``hclk`` edge where ``hresetn`` is low and the ``hclk`` side sees the core in reset, so only resets of both sides that overlap count as a power-on reset.
-     - bench ``reset_sequence``
+     - bench ``reset_core`` (APPLY, ``hresetn`` alone, then ``rst_n``)
    * - D21
      - ``rst_n`` reset every stage of the three ``hclk``-side synchronizers of core signals (core reset, apply acknowledge, snapshot acknowledge). Their outputs then changed between ``hclk`` edges at the D inputs of eight ``hclk`` registers, ``command_guard_q`` and ``read_data_q`` among them, so a read whose address phase ended as ``rst_n`` fell could return a word mixed from the snapshot and zeros. The crossing waiver of ``rst_n`` and the comment on its constraints said that ``rst_n`` reached the ``hclk`` side only through a synchronizer.
      - medium

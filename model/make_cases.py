@@ -340,10 +340,13 @@ def case_pedestal():
     return Case("pedestal", stream, events=events)
 
 
+# Low thresholds and steep gradients, so that a core that came back on the defaults after rst_n misses
+# most lines. BASELINE and TRAINING stay at their defaults, because the core runs on defaults until the
+# reissue lands.
 RESET_WRITES = [
-    (model.ADDRESS_PIXEL_THRESHOLD, 90),
-    (model.ADDRESS_PATCH_THRESHOLD, 1500),
-] + gradient_writes([0xD8, 0xF4, 0x0C, 0x28, 0x30, 0xD0])
+    (model.ADDRESS_PIXEL_THRESHOLD, 0x1E),
+    (model.ADDRESS_PATCH_THRESHOLD, 0x96),
+] + gradient_writes([0xFF, 0xE3, 0x18, 0xC8, 0x30, 0xB0])
 
 
 def case_reset_core():
@@ -353,12 +356,15 @@ def case_reset_core():
     stream.add_night_sky(0.003)
     first_reset = marker(6) + 4
     second_reset = marker(13) + 4
-    random_showers(stream, rng, 16, first_reset, spacing=(14, 30))
-    random_showers(stream, rng, marker(7) + 8, second_reset, spacing=(14, 30))
-    random_showers(stream, rng, marker(14) + 8, stream.words - 8, spacing=(14, 30))
+    random_showers(stream, rng, 16, first_reset, spacing=(8, 16))
+    random_showers(stream, rng, marker(7) + 8, second_reset, spacing=(8, 16))
+    random_showers(stream, rng, marker(14) + 8, stream.words - 8, spacing=(8, 16))
+
+    # hresetn alone between the APPLY and the second rst_n, which must still bring the reissue
     events = [
         Event(EVENT_CORE_RESET, first_reset),
         Event(EVENT_APPLY, marker(10) + 4),
+        Event(EVENT_AHB_RESET, marker(11) + 4),
         Event(EVENT_CORE_RESET, second_reset),
     ]
     return Case("reset_core", stream, writes=list(RESET_WRITES), events=events)
@@ -386,26 +392,6 @@ def case_reset_ahb():
         (model.ADDRESS_BASELINE, (20 << 8) | 2),
     ] + gradient_writes([0xE0, 0xF8, 0x08, 0x20, 0x10, 0xF0])
     return Case("reset_ahb", stream, writes=writes, events=events)
-
-
-# The values of the apply that hresetn must not make the core forget. BASELINE and TRAINING stay
-# at their defaults, because the core runs on defaults until the reissue lands after rst_n.
-SEQUENCE_WRITES = [
-    (model.ADDRESS_PIXEL_THRESHOLD, 0x1E),
-    (model.ADDRESS_PATCH_THRESHOLD, 0x96),
-] + gradient_writes([0xFF, 0xE3, 0x18, 0xC8, 0x30, 0xB0])
-
-
-def case_reset_sequence():
-    rng = random.Random(1201)
-    stream = Stream(marker(14) + 200, noise=1.2, seed=1202)
-    stream.mark_frames()
-    stream.add_night_sky(0.003)
-    core_reset = marker(13) + 4
-    random_showers(stream, rng, 16, core_reset, spacing=(8, 16))
-    random_showers(stream, rng, marker(14) + 8, stream.words - 8, spacing=(8, 16))
-    events = [Event(EVENT_AHB_RESET, marker(3) + 4), Event(EVENT_CORE_RESET, core_reset)]
-    return Case("reset_sequence", stream, writes=list(SEQUENCE_WRITES), events=events)
 
 
 APPLY_VALUES = [
@@ -489,7 +475,6 @@ CASE_BUILDERS = [
     case_pedestal,
     case_reset_core,
     case_reset_ahb,
-    case_reset_sequence,
     case_apply,
     case_skew3,
     case_skew4,
@@ -616,26 +601,25 @@ def check_resets(case):
         require(any(p & 0x4000 for p in segment.primitives), segment.number)
 
 
-def check_reset_sequence(case):
+def check_reset_core(case):
+    check_resets(case)
     result = case.result
-    require(len(result.segments) == 2)
     kinds = [event.kind for event in sorted(case.events, key=lambda event: event.word)]
-    require(kinds == [EVENT_AHB_RESET, EVENT_CORE_RESET], kinds)
-    for segment in result.segments:
-        require(any(p & 0x4000 for p in segment.primitives), segment.number)
+    require(kinds == [EVENT_CORE_RESET, EVENT_APPLY, EVENT_AHB_RESET, EVENT_CORE_RESET], kinds)
 
-    # A core that came back on the defaults must miss the lines after rst_n from pair 64 on.
+    # A core that came back on the defaults must miss the lines after each rst_n from pair 64 on.
     hypotheses = result.applied.hypotheses
-    require(result.applied != model.Config.defaults(hypotheses))
     events = [Event(event.kind, event.word) for event in case.events]
     plain = model.run(case.words, case.skews, [], events, hypotheses)
-    require(len(plain.segments) == 2 and plain.segments[1].first_word == result.segments[1].first_word)
-    applied = result.segments[1].primitives
-    defaults = plain.segments[1].primitives
-    require(applied[model.WARMUP_PAIRS] != defaults[model.WARMUP_PAIRS])
-    differing = sum(1 for a, d in zip(applied, defaults) if a != d)
-    valid = sum(1 for a in applied if a & 0x8000)
-    require(2 * differing >= valid, (differing, valid))
+    starts = [segment.first_word for segment in result.segments]
+    require([segment.first_word for segment in plain.segments] == starts)
+    for number in (1, 2):
+        applied = result.segments[number].primitives
+        defaults = plain.segments[number].primitives
+        require(applied[model.WARMUP_PAIRS] != defaults[model.WARMUP_PAIRS], number)
+        differing = sum(1 for a, d in zip(applied, defaults) if a != d)
+        valid = sum(1 for a in applied if a & 0x8000)
+        require(2 * differing >= valid, (number, differing, valid))
 
 
 def check_apply(case):
@@ -679,9 +663,8 @@ CASE_CHECKS = {
     "gradients": check_gradients,
     "thresholds": check_thresholds,
     "pedestal": check_pedestal,
-    "reset_core": check_resets,
+    "reset_core": check_reset_core,
     "reset_ahb": check_resets,
-    "reset_sequence": check_reset_sequence,
     "apply": check_apply,
     "skew3": check_skew3,
     "skew4": check_skew4,

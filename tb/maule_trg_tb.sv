@@ -1131,12 +1131,12 @@ module maule_trg_tb;
   endtask
 
   // While the registers still equal the applied copy, an APPLY is left in flight across the pulse. Either
-  // outcome the specification allows then leaves the core's configuration unchanged. reset_sequence sends no
-  // command here, so only the apply before traffic can bring the reissue after its later rst_n.
+  // outcome the specification allows then leaves the core's configuration unchanged. reset_core sends no
+  // command here, so only the applies before the pulse can bring the reissue after its last rst_n.
   task automatic ahb_reset_pulse(input int word);
     int polls;
     bit saw_busy;
-    if (register_value == applied_value && case_name != "reset_sequence") begin
+    if (register_value == applied_value && case_name != "reset_core") begin
       wait_idle($sformatf("APPLY before hresetn at word %0d", word), polls, saw_busy);
       ahb_write(CONTROL, APPLY | STATUS_HOLD);
     end else begin

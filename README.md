@@ -32,7 +32,8 @@ Commit 0f259bb changed the RTL of the `hclk` side (design review D20 and
 D21): a core reset after `hresetn` alone now brings the reissue of the
 applied configuration, and `rst_n` resets only the first stage of the
 `hclk` side's synchronizers of core signals. The bench case
-`reset_sequence` fails on the RTL before it and passes after it. Every
+`reset_core` now sends APPLY, `hresetn` alone and then `rst_n`, and fails on
+the RTL before it and passes after it. Every
 layout figure below is of signoff_fifteenth, which was built from the RTL
 before that change, so none of them is yet of the current RTL. A whole build
 of 0f259bb from an empty folder (flow of f1fd9e7, finished from the ECO's
