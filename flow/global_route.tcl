@@ -17,6 +17,11 @@ source flow/global_route_setup.tcl
 # record as an open item. ROUTE_ALLOW_CONGESTION=0 makes any overflow stop the flow here.
 set route_options {}
 if {![info exists ::env(ROUTE_ALLOW_CONGESTION)] || $::env(ROUTE_ALLOW_CONGESTION)} { lappend route_options -allow_congestion }
+# Ten rip-up rounds on the overflow, not fifty. With the netlist of commit 0f259bb the fifty rounds sent 3,049
+# nets over twice their pins' half-perimeter (-7.7 ns at ss), the repair added 885 buffers, and the
+# incremental route under repair_timing stopped with an edge usage of 65534 (GRT-0228, a count that went
+# below zero). With ten rounds the stage ended, at 673 overflow against 276 (runs/route_sixteenth.rst).
+lappend route_options -congestion_iterations 10
 global_route -congestion_report_file $build/reports/6_congestion.rpt -verbose {*}$route_options
 
 # repair on global routes
