@@ -20,9 +20,9 @@ if {![info exists ::env(ROUTE_ALLOW_CONGESTION)] || $::env(ROUTE_ALLOW_CONGESTIO
 # Ten rip-up rounds on the overflow, not fifty. With the netlist of commit 0f259bb the fifty rounds sent 3,049
 # nets over twice their pins' half-perimeter (-7.7 ns at ss), the repair added 885 buffers, and the
 # incremental route under repair_timing stopped with an edge usage of 65534 (GRT-0228, a count that went
-# below zero). With ten rounds the stage ended, at 673 overflow against 276 (runs/route_sixteenth.rst).
-lappend route_options -congestion_iterations 10
-global_route -congestion_report_file $build/reports/6_congestion.rpt -verbose {*}$route_options
+# below zero). With ten rounds the route and repair ended, at 673 overflow against 276 (runs/route_sixteenth.rst).
+set rip_up_rounds {-congestion_iterations 10}
+global_route -congestion_report_file $build/reports/6_congestion.rpt -verbose {*}$route_options {*}$rip_up_rounds
 
 # repair on global routes
 # ROUTE_REPAIR=0 leaves it out, for a first pass to GDS whose misses are known to need a new placement.
@@ -30,7 +30,7 @@ if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
     # Slew and load first: with routed lengths a nor2_1 drove 0.38 pF to the shadow clock gate at a 10.6 ns
     # slew, and timing repair then stalled on 704 endpoints at -11.7 ns.
     estimate_parasitics -global_routing
-    global_route -start_incremental {*}$route_options
+    global_route -start_incremental {*}$route_options {*}$rip_up_rounds
     # On route_ninth's extracted routes 704 pins broke the 0.75 ns slew limit at ss, 587 of them by less than
     # 0.15 ns. With -slew_margin 20 -cap_margin 10 here, repair_design had not ended after 50 minutes on the
     # clocked database of commit 99a455e, where plain repair took a few minutes (runs/detour_guides.rst).
@@ -40,7 +40,7 @@ if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
     global_connect
     set_placement_padding -masters $tie_cell -left 1 -right 1
     detailed_placement
-    global_route -end_incremental {*}$route_options
+    global_route -end_incremental {*}$route_options {*}$rip_up_rounds
 }
 
 # ROUTE_ANTENNA_ITERATIONS sets rounds of antenna repair on the global routes (default 5). Each round routes
