@@ -225,3 +225,8 @@ Faults found during the design work get the same treatment.
      - medium
      - ``rst_n`` resets only the first stage of those synchronizers, whose inputs hold the reset value when it is released, and the later stages follow on ``hclk`` edges. The core's reset synchronizer keeps its reset for two core edges after ``rst_n`` rises, so a short pulse still reaches the output stage. The waiver and the comment now say so.
      - sign-off crossings check with the waiver's reason; bench ``reset_core``, ``reset_ahb`` and ``skew3`` (``rst_n`` pulses of three core cycles)
+   * - D22
+     - With the netlist of the RTL of 0f259bb the global-route stage stopped in repair_timing with GRT-0228, an edge usage of 65534 in the incremental route, in an empty GCell at the die's north-west corner. The initial route's fifty rip-up rounds had put 3,049 nets over twice their pins' half-perimeter, and the repair on those routes had added 885 buffers.
+     - high
+     - The stage's global routes take ten rip-up rounds. From the same 5_hold.odb the stage then ended, at 673 overflow against 276 and -0.471 ns of setup at ss on its estimate (runs/route_sixteenth.rst). Whether the stop is tied to the number of rounds was not settled.
+     - global-route stage log of each build

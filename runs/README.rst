@@ -64,6 +64,7 @@ the last whole sign-off run and is written by ``signoff run --record``.
    route_compressed_     ECO, sign-off    0.401      0.000      not read   0.032      195       0        not measured
    signoff_fifteenth_    whole sign-off   0.218      0.000      0.032      0.079      195       0        2.66 mm2, 54%
    eco_detours_          ECO, sign-off    0.405      0.000      0.032      0.078      195       0        2.66 mm2, 54%
+   route_sixteenth_      6_global         -0.471     -7.613     0.009      0.005      673       not run  not measured
    ====================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 .. _place_first: place_first.rst
@@ -114,6 +115,7 @@ the last whole sign-off run and is written by ``signoff run --record``.
 .. _route_compressed: route_compressed.rst
 .. _signoff_fifteenth: signoff_fifteenth.rst
 .. _eco_detours: eco_detours.rst
+.. _route_sixteenth: route_sixteenth.rst
 
 The project's own checks on a run have records of their own:
 lane_table_tenth.rst and lane_table_eleventh.rst (the lane tables of

@@ -1,0 +1,108 @@
+route_sixteenth: the RTL of 0f259bb, stopped in the global route and resumed with ten rip-up rounds
+===================================================================================================
+
+The first build of the RTL of commit 0f259bb, in which the ``hclk`` side keeps the applied shadow across
+``hresetn`` alone and ``rst_n`` resets only the first stage of its synchronizers of core signals (design
+review D20 and D21). Its global-route stage stopped in the router. This record gives the stop, the probes
+that traced it, and the build resumed with the change of commit 8a1c8e9.
+
+How it was built
+----------------
+
+``make views`` at commit 0f259bb in a clone of the project with ``build`` linked to an empty folder, at the
+12 threads that the commit sets, started at 13:17. Commits after 0f259bb up to 8a1c8e9 change no input of
+any stage (bench, cases, model and documents).
+
+Synthesis gave 65,985 cells (63,994 without buffers and ties) and 487,319 um2, against 65,462 cells for the
+RTL before. The four changed flip-flops do not account for the 523 cells. ABC's mapping of the whole flat
+netlist moves with any change, so the placement differs everywhere. 5_hold.odb was written at 13:50, 33
+minutes after the start.
+
+A second build of the same commit at 8 threads, in another folder, wrote 4_gplace.odb and 5_hold.odb with
+the same sha256 as this build's, so the thread count does not change the result.
+
+The stop
+--------
+
+The global route ran 19.5 minutes (8.5 to 11.5 in earlier builds) and left 276 overflow (195 before). The
+repair on the global routes then found 750 slew and 82 capacitance violations and inserted 885 buffers (528
+and 595 in signoff_fifteenth), and repair_timing began at -2.670 ns with 280 endpoints failing at ss. Its
+first incremental route stopped the stage::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (10, 222) usage=65534 limit=3000
+
+GCell (10, 222) lies at x 69 um and y 1,532 um, in the die's north-west corner, where there are only tap
+cells. 65534 is -2 in 16 bits, so the count of that edge went below zero in the incremental route. That is
+read from the figure, not traced in the router's code.
+
+Probes from the same 5_hold.odb
+-------------------------------
+
+A session that ran only the stage's global route found -7.718 ns of setup at ss on its estimate, before any
+repair. The worst path runs through an inv_1 that drives 0.732 pF: its net's pins span 257 um and its guide
+is 4,954 um long, out to the die's west and north edges. 3,049 signal nets had guides over twice their pins'
+half-perimeter and at least 300 um longer (route_ninth's repaired global route had 1,854 by the same rule,
+runs/detour_guides.rst).
+
+Three sessions then ran the stage with one more global_route argument each, every global_route of the stage
+taking it, side by side:
+
+.. table:: The global-route stage from 5_hold.odb, antenna rounds left out
+
+   ===============================  ==========  ==========  ==========  ==============  ============================
+   argument                         route       after the   after       after           end
+                                                route       repair      repair_timing
+                                                (ss)        design
+   ===============================  ==========  ==========  ==========  ==============  ============================
+   none (the stage as built)        19.5 min    -7.718      -2.670      stopped         GRT-0228
+   ``-congestion_iterations 10``    3 min       -3.286      -2.656      -0.154          -1.454 ns, hold +0.026 ns
+   ``-use_cugr``                    0.4 min     -5.500      -3.145      stopped         GRT-0229 (usage 65535)
+   ===============================  ==========  ==========  ==========  ==============  ============================
+
+With ten rip-up rounds 2,550 nets were on such detours after the route and 2,432 at the end, and the overflow
+was 673 (met1 136, met2 162, met3 302, met4 73). The whole stage took 15 minutes without its antenna rounds.
+A fourth session, with ``-critical_nets_percentage 10``, gave the same route as the stage as built (-7.718 ns,
+3,049 nets on detours) after 1,425 s, so that argument changed nothing here. It was still in its repair when
+the record was written.
+
+The change
+----------
+
+Commit 8a1c8e9 gives every global_route of the stage ``-congestion_iterations 10``. The overflow that the
+fifty rounds could not remove lay at the SRAM bank edges, and the detailed router has cleared such overflow in
+every earlier build. The change trades a larger overflow for a stage that ends. Whether the stop is tied to
+the number of rounds or only to this netlist and placement was not settled, so it could return in another
+build. The ECO's own incremental routes (flow/maule_trg/eco.tcl, flow/eco_route.tcl) keep the default.
+
+Resumed
+-------
+
+``make views`` at 8a1c8e9 in the same folder from 16:22. Every stage up to 5_hold.odb was kept. The stage
+stopped again after its repair, because repair_antennas takes the stage's route options and has no
+``-congestion_iterations`` (STA-0562). Commit 6a1289f gives the ten rounds to global_route alone, and the
+stage ran again from 16:54.
+
+.. table:: The global-route stage, stopped and resumed
+
+   ==============================  ==================  ==============================================
+   figure                          fifty rounds        ten rounds
+   ==============================  ==================  ==============================================
+   route                           19.5 min            3 min
+   overflow                        276                 673
+   slew and load misses repaired   750 and 82          548 and 23
+   buffers from repair_design      885                 496
+   setup at ss, repair_timing in   -2.670 ns           -2.656 ns
+   setup at ss, repair_timing out  stopped (GRT-0228)  -0.154 ns
+   antenna rounds                  not reached         2,496, 442, 137, 76 and 44 violations
+   diodes                          not reached         11,064
+   estimate at the stage's end     not reached         setup -0.471 ns at ss (TNS -7.613 ns)
+   hold at the stage's end         not reached         +0.009 ns at ss, +0.005 ns at ff
+   ==============================  ==================  ==============================================
+
+signoff_fifteenth's stage ended at -0.976 ns on the same estimate. The detour-guide stage then gave 827 nets a
+shorter guide (515,182 um of guide less), and the detailed route began at about 17:20.
+
+The detailed route went from 72,352 markers after its first iteration to 50,619, 47,486, 19,120, 10,090,
+6,403, 5,008 and 4,051 after its eighth, at about 10 minutes an iteration at first, and was still running at
+18:25, when this record was written. Its end, the ECO passes and the sign-off of this build are not known
+yet, and the build stops with the session.

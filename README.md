@@ -31,13 +31,18 @@ an open item fails the release bars.
 Commit 0f259bb changed the RTL of the `hclk` side (design review D20 and
 D21): a core reset after `hresetn` alone now brings the reissue of the
 applied configuration, and `rst_n` resets only the first stage of the
-`hclk` side's synchronizers of core signals. The bench case
-`reset_core` now sends APPLY, `hresetn` alone and then `rst_n`, and fails on
-the RTL before it and passes after it. Every
-layout figure below is of signoff_fifteenth, which was built from the RTL
-before that change, so none of them is yet of the current RTL. A whole build
-of 0f259bb from an empty folder (flow of f1fd9e7, finished from the ECO's
-third pass, 12 threads) is running and has not ended.
+`hclk` side's synchronizers of core signals. The bench case `reset_core`
+now sends APPLY, `hresetn` alone and then `rst_n`, and fails on the RTL
+before it and passes after it. **No layout of the current RTL has been
+finished.** Every layout figure below is of signoff_fifteenth, built from
+the RTL before that change. The first build of the new RTL, route_sixteenth,
+stopped in its global-route stage with GRT-0228, an edge usage of the
+router's incremental route that went below zero after fifty rip-up rounds
+had put 3,049 nets on long detours. Since commit 6a1289f the stage's global
+routes take ten rip-up rounds. The build then went on from its saved
+5_hold.odb: the global-route stage ended at -0.471 ns of setup at ss on its
+estimate, with 673 overflow, and its detailed route was at 4,051 markers
+after eight iterations when this was written (runs/route_sixteenth.rst).
 
 The flow of signoff_fifteenth repairs antennas on the global routes, routes
 once in detail, and finishes from the ECO's second pass. That pass left 22
@@ -84,8 +89,8 @@ in the make run.
 
 ## Status
 
-The design is **not signed off**. signoff_fifteenth's sign-off passed every
-check but one: placement, macros, the power grid, parasitics, corners, slack
+The design is **not signed off**. signoff_fifteenth's sign-off, on the RTL
+before commit 0f259bb, passed every check but one: placement, macros, the power grid, parasitics, corners, slack
 in both modes at every corner, every clock item, the constraint checks, IR
 drop, power, routing, antenna, DRC, LVS, the rebuilt views and every logic
 check (size, structure, equivalence, gate-level simulation, crossings, RTL),
@@ -107,6 +112,16 @@ Closed since signoff_fourteenth:
 
 Open, each with its cause:
 
+* **Layout and sign-off of the current RTL.** No build of the RTL of
+  0f259bb has reached a routed database yet (runs/route_sixteenth.rst), so
+  neither of its two fixes has been through layout, crossings on the routed
+  netlist or the sign-off. On the placed netlist the sign-off's crossings
+  check passed with the new reason of the `rst_n` waiver. The bench,
+  coverage and mutant checks pass on the current RTL.
+* **Global-route stop.** Ten rip-up rounds in place of fifty let the stage
+  end, at 673 overflow against 276. Whether GRT-0228 is tied to the number
+  of rounds or only to this placement was not settled, and the ECO's
+  incremental routes keep the default fifty.
 * **Slew and SRAM read load.** The misses lie on nets that the ECO's second
   pass touched and whose incremental global routes took detours, on a
   flip-flop that still drives the wire to its far buffer, on a buffer beside
