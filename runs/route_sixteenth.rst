@@ -103,6 +103,6 @@ signoff_fifteenth's stage ended at -0.976 ns on the same estimate. The detour-gu
 shorter guide (515,182 um of guide less), and the detailed route began at about 17:20.
 
 The detailed route went from 72,352 markers after its first iteration to 50,619, 47,486, 19,120, 10,090,
-6,403, 5,008 and 4,051 after its eighth, at about 10 minutes an iteration at first, and was still running at
-18:25, when this record was written. Its end, the ECO passes and the sign-off of this build are not known
-yet, and the build stops with the session.
+6,403, 5,008, 4,051, 3,490, 2,662 and 1,528 after its eleventh, at 8 to 10 minutes an iteration, and was
+still running at 18:54, when this record was written. Its end, the ECO passes and the sign-off of this build
+are not known, and the build stops with the session.

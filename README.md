@@ -41,8 +41,8 @@ router's incremental route that went below zero after fifty rip-up rounds
 had put 3,049 nets on long detours. Since commit 6a1289f the stage's global
 routes take ten rip-up rounds. The build then went on from its saved
 5_hold.odb: the global-route stage ended at -0.471 ns of setup at ss on its
-estimate, with 673 overflow, and its detailed route was at 4,051 markers
-after eight iterations when this was written (runs/route_sixteenth.rst).
+estimate, with 673 overflow, and its detailed route was at 1,528 markers
+after eleven iterations when this was written, with no end yet (runs/route_sixteenth.rst).
 
 The flow of signoff_fifteenth repairs antennas on the global routes, routes
 once in detail, and finishes from the ECO's second pass. That pass left 22
