@@ -137,7 +137,7 @@ for {set round 1} {$round <= $eco_antenna_rounds && $markers == 0} {incr round} 
     if {[dict size $pins] == 0} { error "eco_route: read no pin from $report, which has $violations nets" }
     estimate_parasitics -placement
 
-    global_route -start_incremental -allow_congestion
+    global_route -start_incremental -allow_congestion {*}$eco_rip_up_rounds
     set placed {}
     set buffered 0
     # Each pin first gets its repair decided, then the buffers go in and then the diodes. An insert_buffer
@@ -187,7 +187,7 @@ for {set round 1} {$round <= $eco_antenna_rounds && $markers == 0} {incr round} 
         incr diode_count
     }
     if {[dict size $placed] == 0} {
-        global_route -end_incremental -allow_congestion
+        global_route -end_incremental -allow_congestion {*}$eco_rip_up_rounds
         break
     }
     global_connect
@@ -209,7 +209,7 @@ for {set round 1} {$round <= $eco_antenna_rounds && $markers == 0} {incr round} 
         set distance [expr {(abs([$to xMin] - [$from xMin]) + abs([$to yMin] - [$from yMin])) / double($dbu)}]
         if {$distance > $farthest} { set farthest $distance }
     }
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental -allow_congestion {*}$eco_rip_up_rounds
     puts [format "eco_route: antenna round %d, %d nets, %d diodes and %d buffers, at most %.1f um from their gates, %.0f s" \
               $round $violations [expr {[dict size $placed] - $buffered}] $buffered $farthest \
               [expr {([clock milliseconds] - $start) / 1000.0}]]

@@ -82,7 +82,7 @@ foreach inst [$block getInsts] {
     dict set before_nets [$inst getName] [cell_nets $inst]
 }
 # The main route still overflows in a few GCells, which the incremental router would otherwise refuse.
-global_route -start_incremental -allow_congestion
+global_route -start_incremental -allow_congestion {*}$eco_rip_up_rounds
 step_done "incremental global route start" $start
 
 # shift-mode hold pads
@@ -368,7 +368,7 @@ foreach name [dict keys $touched] {
 }
 puts "eco: $added cells added, $changed resized or moved, $removed removed"
 puts "eco: [dict size $touched] nets touched, $unrouted of them lose their wires"
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion {*}$eco_rip_up_rounds
 step_done "incremental global route" $start
 
 # Guides much longer than the net's box show a detour round full GCells. The bound is the candidates' of

@@ -23,6 +23,14 @@ set eco_corners {
     fast {ff_n40C_1v95 min}
 }
 
+# incremental global routes
+# The ECO's incremental global routes take the ten rip-up rounds of the route whose guides they start from
+# (flow/global_route.tcl). A session's first incremental start reads the guides that the database holds and
+# routes no net (2.6 s on 6_global.odb of the netlist of commit 0f259bb), so the rounds act on the touched
+# nets alone. With fifty rounds on that netlist, the global-route stage's incremental route under repair
+# stopped with GRT-0228 (runs/route_sixteenth.rst).
+set eco_rip_up_rounds {-congestion_iterations 10}
+
 # shift-mode hold
 # An endpoint under this margin at any corner gets a delay cell on its D pin. The short cell covers about
 # 0.17 ns at tt, so misses deeper than the limit below take the long one (0.51 ns at tt, 1.0 ns at ss).
