@@ -128,6 +128,9 @@ $(BUILD)/6_route.odb: $(HASH)/route
 # pass before it, with parasitics extracted again, and repairs what the antenna rounds and the new wires put
 # over a limit.
 ECO_SETUP := $(SETUP)/eco_setup.tcl
+# The detailed route after the edits and the antenna rounds on it are stages of their own, so that a build
+# stopped in the antenna rounds starts again from the saved route (the whole block's route takes hours).
+ECO_ROUTE_SCRIPTS := flow/eco_route_common.tcl $(ECO_SETUP) $(CONSTRAINTS) $(OPENROAD_SCRIPTS)
 
 # $(call eco_pass,PASS,SUFFIX,SOURCE)
 define eco_pass
@@ -154,7 +157,13 @@ $$(HASH)/eco$(2): $$(BUILD)/$(3) $$(BUILD)/eco$(2)/slow.spef $$(BUILD)/eco$(2)/t
 $$(BUILD)/6_eco$(2).odb: $$(HASH)/eco$(2)
 	export ECO_PASS=$(1) && $$(call stage,$$(SETUP)/eco.tcl,6_eco$(2))
 
-$$(HASH)/eco$(2)_route: $$(BUILD)/6_eco$(2).odb flow/eco_route.tcl $$(ECO_SETUP) $$(CONSTRAINTS) $$(OPENROAD_SCRIPTS) FORCE
+$$(HASH)/eco$(2)_wires: $$(BUILD)/6_eco$(2).odb flow/eco_wires.tcl $$(ECO_ROUTE_SCRIPTS) FORCE
+	@flow/hash.sh $$@ $$(filter-out FORCE,$$^)
+
+$$(BUILD)/6_eco$(2)_wires.odb: $$(HASH)/eco$(2)_wires
+	export ECO_PASS=$(1) && $$(call stage,flow/eco_wires.tcl,6_eco$(2)_wires)
+
+$$(HASH)/eco$(2)_route: $$(BUILD)/6_eco$(2)_wires.odb flow/eco_route.tcl $$(ECO_ROUTE_SCRIPTS) FORCE
 	@flow/hash.sh $$@ $$(filter-out FORCE,$$^)
 
 $$(BUILD)/6_eco$(2)_route.odb: $$(HASH)/eco$(2)_route

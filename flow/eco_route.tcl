@@ -1,90 +1,9 @@
-# Detailed routing after the ECO, then antenna rounds
-source flow/open.tcl
-source flow/$::env(BLOCK)/eco_setup.tcl
-read_stage $eco_database
-set clock_tree_built 1
-read_constraints func
-free_test_controls
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-# Each route takes the nets without wires, next to the wires that stay, and prints its markers.
-# The router computes pin access again in each call, and can then lose the access point at which a kept
-# wire meets a pin. It stops with DRT-1231 when a search-and-repair iteration takes up such a wire
-# (mismatch_mask[135] RESET_B on the first run on route_eleventh, twice alike). That net then loses its
-# wires and the route starts again, up to eco_access_retries times.
-proc route_round {name} {
-    global build block eco_route_iterations eco_suffix eco_access_retries
-    set start [clock milliseconds]
-    set log $build/logs/6_eco${eco_suffix}_route_call.log
-    for {set attempt 0} {1} {incr attempt} {
-        utl::teeFileBegin $log
-        set failed [catch {
-            detailed_route -output_drc $build/reports/6_eco${eco_suffix}_route_drc.rpt -verbose 1 \
-                -droute_end_iter $eco_route_iterations
-        } message]
-        utl::teeFileEnd
-        if {!$failed} break
-        set handle [open $log]
-        set text [read $handle]
-        close $handle
-        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin] || $attempt >= $eco_access_retries} {
-            error "eco_route: $name stopped: $message"
-        }
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} { error "eco_route: no instance for pin $pin named by DRT-1231" }
-        set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
-        if {$net eq "NULL" || [$net getWire] eq "NULL"} { error "eco_route: pin $pin named by DRT-1231 has no routed net" }
-        odb::dbWire_destroy [$net getWire]
-        puts "eco_route: $name stopped at pin $pin without an access point, so [$net getName] loses its wires"
-    }
-    set count 0
-    set handle [open $build/reports/6_eco${eco_suffix}_route_drc.rpt]
-    while {[gets $handle line] >= 0} {
-        if {[string match "violation type:*" [string trim $line]]} { incr count }
-    }
-    close $handle
-    puts [format "eco_route: %s, %d markers, %.0f s" $name $count [expr {([clock milliseconds] - $start) / 1000.0}]]
-    return $count
-}
-
-proc unrouted_nets {} {
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
-            incr count
-        }
-    }
-    return $count
-}
-
-# Markers that the router could not clear in its iterations: every net named in them loses its wires and
-# is routed again from its guide.
-proc route_clean {name} {
-    global build block eco_marker_retries eco_suffix
-    set markers [route_round $name]
-    for {set retry 1} {$retry <= $eco_marker_retries && $markers > 0} {incr retry} {
-        set names {}
-        set handle [open $build/reports/6_eco${eco_suffix}_route_drc.rpt]
-        while {[gets $handle line] >= 0} {
-            foreach source [regexp -all -inline {net:\S+} $line] {
-                dict set names [string map {\\ {}} [string range $source 4 end]] 1
-            }
-        }
-        close $handle
-        set unrouted 0
-        foreach net_name [dict keys $names] {
-            set net [$block findNet $net_name]
-            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            incr unrouted
-        }
-        puts "eco_route: $unrouted nets named in the markers lose their wires"
-        set markers [route_round "$name, retry $retry"]
-    }
-    return $markers
-}
+# Antenna rounds on the ECO's detailed route
+set eco_route_step antenna
+source flow/eco_route_common.tcl
+set markers [saved_markers]
+puts "eco_route: the route of $eco_wired has $markers markers"
+write_db $build/$eco_routed
 
 # gate pins over an antenna ratio, with their nets
 proc antenna_pins {report} {
@@ -100,21 +19,6 @@ proc antenna_pins {report} {
     close $handle
     return $pins
 }
-
-# With eco_route_all every other net loses its wires too, and the whole block is routed again on its guides.
-if {$eco_route_all} {
-    set cleared 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        }
-    }
-    puts "eco_route: $cleared more nets lose their wires, and the whole block is routed again on its guides"
-}
-puts "eco_route: [unrouted_nets] nets to route"
-set markers [route_clean "ECO nets"]
-write_db $build/$eco_routed
 
 # antenna rounds
 # A gate pin over a ratio first gets one diode beside it, legalized with every other cell locked, and its net
