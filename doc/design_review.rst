@@ -228,5 +228,5 @@ Faults found during the design work get the same treatment.
    * - D22
      - With the netlist of the RTL of 0f259bb the global-route stage stopped in repair_timing with GRT-0228, an edge usage of 65534 in the incremental route, in an empty GCell at the die's north-west corner. The initial route's fifty rip-up rounds had put 3,049 nets over twice their pins' half-perimeter, and the repair on those routes had added 885 buffers.
      - high
-     - The stage's global routes take ten rip-up rounds. From the same 5_hold.odb the stage then ended, at 673 overflow against 276 and -0.471 ns of setup at ss on its estimate (runs/route_sixteenth.rst). Whether the stop is tied to the number of rounds was not settled.
+     - The stage's global routes take ten rip-up rounds. From the same 5_hold.odb the stage then ended, at 673 overflow against 276 and -0.471 ns of setup at ss on its estimate (runs/route_sixteenth.rst). Whether the stop is tied to the number of rounds was not settled. The ECO's incremental global routes take the same ten rounds since commit 4f916b9. The detailed route on the ten-round guides was clean after 44 iterations in 2 h 58 min, against 21 iterations and 57 minutes on signoff_fifteenth's fifty-round guides with 195 overflow.
      - global-route stage log of each build

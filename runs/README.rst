@@ -64,8 +64,11 @@ the last whole sign-off run and is written by ``signoff run --record``.
    route_compressed_     ECO, sign-off    0.401      0.000      not read   0.032      195       0        not measured
    signoff_fifteenth_    whole sign-off   0.218      0.000      0.032      0.079      195       0        2.66 mm2, 54%
    eco_detours_          ECO, sign-off    0.405      0.000      0.032      0.078      195       0        2.66 mm2, 54%
-   route_sixteenth_      6_global         -0.471     -7.613     0.009      0.005      673       not run  not measured
+   route_sixteenth_      6_route, extr.   0.043      0.000      -0.053     0.085      673       0        not measured
    ====================  ===============  =========  =========  =========  =========  ========  =======  ==============
+
+route_sixteenth's slack is that of its detailed route on the parasitics that the ECO's first pass extracted,
+in function mode, before the ECO's edits.
 
 .. _place_first: place_first.rst
 .. _cts_first: cts_first.rst

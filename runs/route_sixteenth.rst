@@ -106,3 +106,61 @@ The detailed route went from 72,352 markers after its first iteration to 50,619,
 6,403, 5,008, 4,051, 3,490, 2,662 and 1,528 after its eleventh, at 8 to 10 minutes an iteration, and was
 still running at 18:54, when this record was written. Its end, the ECO passes and the sign-off of this build
 are not known, and the build stops with the session.
+
+Detailed route and the ECO's first pass
+---------------------------------------
+
+The build folder was still in place at the next session, with 6_global.odb and detour_guides.txt, so
+``make views`` at 743699e went on in the same folder from 19:25. Commits c97de19 and 743699e change only
+records and the README, so no stage before the detailed route ran again.
+
+The detailed route was clean after 44 iterations, in 2 h 58 min at 12 threads (to 22:25). Its markers by
+iteration::
+
+   72352 50619 47486 19120 10090 6403 5008 4051 3490 2662 1528 1041 762 651 535 476 427 1060 405 313
+   224 207 191 191 141 141 112 99 99 22 22 20 20 20 20 3 3 3 3 2 2 2 2 0
+
+The last markers were met1 shorts and spacing; at 427 markers (the sixteenth iteration) 225 were met1 shorts
+and 113 met1 spacing. signoff_fifteenth's detailed route was clean after 21 iterations in 57 minutes, on a
+global route with 195 overflow against this one's 673. The route holds 4,961,111 um of wire and 652,830 vias.
+check_antennas then found 200 nets (274 pins) over a ratio, left to the ECO's antenna rounds. On the global
+route's estimate the routed block read -0.415 ns of setup at ss (TNS -7.050 ns) and +0.054 ns of hold.
+
+On the ECO's extracted parasitics of the route (flow/extract.tcl, flow/eco_analysis.tcl, the ECO's first
+pass with the ten rip-up rounds of commit 4f916b9):
+
+.. table:: route_sixteenth's detailed route on extracted parasitics, function mode
+
+   ==========  ==========  ===========
+   corner      setup WNS   hold WNS
+   ==========  ==========  ===========
+   ss          +0.043 ns   -0.053 ns
+   tt          +3.589 ns   +0.116 ns
+   ff          +3.765 ns   +0.085 ns
+   ==========  ==========  ===========
+
+Shift-mode hold was +0.232 ns at ss, +0.017 ns at tt and -0.014 ns at ff; the ECO padded the four endpoints
+under 0.05 ns (three of lane 3's first synchronizer stages, at -0.014 to -0.000 ns at ff, and
+``u_ahb_regs.capture_q[4]`` at +0.047 ns). It found 1,591 pins over the slew or load limit on 206 nets and 27
+SRAM read-data nets within 12% of their load limit, resized 171 drivers, buffered 42 SRAM read-data pins
+and 20 nets at their far loads or beside their drivers, and put in 7 hold buffers: 83 cells added, 583 nets
+touched, 500 of them without wires, 70 of them on detours. Setup at ss after the edits read +0.039 ns on the
+same parasitics.
+
+The first pass routes the whole block again (design review D17), so its route of 79,611 nets began at 22:30
+and started at 72,213 markers, next to the main route's 72,352. Its antenna rounds would have run in the
+same stage, which writes its database only at the end, and a stop in them would have lost the whole route.
+The stage was stopped at 22:43, in its second iteration, and commit 0885071 made the route (flow/eco_wires.tcl,
+6_eco_wires.odb) and the antenna rounds (flow/eco_route.tcl) stages of their own. The route stage ran again
+from 22:46 in the same folder; 6_eco.odb and every stage before it were kept.
+
+Pictures of the detailed route
+------------------------------
+
+runs/route_sixteenth_layout.png and runs/route_sixteenth_congestion.png are 6_route.odb drawn by the commands
+of ``make pictures`` (scripts/layout_shapes.tcl, scripts/layout_png.py) without fill, taps and diodes; the
+congestion picture marks the 522 GCell entries of the global route's congestion report
+(reports/6_congestion.rpt). Most of them lie in the channel between row B's second and third banks and
+down the centre band below it to row A, along row A's north edge, and at row A's south edge at its fourth and
+fifth banks. Whether the detailed route's last markers stood there is not known: the router writes its marker
+report only at its end, when it had none.

@@ -39,10 +39,17 @@ the RTL before that change. The first build of the new RTL, route_sixteenth,
 stopped in its global-route stage with GRT-0228, an edge usage of the
 router's incremental route that went below zero after fifty rip-up rounds
 had put 3,049 nets on long detours. Since commit 6a1289f the stage's global
-routes take ten rip-up rounds. The build then went on from its saved
-5_hold.odb: the global-route stage ended at -0.471 ns of setup at ss on its
-estimate, with 673 overflow, and its detailed route was at 1,528 markers
-after eleven iterations when this was written, with no end yet (runs/route_sixteenth.rst).
+routes take ten rip-up rounds, and since 4f916b9 the ECO's incremental
+routes too. The build then went on from its saved stages: the global-route
+stage ended with 673 overflow, and the detailed route was clean after 44
+iterations in 2 h 58 min. On the extracted parasitics of that route,
+before the ECO, setup is +0.043 ns at ss and function-mode hold -0.053 ns
+at ss, with 200 nets over an antenna ratio and 1,591 pins over the slew or
+load limit, all of which the ECO repairs. Since commit 0885071 the ECO's
+route and its antenna rounds are stages of their own; the first pass's
+route of the whole block was running when this was written, and the ECO's
+later passes, the views and the sign-off of this build have not run
+(runs/route_sixteenth.rst).
 
 The flow of signoff_fifteenth repairs antennas on the global routes, routes
 once in detail, and finishes from the ECO's second pass. That pass left 22
@@ -112,16 +119,17 @@ Closed since signoff_fourteenth:
 
 Open, each with its cause:
 
-* **Layout and sign-off of the current RTL.** No build of the RTL of
-  0f259bb has reached a routed database yet (runs/route_sixteenth.rst), so
-  neither of its two fixes has been through layout, crossings on the routed
-  netlist or the sign-off. On the placed netlist the sign-off's crossings
-  check passed with the new reason of the `rst_n` waiver. The bench,
-  coverage and mutant checks pass on the current RTL.
+* **Layout and sign-off of the current RTL.** The build of the RTL of
+  0f259bb has a clean detailed route (route_sixteenth), but its ECO, hand-off
+  views and sign-off have not ended, so neither of the RTL's two fixes has
+  been through crossings on the routed netlist or the sign-off. On the placed
+  netlist the sign-off's crossings check passed with the new reason of the
+  `rst_n` waiver. The bench, coverage and mutant checks pass on the current
+  RTL.
 * **Global-route stop.** Ten rip-up rounds in place of fifty let the stage
-  end, at 673 overflow against 276. Whether GRT-0228 is tied to the number
-  of rounds or only to this placement was not settled, and the ECO's
-  incremental routes keep the default fifty.
+  end, at 673 overflow against 276, and the detailed route then took 2 h 58
+  min against 57 min for signoff_fifteenth's 195. Whether GRT-0228 is tied
+  to the number of rounds or only to this placement was not settled.
 * **Slew and SRAM read load.** The misses lie on nets that the ECO's second
   pass touched and whose incremental global routes took detours, on a
   flip-flop that still drives the wire to its far buffer, on a buffer beside
@@ -134,8 +142,11 @@ Open, each with its cause:
   80 GCells, most at the south edge of row A's banks 3 and 4 and in the east
   strip between the rows (runs/signoff_fifteenth.rst).
 * **Run time.** A whole `make signoff` takes more than one working session
-  (about 6.5 h with two ECO passes, and more with three), so builds are
-  resumed from their saved stages.
+  (route_sixteenth: 33 min to the clock tree, about 30 min of global
+  route and 3 h of detailed route, after which the ECO's first pass routes
+  the whole block again and runs its antenna rounds, then two more ECO
+  passes, the views and the sign-off), so builds are resumed from their
+  saved stages.
 
 The die of 3,168.94 by 1,591.20 um (5,042,417 um2) is the outline goal of
 the specification's limits. It was derived from the cells of the RTL before
