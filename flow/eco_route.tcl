@@ -3,7 +3,10 @@ set eco_route_step antenna
 source flow/eco_route_common.tcl
 set markers [saved_markers]
 puts "eco_route: the route of $eco_wired has $markers markers"
-write_db $build/$eco_routed
+# The route before each round is kept under a scratch name and takes the stage's name only at the end, so a
+# stage stopped in a round leaves no database that make would take for its result.
+set eco_kept [file rootname $eco_routed]_kept.odb
+write_db $build/$eco_kept
 
 # gate pins over an antenna ratio, with their nets
 proc antenna_pins {report} {
@@ -123,9 +126,10 @@ for {set round 1} {$round <= $eco_antenna_rounds && $markers == 0} {incr round} 
         puts "eco_route: antenna round $round left $markers markers, so $eco_routed keeps the route before it"
         break
     }
-    write_db $build/$eco_routed
+    write_db $build/$eco_kept
 }
 if {$markers == 0} {
     set violations [check_antennas -report_file $build/reports/6_eco${eco_suffix}_antenna.rpt]
     puts "eco_route: $violations nets over an antenna ratio, after $diode_count diodes and $buffer_count buffers"
 }
+file rename -force $build/$eco_kept $build/$eco_routed
