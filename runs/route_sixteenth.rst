@@ -164,3 +164,15 @@ congestion picture marks the 522 GCell entries of the global route's congestion 
 down the centre band below it to row A, along row A's north edge, and at row A's south edge at its fourth and
 fifth banks. Whether the detailed route's last markers stood there is not known: the router writes its marker
 report only at its end, when it had none.
+
+At landing
+----------
+
+The ECO's first-pass route of the whole block (flow/eco_wires.tcl) stood at these markers by iteration at
+00:22, close to the main route's count for count::
+
+   72213 50864 47446 18912 10221 6565 4676 3845 3303 2744 1632 1185 992 778 592 545
+
+Its end, its antenna rounds, the ECO's later passes, the views and the sign-off of this build are not known
+when this is written; the build stops with the session. A CI rehearsal (``.ci/run`` in a fresh clone of
+ef5d445 with an empty HOME) passed 9 of 9.
