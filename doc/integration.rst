@@ -229,6 +229,8 @@ outputs are ``hreadyout = 1``, ``hresp = 0`` and ``hrdata = 0``. The
 ``hclk`` side takes resets of both sides as overlapping, and so as a power-on
 reset, when ``hresetn`` is low at an ``hclk`` edge at which it sees the core
 in reset. An overlap of two ``hclk`` cycles or more is therefore always seen.
+A power-on reset must hold ``hresetn`` and ``rst_n`` low together for at
+least two ``hclk`` cycles while ``hclk`` runs.
 The specification (Resets) gives every outcome, and the interface
 description the cases where requests meet.
 

@@ -163,8 +163,9 @@ Where requests meet
                                                     has no effect; the core never takes defaults or a mixture
    rst_n while a snapshot is in flight              the hclk side clears its capture while CORE_RESET is 1,
                                                     so status reads 0 until a new snapshot lands
-   command write as rst_n falls                     ERROR; or OKAY when rst_n falls after its address phase,
-                                                    and then its APPLY is carried by the reissue after the reset
+   command write as rst_n falls                     ERROR, or OKAY when rst_n falls in the last hclk cycle of its
+                                                    address phase or later, and then its APPLY is carried by the
+                                                    reissue after the reset
    ===============================================  ================================================================
 
 Trigger output
