@@ -176,3 +176,11 @@ The ECO's first-pass route of the whole block (flow/eco_wires.tcl) stood at thes
 Its end, its antenna rounds, the ECO's later passes, the views and the sign-off of this build are not known
 when this is written; the build stops with the session. A CI rehearsal (``.ci/run`` in a fresh clone of
 ef5d445 with an empty HOME) passed 9 of 9.
+
+The ECO's route again
+---------------------
+
+The session ended at 00:22 in that route's seventeenth iteration, before it wrote 6_eco_wires.odb. The
+build folder was still in place at the next session, so ``make views`` went on in the same folder from 01:43
+at commit 5ae4161, which changes only records and the README: the route stage ran again in whole from
+6_eco.odb, and every stage before it was kept.
