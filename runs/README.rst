@@ -65,10 +65,13 @@ the last whole sign-off run and is written by ``signoff run --record``.
    signoff_fifteenth_    whole sign-off   0.218      0.000      0.032      0.079      195       0        2.66 mm2, 54%
    eco_detours_          ECO, sign-off    0.405      0.000      0.032      0.078      195       0        2.66 mm2, 54%
    route_sixteenth_      6_route, extr.   0.043      0.000      -0.053     0.085      673       0        not measured
+   overflow_sixteenth_   global route     not run    not run    not run    not run    207       not run  not measured
    ====================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 route_sixteenth's slack is that of its detailed route on the parasitics that the ECO's first pass extracted,
-in function mode, before the ECO's edits.
+in function mode, before the ECO's edits. overflow_sixteenth's overflow is its best trial global route
+(met3 reserve 0.10, SRAMs 0.2 um down) on route_sixteenth's 6_global.odb, against 747 for the same route as
+built.
 
 .. _place_first: place_first.rst
 .. _cts_first: cts_first.rst
@@ -119,6 +122,7 @@ in function mode, before the ECO's edits.
 .. _signoff_fifteenth: signoff_fifteenth.rst
 .. _eco_detours: eco_detours.rst
 .. _route_sixteenth: route_sixteenth.rst
+.. _overflow_sixteenth: overflow_sixteenth.rst
 
 The project's own checks on a run have records of their own:
 lane_table_tenth.rst and lane_table_eleventh.rst (the lane tables of

@@ -138,9 +138,15 @@ Open, each with its cause:
   (design review D19). The flow of commit f1fd9e7 repairs each of these and
   passed every electrical item in trials (runs/eco_detours.rst); a whole
   build of it has not ended.
-* **Global-route overflow**, 195, cleared by the detailed router. It lies in
-  80 GCells, most at the south edge of row A's banks 3 and 4 and in the east
-  strip between the rows (runs/signoff_fifteenth.rst).
+* **Global-route overflow**, 195 in signoff_fifteenth and 673 in
+  route_sixteenth, cleared by the detailed router. In route_sixteenth it
+  has three causes: east-west traffic of the moment fit across one cut of
+  the centre band, the SRAMs' obstruction reaching 0.18 um into the GCell
+  row of row A's read pins, and the lane training check's nets from the
+  south band to the east strip through gap 3-4. In trial global routes a
+  met3 reserve of 0.10 and the SRAMs 0.2 um lower took the overflow from
+  747 to 207 (runs/overflow_sixteenth.rst). Neither is in the flow yet,
+  since the build of route_sixteenth was running on it.
 * **Run time.** A whole `make signoff` takes more than one working session
   (route_sixteenth: 33 min to the clock tree, about 30 min of global
   route and 3 h of detailed route, after which the ECO's first pass routes
