@@ -230,3 +230,13 @@ Faults found during the design work get the same treatment.
      - high
      - The stage's global routes take ten rip-up rounds. From the same 5_hold.odb the stage then ended, at 673 overflow against 276 and -0.471 ns of setup at ss on its estimate (runs/route_sixteenth.rst). Whether the stop is tied to the number of rounds was not settled. The ECO's incremental global routes take the same ten rounds since commit 4f916b9. The detailed route on the ten-round guides was clean after 44 iterations in 2 h 58 min, against 21 iterations and 57 minutes on signoff_fifteenth's fifty-round guides with 195 overflow.
      - global-route stage log of each build
+   * - D23
+     - The floorplan still derived the die from the synthesized cell area at 48% utilization, so the netlist of the RTL of 0f259bb (487,319 um2 of cells) got a die of 3,169.86 by 1,591.20 um, 5,043,881 um2, over the outline of 5,042,500 um2 that the specification fixed at RTL freeze. route_sixteenth was built on that die.
+     - high
+     - The die is the frozen outline (``die_size`` in flow/maule_trg/setup.tcl), and the core is inset from it by whole sites and rows. The current netlist fills it at 48.0% starting utilization. The floorplan and scan target check now fails on any other die, and refuses a die one site wider in CI.
+     - floorplan and scan target check; sign-off goals check (die area)
+   * - D24
+     - route_sixteenth's global route overflowed in three places: east-west traffic of the moment fit across one cut of the centre band, the SRAMs' met1 and met2 obstruction reaching 0.18 um into the GCell row of row A's read pins, and the training check's nets through gap 3-4.
+     - medium
+     - met3's global-route reserve is 0.10 instead of 0.15, which keeps one more met3 track in every GCell, and the SRAM top edges sit 0.6 um above the GCell grid instead of 0.8, so the obstruction ends below the read pins' row. Trial global routes on route_sixteenth's database went from 747 to 207 overflow (runs/overflow_sixteenth.rst). The training check's traffic is not addressed.
+     - global-route overflow of each build

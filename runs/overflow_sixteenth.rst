@@ -82,13 +82,12 @@ first version of the script, which read only the ss library and the function-mod
 row A's read edge from 92 to 54 with the SRAMs moved and to 17 with both changes, while row A's south edge
 at banks 3 and 4 stayed the largest remainder (86).
 
-Change for the next build
--------------------------
+Change
+------
 
 met3's reserve at 0.10 and ``sram_top_offset`` at 0.6 um, which ends the SRAM obstruction at a GCell
-boundary, take the overflow from 747 to 207 in the trial. They are not in the flow yet, because the build
-of route_sixteenth was still running and would have taken them in its later ECO passes. Still to be
-checked with them: the detailed route's pin access at the SRAMs' met3 wall pins with a smaller met3
-reserve, the floorplan's rounding of ``legal_bottom`` and the placement check at the new offset, and
-timing. Seeding mismatch_mask and the lane-status snapshot at the south end of the east strip would take
-about 86 nets out of gap 3-4; it was not tried.
+boundary, took the overflow from 747 to 207 in the trial, and both are in the flow from the commit after
+this record's first version (design review D24). The build of route_sixteenth was made before them. Still
+to be seen in a whole build: the detailed route's pin access at the SRAMs' met3 wall pins with the smaller
+met3 reserve, and timing. Seeding mismatch_mask and the lane-status snapshot at the south end of the east
+strip would take about 86 nets out of gap 3-4. It was not tried.

@@ -2,7 +2,7 @@
 # macro orientation, scan chains and routing layers.
 # Usage: BLOCK=maule_trg TARGET_ODB=build/maule_trg/4_gplace.odb openroad -no_init -exit scripts/check_targets.tcl
 # TARGET_GLOBAL=1 leaves out the cells-in-halo test, which only a legal placement can pass.
-# TARGET_BREAK=orientation|halo|pin|chain damages the loaded copy first, to show that the check fails.
+# TARGET_BREAK=orientation|halo|outline|pin|chain damages the loaded copy first, to show that the check fails.
 source flow/open.tcl
 source flow/scan.tcl
 read_lef $tech_lef
@@ -48,6 +48,10 @@ switch $damage {
             }
         }
     }
+    outline {
+        set die [$block getDieArea]
+        $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + round(0.92 * $dbu)}] [$die yMax]]
+    }
     pin {
         set bpin [lindex [[$block findBTerm "trig_out\[3\]"] getBPins] 0]
         set shape [lindex [$bpin getBoxes] 0]
@@ -74,7 +78,16 @@ if {abs($start_utilization - 0.48) > 0.01} {
     pass [format "starting utilization %.3f of a %.1f x %.1f um core" $start_utilization $core_width $core_height]
 }
 if {abs($aspect - 2.0) > 0.02} { fail [format "aspect %.3f, target 2:1" $aspect] } else { pass [format "aspect %.3f" $aspect] }
-if {$utilization != 0.48 || $aspect_ratio != 2.0} { fail "flow settings utilization $utilization aspect $aspect_ratio" }
+
+# die fixed at RTL freeze
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+if {abs($die_width - 3168.94) > 1e-6 || abs($die_height - 1591.20) > 1e-6} {
+    fail [format "die %.2f x %.2f um, frozen outline 3168.94 x 1591.20 um" $die_width $die_height]
+} else {
+    pass [format "die %.2f x %.2f um" $die_width $die_height]
+}
 
 # macro rows and orientation
 set before $failures

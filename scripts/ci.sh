@@ -51,6 +51,8 @@ place_checks() {
     step targets env BLOCK=maule_trg TARGET_ODB=build/maule_trg/4_gplace.odb TARGET_GLOBAL=1 openroad -no_init -exit scripts/check_targets.tcl
     step targets-refuse-orientation refuses "bank 7 is R0" env BLOCK=maule_trg TARGET_ODB=build/maule_trg/4_gplace.odb TARGET_GLOBAL=1 TARGET_BREAK=orientation \
         openroad -no_init -exit scripts/check_targets.tcl
+    step targets-refuse-outline refuses "frozen outline" env BLOCK=maule_trg TARGET_ODB=build/maule_trg/4_gplace.odb TARGET_GLOBAL=1 TARGET_BREAK=outline \
+        openroad -no_init -exit scripts/check_targets.tcl
     step targets-refuse-chain refuses "chain 5 does not reach" env BLOCK=maule_trg TARGET_ODB=build/maule_trg/4_gplace.odb TARGET_GLOBAL=1 TARGET_BREAK=chain \
         openroad -no_init -exit scripts/check_targets.tcl
 }

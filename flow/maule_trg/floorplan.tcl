@@ -9,7 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { return [expr {$value / double($::dbu)}] }
 proc units {value} { return [expr {round($value * $::dbu)}] }
 
-# Outline: the synthesized cells and ten SRAMs at the starting utilization, as a 2:1 rectangle
+# Outline: the frozen die, with the core inset by whole sites and rows
 set file [open $build/reports/synth_area.txt]
 set synth_area [read $file]
 close $file
@@ -24,32 +24,29 @@ set master [[dict get $srams 0] getMaster]
 set sram_width [microns [$master getWidth]]
 set sram_height [microns [$master getHeight]]
 set macro_area [expr {10 * $sram_width * $sram_height}]
-set core_area [expr {([dict get $synth_area cell_area_um2] + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set core_width [expr {$aspect_ratio * $core_height}]
 
-# Snap the core to whole rows and sites, growing it by less than a row.
 set row_height 2.72
 set site_width 0.46
-set margin [expr {2 * $row_height}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+lassign $die_size die_width die_height
 set core_x0 [expr {12 * $site_width}]
-set core_y0 $margin
-set die_width [expr {$core_width + 2 * $core_x0}]
-set die_height [expr {$core_height + 2 * $core_y0}]
+set core_y0 [expr {2 * $row_height}]
+set core_width [expr {$die_width - 2 * $core_x0}]
+set core_height [expr {$die_height - 2 * $core_y0}]
+foreach {size pitch} [list $core_width $site_width $core_height $row_height] {
+    if {abs($size / $pitch - round($size / $pitch)) > 1e-6} { error "core size $size um is not a whole number of $pitch um" }
+}
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x0 $core_y0 [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]]
 source $platform_dir/make_tracks.tcl
-puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um (%.3f mm2), die %.2f x %.2f um" \
+puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um (%.3f mm2), die %.2f x %.2f um, utilization %.3f" \
     [dict get $synth_area cell_area_um2] $macro_area $core_width $core_height [expr {$core_width * $core_height / 1e6}] \
-    $die_width $die_height]
+    $die_width $die_height [expr {([dict get $synth_area cell_area_um2] + $macro_area) / ($core_width * $core_height)}]]
 
 # Bands, south to north. The north band only holds row B's write registers, so it keeps its fixed depth.
 # The rest of the height that the two SRAM rows leave free is shared by the south band (lane capture, FIFOs,
 # align, prefilters, row A write side) and the centre band (read capture, fit, sums) in the ratio 280 to 390.
-# Each SRAM row is then moved down to the nearest legal top edge, 0.8 um above a multiple of 6.9 um, which
+# Each SRAM row is then moved down to the nearest legal top edge, sram_top_offset above a multiple of 6.9 um, which
 # leaves the north band a little deeper.
 set free_height [expr {$core_height - 2 * $sram_height}]
 set shared_height [expr {$free_height - $north_band_min}]

@@ -51,8 +51,8 @@ set dont_use {
 }
 
 # floorplan
-set utilization 0.48
-set aspect_ratio 2.0
+# The die is the outline fixed at RTL freeze (specification, Floorplan), whatever later netlists take.
+set die_size {3168.94 1591.20}
 set sram_halo 10.0
 # The gaps take most of the width that the rows leave west of the east strip, because at 60 um the
 # crossings between the south and centre bands overflowed global routing over the middle SRAMs.
@@ -61,7 +61,9 @@ set east_strip 245.0
 set west_channel 40.0
 set north_band_min 100.0
 set sram_row_pitch 6.9
-set sram_top_offset 0.8
+# The SRAM's met1 and met2 obstruction ends 0.62 um below its top edge. At 0.8 it reached into the GCell
+# row of the read pins and closed that row's vertical exits (runs/overflow_sixteenth.rst).
+set sram_top_offset 0.6
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 

@@ -145,8 +145,8 @@ Open, each with its cause:
   row of row A's read pins, and the lane training check's nets from the
   south band to the east strip through gap 3-4. In trial global routes a
   met3 reserve of 0.10 and the SRAMs 0.2 um lower took the overflow from
-  747 to 207 (runs/overflow_sixteenth.rst). Neither is in the flow yet,
-  since the build of route_sixteenth was running on it.
+  747 to 207 (runs/overflow_sixteenth.rst). Both are in the flow since the
+  commit after 31e36d4 and have not been through a whole build.
 * **Run time.** A whole `make signoff` takes more than one working session
   (route_sixteenth: 33 min to the clock tree, about 30 min of global
   route and 3 h of detailed route, after which the ECO's first pass routes
@@ -154,12 +154,14 @@ Open, each with its cause:
   passes, the views and the sign-off), so builds are resumed from their
   saved stages.
 
-The die of 3,168.94 by 1,591.20 um (5,042,417 um2) is the outline goal of
-the specification's limits. It was derived from the cells of the RTL before
-0f259bb (485,841 um2, 65,462 cells) with the ten SRAMs at 48% utilization
-in a 2:1 rectangle. The current RTL synthesizes to 65,985 cells (63,994
-without buffers and ties) and 487,319 um2, which leaves the utilization at
-48%.
+The die of 3,168.94 by 1,591.20 um (5,042,417 um2) is the outline that the
+specification fixed at RTL freeze, derived from the cells of the RTL before
+0f259bb (485,841 um2, 65,462 cells) with the ten SRAMs at 48% utilization in
+a 2:1 rectangle. The floorplan derived it again from each synthesis until
+the commit after 31e36d4, so route_sixteenth's die, from the current RTL's
+487,319 um2 of cells, was 3,169.86 by 1,591.20 um (5,043,881 um2), over the
+outline goal (design review D23). The floorplan now takes the frozen die,
+which the current netlist fills at 48.0% starting utilization.
 
 The layout above is signoff_fifteenth's routed database after the ECO's
 second pass, drawn by the commands of `make pictures` without fill, taps
