@@ -86,8 +86,8 @@ Change
 ------
 
 met3's reserve at 0.10 and ``sram_top_offset`` at 0.6 um, which ends the SRAM obstruction at a GCell
-boundary, took the overflow from 747 to 207 in the trial, and both are in the flow from the commit after
-this record's first version (design review D24). The build of route_sixteenth was made before them. Still
+boundary, took the overflow from 747 to 207 in the trial, and both are in the flow since commit 12dcb26
+(design review D24). The build of route_sixteenth was made before them. Still
 to be seen in a whole build: the detailed route's pin access at the SRAMs' met3 wall pins with the smaller
 met3 reserve, and timing. Seeding mismatch_mask and the lane-status snapshot at the south end of the east
 strip would take about 86 nets out of gap 3-4. It was not tried.

@@ -184,3 +184,14 @@ The session ended at 00:22 in that route's seventeenth iteration, before it wrot
 build folder was still in place at the next session, so ``make views`` went on in the same folder from 01:43
 at commit 5ae4161, which changes only records and the README: the route stage ran again in whole from
 6_eco.odb, and every stage before it was kept.
+
+Stopped
+-------
+
+The route stood at 592 markers after its fifteenth iteration at 03:35, on the first run's course marker for
+marker, when the floorplan's print showed the die of this build at 3,169.86 by 1,591.20 um (5,043,881 um2).
+The floorplan had derived it from the current netlist's 487,319 um2 of cells, and it lies over the outline
+goal of 5,042,500 um2 that the specification fixed at RTL freeze, so this layout could not pass the
+sign-off's goals check (design review D23). The build was stopped at 03:36. Its stages up to 6_route.odb
+and the ECO's first-pass edits stay in its folder but are not carried on. The next build, route_seventeenth,
+takes the frozen die and the global-route changes of runs/overflow_sixteenth.rst.

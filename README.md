@@ -35,21 +35,18 @@ applied configuration, and `rst_n` resets only the first stage of the
 now sends APPLY, `hresetn` alone and then `rst_n`, and fails on the RTL
 before it and passes after it. **No layout of the current RTL has been
 finished.** Every layout figure below is of signoff_fifteenth, built from
-the RTL before that change. The first build of the new RTL, route_sixteenth,
-stopped in its global-route stage with GRT-0228, an edge usage of the
-router's incremental route that went below zero after fifty rip-up rounds
-had put 3,049 nets on long detours. Since commit 6a1289f the stage's global
-routes take ten rip-up rounds, and since 4f916b9 the ECO's incremental
-routes too. The build then went on from its saved stages: the global-route
-stage ended with 673 overflow, and the detailed route was clean after 44
-iterations in 2 h 58 min. On the extracted parasitics of that route,
-before the ECO, setup is +0.043 ns at ss and function-mode hold -0.053 ns
-at ss, with 200 nets over an antenna ratio and 1,591 pins over the slew or
-load limit, all of which the ECO repairs. Since commit 0885071 the ECO's
-route and its antenna rounds are stages of their own; the first pass's
-route of the whole block was running when this was written, and the ECO's
-later passes, the views and the sign-off of this build have not run
-(runs/route_sixteenth.rst).
+the RTL before that change.
+
+The first build of the current RTL, route_sixteenth, reached a clean
+detailed route (44 iterations, 2 h 58 min, on a global route with 673
+overflow) and the ECO's first pass, and was stopped in that pass's route
+because its die, derived again from the new netlist, was over the outline
+goal (design review D23, runs/route_sixteenth.rst). Since commit 12dcb26
+the floorplan takes the frozen die, and the global route keeps one more
+met3 track and has the SRAM edges clear of the read pins' GCell row, which
+took the overflow from 747 to 207 in trial routes on route_sixteenth's
+database (D24, runs/overflow_sixteenth.rst). route_seventeenth, the build of
+12dcb26, started at 03:37 (runs/route_seventeenth.rst).
 
 The flow of signoff_fifteenth repairs antennas on the global routes, routes
 once in detail, and finishes from the ECO's second pass. That pass left 22
@@ -119,9 +116,9 @@ Closed since signoff_fourteenth:
 
 Open, each with its cause:
 
-* **Layout and sign-off of the current RTL.** The build of the RTL of
-  0f259bb has a clean detailed route (route_sixteenth), but its ECO, hand-off
-  views and sign-off have not ended, so neither of the RTL's two fixes has
+* **Layout and sign-off of the current RTL.** No build of the RTL of
+  0f259bb has ended: route_sixteenth was stopped for its die, and
+  route_seventeenth is under way. So neither of the RTL's two fixes has
   been through crossings on the routed netlist or the sign-off. On the placed
   netlist the sign-off's crossings check passed with the new reason of the
   `rst_n` waiver. The bench, coverage and mutant checks pass on the current
@@ -145,8 +142,8 @@ Open, each with its cause:
   row of row A's read pins, and the lane training check's nets from the
   south band to the east strip through gap 3-4. In trial global routes a
   met3 reserve of 0.10 and the SRAMs 0.2 um lower took the overflow from
-  747 to 207 (runs/overflow_sixteenth.rst). Both are in the flow since the
-  commit after 31e36d4 and have not been through a whole build.
+  747 to 207 (runs/overflow_sixteenth.rst). Both are in the flow since commit
+  12dcb26 and have not been through a whole build.
 * **Run time.** A whole `make signoff` takes more than one working session
   (route_sixteenth: 33 min to the clock tree, about 30 min of global
   route and 3 h of detailed route, after which the ECO's first pass routes
@@ -158,7 +155,7 @@ The die of 3,168.94 by 1,591.20 um (5,042,417 um2) is the outline that the
 specification fixed at RTL freeze, derived from the cells of the RTL before
 0f259bb (485,841 um2, 65,462 cells) with the ten SRAMs at 48% utilization in
 a 2:1 rectangle. The floorplan derived it again from each synthesis until
-the commit after 31e36d4, so route_sixteenth's die, from the current RTL's
+commit 12dcb26, so route_sixteenth's die, from the current RTL's
 487,319 um2 of cells, was 3,169.86 by 1,591.20 um (5,043,881 um2), over the
 outline goal (design review D23). The floorplan now takes the frozen die,
 which the current netlist fills at 48.0% starting utilization.
