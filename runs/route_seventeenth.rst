@@ -18,3 +18,18 @@ How it was built
 Against route_sixteenth the west channel is 0.9 um narrower and each SRAM row 0.2 um lower. The floorplan
 and scan target check passed on its 4_gplace.odb (die 3,168.94 by 1,591.20 um, starting utilization 0.480)
 and failed on the same database with the die one site wider.
+
+Global route
+------------
+
+5_hold.odb was written at 04:12. The stage's first global route took 1 min 38 s and left 276 overflow (met1
+44, met2 62, met3 139, met4 31), against 673 in route_sixteenth from the same netlist. On its estimate
+setup was +0.017 ns at ss before the route and -3.011 ns on the routes. The repair on the global routes
+then found 414 slew and 22 capacitance violations and inserted 375 buffers (548, 23 and 496 in
+route_sixteenth), and repair_timing ended at -1.070 ns with 10 endpoints failing (-0.154 ns and 2 in
+route_sixteenth), the worst ``u_moment_fit.a_q[26]`` at the end of a chain of some forty nand2_1 stages.
+Five antenna rounds (2,530, 537, 173, 67 and 26 violations) put 12,720 diodes, and the stage ended at
+-1.435 ns of setup at ss (TNS -14.469 ns) and +0.053 ns of hold on the estimate, against -0.471 ns in
+route_sixteenth. The estimate read 0.46 ns worse than the extracted routes in route_sixteenth, and the ECO
+repairs setup on the extracted routes. The detour-guide stage gave 497 nets a shorter guide (331,431 um
+of guide less), and the detailed route began at 04:45.
