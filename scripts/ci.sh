@@ -66,7 +66,7 @@ wait $function_group
 
 passed=$(grep -c '^PASS' build/ci/results || true)
 failed=$(grep -c '^FAIL' build/ci/results || true)
-expected=9
+expected=10
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: $((passed + failed)) of $expected steps gave a verdict"
     exit 1
