@@ -238,5 +238,5 @@ Faults found during the design work get the same treatment.
    * - D24
      - route_sixteenth's global route overflowed in three places: east-west traffic of the moment fit across one cut of the centre band, the SRAMs' met1 and met2 obstruction reaching 0.18 um into the GCell row of row A's read pins, and the training check's nets through gap 3-4.
      - medium
-     - met3's global-route reserve is 0.10 instead of 0.15, which keeps one more met3 track in every GCell, and the SRAM top edges sit 0.6 um above the GCell grid instead of 0.8, so the obstruction ends below the read pins' row. Trial global routes on route_sixteenth's database went from 747 to 207 overflow (runs/overflow_sixteenth.rst). The training check's traffic is not addressed.
+     - met3's global-route reserve is 0.10 instead of 0.15, which keeps one more met3 track in every GCell, and the SRAM top edges sit 0.6 um above the GCell grid instead of 0.8, so the obstruction ends below the read pins' row. Trial global routes on route_sixteenth's database went from 747 to 207 overflow (runs/overflow_sixteenth.rst), and route_seventeenth's global-route stage ended at 276 against route_sixteenth's 673 (runs/route_seventeenth.rst). The training check's traffic is not addressed.
      - global-route overflow of each build

@@ -66,6 +66,7 @@ the last whole sign-off run and is written by ``signoff run --record``.
    eco_detours_          ECO, sign-off    0.405      0.000      0.032      0.078      195       0        2.66 mm2, 54%
    route_sixteenth_      6_route, extr.   0.043      0.000      -0.053     0.085      673       0        not measured
    overflow_sixteenth_   global route     not run    not run    not run    not run    207       not run  not measured
+   route_seventeenth_    global route     -1.435     -14.469    0.053      0.067      276       not run  not measured
    ====================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 route_sixteenth's slack is that of its detailed route on the parasitics that the ECO's first pass extracted,
@@ -123,6 +124,7 @@ built.
 .. _eco_detours: eco_detours.rst
 .. _route_sixteenth: route_sixteenth.rst
 .. _overflow_sixteenth: overflow_sixteenth.rst
+.. _route_seventeenth: route_seventeenth.rst
 
 The project's own checks on a run have records of their own:
 lane_table_tenth.rst and lane_table_eleventh.rst (the lane tables of

@@ -33,3 +33,18 @@ Five antenna rounds (2,530, 537, 173, 67 and 26 violations) put 12,720 diodes, a
 route_sixteenth. The estimate read 0.46 ns worse than the extracted routes in route_sixteenth, and the ECO
 repairs setup on the extracted routes. The detour-guide stage gave 497 nets a shorter guide (331,431 um
 of guide less), and the detailed route began at 04:45.
+
+Detailed route
+--------------
+
+The detailed route's markers by iteration, against route_sixteenth's::
+
+   route_seventeenth  71778 45034 42360 17649 9138 6343 5006 3989 3075 2635
+   route_sixteenth    72352 50619 47486 19120 10090 6403 5008 4051 3490 2662 1528 1041 762 651 535 476
+
+The lower overflow took 10 to 12% off the first iterations' markers and little after the fifth, and each
+iteration took about as long as in route_sixteenth or longer, so the route was on course for a run of about
+three hours. It was in its eleventh iteration at 06:22, when this was written, and the session's end stops it. The detailed router saves nothing
+before its end, so route_seventeenth has no routed database, and the next run of ``make views`` in its
+folder starts the route again from 6_global.odb and detour_guides.txt. Whether the lower overflow shortens
+the route's last iterations, which took most of route_sixteenth's time, is not known.

@@ -46,7 +46,14 @@ the floorplan takes the frozen die, and the global route keeps one more
 met3 track and has the SRAM edges clear of the read pins' GCell row, which
 took the overflow from 747 to 207 in trial routes on route_sixteenth's
 database (D24, runs/overflow_sixteenth.rst). route_seventeenth, the build of
-12dcb26, started at 03:37 (runs/route_seventeenth.rst).
+12dcb26, ended its global route at 276 overflow against 673, and at -1.435
+ns of setup at ss on the global route's estimate (-0.471 ns in
+route_sixteenth), which the ECO is to repair on the extracted routes. Its
+detailed route was in its eleventh iteration at 06:22, at about
+route_sixteenth's pace, and the session's end stops it before it saves a
+routed database.
+The next `make views` in its folder starts the route again from the saved
+global route (runs/route_seventeenth.rst).
 
 The flow of signoff_fifteenth repairs antennas on the global routes, routes
 once in detail, and finishes from the ECO's second pass. That pass left 22
@@ -147,9 +154,13 @@ Open, each with its cause:
 * **Run time.** A whole `make signoff` takes more than one working session
   (route_sixteenth: 33 min to the clock tree, about 30 min of global
   route and 3 h of detailed route, after which the ECO's first pass routes
-  the whole block again and runs its antenna rounds, then two more ECO
-  passes, the views and the sign-off), so builds are resumed from their
-  saved stages.
+  the whole block again in about 3 h and runs its antenna rounds, then two
+  more ECO passes, the views and the sign-off). Builds are resumed from
+  their saved stages, but the detailed router saves nothing before its end,
+  so a route of about three hours that a session's end stops is lost, as
+  route_seventeenth's was. The ECO's first pass routes the whole block
+  because its nets stood at 2,491 markers among kept wires that no
+  iteration moved (design review D17).
 
 The die of 3,168.94 by 1,591.20 um (5,042,417 um2) is the outline that the
 specification fixed at RTL freeze, derived from the cells of the RTL before
