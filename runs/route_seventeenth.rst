@@ -39,12 +39,17 @@ Detailed route
 
 The detailed route's markers by iteration, against route_sixteenth's::
 
-   route_seventeenth  71778 45034 42360 17649 9138 6343 5006 3989 3075 2635
-   route_sixteenth    72352 50619 47486 19120 10090 6403 5008 4051 3490 2662 1528 1041 762 651 535 476
+   route_seventeenth  71778 45034 42360 17649 9138 6343 5006 3989 3075 2635 1426 1037
+   route_sixteenth    72352 50619 47486 19120 10090 6403 5008 4051 3490 2662 1528 1041
 
-The lower overflow took 10 to 12% off the first iterations' markers and little after the fifth, and each
-iteration took about as long as in route_sixteenth or longer, so the route was on course for a run of about
-three hours. It was in its eleventh iteration at 06:22, when this was written, and the session's end stops it. The detailed router saves nothing
-before its end, so route_seventeenth has no routed database, and the next run of ``make views`` in its
-folder starts the route again from 6_global.odb and detour_guides.txt. Whether the lower overflow shortens
-the route's last iterations, which took most of route_sixteenth's time, is not known.
+The lower overflow took 10 to 12% off the first iterations' markers and little after the fifth. The
+iterations took longer: the first twelve ran 139 minutes by the router's own times, against 72 in
+route_sixteenth, and the tenth to the twelfth about 20 minutes each against 5 to 9. A CI rehearsal at the
+lowest priority shared the machine from 05:20 to 06:06, but the last three iterations ran alone, and in
+them the router kept about one core busy (load average 1.05 at 07:00), so the time went into a few slow
+regions after the others had finished. Which regions those are is not known, since the router writes its
+marker report only at its end.
+
+The route was in its thirteenth iteration at 07:00, when this was written, and the session's end stops it.
+The detailed router saves nothing before its end, so route_seventeenth has no routed database, and the next
+run of ``make views`` in its folder starts the route again from 6_global.odb and detour_guides.txt.

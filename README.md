@@ -49,9 +49,10 @@ database (D24, runs/overflow_sixteenth.rst). route_seventeenth, the build of
 12dcb26, ended its global route at 276 overflow against 673, and at -1.435
 ns of setup at ss on the global route's estimate (-0.471 ns in
 route_sixteenth), which the ECO is to repair on the extracted routes. Its
-detailed route was in its eleventh iteration at 06:22, at about
-route_sixteenth's pace, and the session's end stops it before it saves a
-routed database.
+detailed route was at 1,037 markers after twelve iterations at 07:00, close
+to route_sixteenth's count, but in 139 minutes against 72, with its later
+iterations waiting on a few slow regions at about one busy core. The
+session's end stops it before it saves a routed database.
 The next `make views` in its folder starts the route again from the saved
 global route (runs/route_seventeenth.rst).
 
