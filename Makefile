@@ -175,13 +175,16 @@ $(eval $(call eco_pass,2,2,6_eco_route.odb))
 $(eval $(call eco_pass,3,3,6_eco2_route.odb))
 
 # finish
-# ECO=N finishes the block from the incremental ECO's pass N (1 to 3), and ECO=0 from the main route. The
-# main route leaves its antenna misses to the ECO's antenna rounds. After a second pass, each pass's own
-# route had moved a few nets it had not chosen a few percent over the slew limit; a third pass repaired the
-# 21 pins left on four nets with five cells and a route of 11 nets (runs/eco_detours.rst), so the default
-# is the third pass.
+# ECO=N finishes the block from the incremental ECO's pass N (1 to 3). The main route stops with markers that
+# the first pass's route of the whole block clears (flow/route.tcl), and leaves its antenna misses to the
+# ECO's antenna rounds. After a second pass, each pass's own route had moved a few nets it had not chosen a
+# few percent over the slew limit; a third pass repaired the 21 pins left on four nets with five cells and a
+# route of 11 nets (runs/eco_detours.rst), so the default is the third pass.
 ECO ?= 3
-ROUTED := $(if $(filter 0,$(ECO)),6_route.odb,6_eco$(filter-out 1,$(ECO))_route.odb)
+ifeq ($(filter 1 2 3,$(ECO)),)
+$(error ECO must be 1, 2 or 3, not $(ECO))
+endif
+ROUTED := 6_eco$(filter-out 1,$(ECO))_route.odb
 eco: $(BUILD)/$(ROUTED)
 final gds: $(BUILD)/7_final.gds
 

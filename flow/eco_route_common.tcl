@@ -13,7 +13,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Each route takes the nets without wires, next to the wires that stay, and prints its markers.
+# Each route takes the nets without wires, next to the wires that stay, and prints its markers. The router
+# writes a marker report after each iteration too (6_eco_route_drc.rpt-N.rpt), which shows where the
+# markers stay while a long route runs.
 # The router computes pin access again in each call, and can then lose the access point at which a kept
 # wire meets a pin. It stops with DRT-1231 when a search-and-repair iteration takes up such a wire
 # (mismatch_mask[135] RESET_B on the first run on route_eleventh, twice alike). That net then loses its
@@ -26,7 +28,7 @@ proc route_round {name} {
         utl::teeFileBegin $log
         set failed [catch {
             detailed_route -output_drc $build/reports/6_eco${eco_suffix}_route_drc.rpt -verbose 1 \
-                -droute_end_iter $eco_route_iterations
+                -droute_end_iter $eco_route_iterations -drc_report_iter_step 1
         } message]
         utl::teeFileEnd
         if {!$failed} break

@@ -1,4 +1,4 @@
-# Detailed routing on met1 to met4
+# Detailed routing on met1 to met4, for the ECO's first pass to extract
 source flow/open.tcl
 read_stage 6_global.odb
 set clock_tree_built 1
@@ -9,19 +9,16 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 source flow/detour_guides_apply.tcl
 apply_detour_guides $build/detour_guides.txt
 
-detailed_route -output_drc $build/reports/6_route_drc.rpt -verbose 1
-
-# Antenna repair on the detailed routes, then detailed routing again. Each round routes the whole block again
-# (about 40 minutes), and two rounds left 70 nets in signoff_antenna against 1,394 without
-# (runs/signoff_antenna.rst). The antennas are now repaired on the global routes (flow/global_route.tcl) and in
-# the ECO's antenna rounds, so ROUTE_DRT_ANTENNA_ITERATIONS sets these rounds to 0 by default.
-set antenna_rounds [expr {[info exists ::env(ROUTE_DRT_ANTENNA_ITERATIONS)] ? $::env(ROUTE_DRT_ANTENNA_ITERATIONS) : 0}]
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-    if {![repair_antennas -ratio_margin 30]} break
-    detailed_route -output_drc $build/reports/6_route_drc.rpt -verbose 1
-    puts "route: antenna round $round done"
-}
-check_antennas -report_file $build/reports/6_antenna.rpt
+# The ECO's first pass extracts these wires, makes its edits and then routes the whole block again from its
+# guides (eco_route_all in flow/maule_trg/eco_setup.tcl), so the main route only has to give each net its
+# wires' length and layers, and stops after route_iterations iterations with the markers it has left. On
+# route_seventeenth the first five iterations took 46 minutes and left 9,138 markers, and the next seven took
+# 94 more and left 1,037, on about one busy core; a whole route of the block did not fit in a session next to
+# the ECO's own (runs/route_seventeenth.rst). The router writes a marker report after each iteration
+# (6_route_drc.rpt-N.rpt), which shows where the markers stay.
+set route_iterations 5
+detailed_route -output_drc $build/reports/6_route_drc.rpt -verbose 1 -droute_end_iter $route_iterations \
+    -drc_report_iter_step 1
 
 estimate_parasitics -global_routing
 report_corners 6_route
