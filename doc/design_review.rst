@@ -240,3 +240,13 @@ Faults found during the design work get the same treatment.
      - medium
      - met3's global-route reserve is 0.10 instead of 0.15, which keeps one more met3 track in every GCell, and the SRAM top edges sit 0.6 um above the GCell grid instead of 0.8, so the obstruction ends below the read pins' row. Trial global routes on route_sixteenth's database went from 747 to 207 overflow (runs/overflow_sixteenth.rst), and route_seventeenth's global-route stage ended at 276 against route_sixteenth's 673 (runs/route_seventeenth.rst). The training check's traffic is not addressed.
      - global-route overflow of each build
+   * - D25
+     - One build held two whole-block detailed routes: the main route, whose last markers cleared slowly (route_seventeenth: 1,037 markers after 139 minutes, the later iterations on about one core), and the ECO's first pass, which routes the whole block again after its edits (D17). Together they did not fit in a session, and a second ``detailed_route`` call on a saved route did not go on clearing its markers (6,355, 6,352, 6,356 in three iterations), so a stopped route cannot be resumed.
+     - high
+     - The main route stops after six iterations (flow/route.tcl). Its wires serve only the first pass's extraction, so ``ECO=0`` is refused. In route_eighteenth it took 46 minutes and left 6,343 markers, and the ECO read -0.087 ns of setup at ss on its extraction (runs/route_eighteenth.rst).
+     - stage times in the run records
+   * - D26
+     - In route_eighteenth's main route, a third of the markers (1,997 of 6,343) lay in one 100 um tile of the centre band, about 1,400 of them met1 shorts and spacing in an 80 by 40 um patch of the moment fit's small gates (limits_q logic), whose count rose while the rest of the block fell. The patch's cells fill 43% of it, so the pins and the band's through traffic crowd met1.
+     - medium
+     - Open. Global placement in routability mode is on trial (runs/route_eighteenth.rst).
+     - marker report of the main route (scripts/marker_map.py)

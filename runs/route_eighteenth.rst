@@ -1,0 +1,68 @@
+route_eighteenth: a short main route ahead of the ECO's whole-block route
+==========================================================================
+
+The third build of the RTL of commit 0f259bb, and the first with the main route of commit 0002b9d, which
+stops after six iterations. The ECO's first pass extracts those wires, makes its edits and then routes the
+whole block again from its guides, so a clean main route was only ever used for extraction. On
+route_seventeenth the main route alone was still short of clean after 139 minutes, and with the ECO's own
+whole-block route after it the build did not fit in a session.
+
+How it was built
+----------------
+
+``make views`` at commit 0002b9d in route_seventeenth's folder (/var/cache/maule_trg/F, ``build`` linked
+to F_build), at 12 threads, from route_seventeenth's saved global route and detour guides. The stages up to
+6_global.odb are route_seventeenth's, since their inputs did not change.
+
+Main route
+----------
+
+The main route started at 07:36 and wrote 6_route.odb at 08:22::
+
+   iteration      0      1      2      3     4     5
+   markers    71778  45034  42360  17649  9138  6343
+   minutes      6.9    7.4    6.8    9.2   7.1   5.0
+
+The counts equal route_seventeenth's, whose router ran the same inputs. The marker reports that the router
+now writes after each iteration were read with ``scripts/marker_map.py``. After the last iteration, 1,997 of
+the 6,343 markers lay in one 100 um tile of the centre band (x 1,200 to 1,300 um, y 900 to 1,000 um), and
+about 1,400 in an 80 by 40 um patch of it (x 1,220 to 1,300, y 900 to 940), mostly met1 shorts and spacing::
+
+   6_route_drc.rpt: 6343 markers in 50 tiles of 100 um
+   by layer and type: met1 Short 3670, met1 Metal Spacing 1447, met2 Short 758, met2 Metal Spacing 353, ...
+     x    1200-1300    y    900-1000    1997, 2600 before: met1 Short 1144, met2 Short 320, met1 Metal Spacing 311
+     x     800-900     y   1000-1100     444, 468 before: met1 Short 272, met1 Metal Spacing 104, met2 Short 45
+     x     700-800     y    900-1000     406, 692 before: met1 Short 238, met1 Metal Spacing 92, met2 Short 57
+
+That tile's count rose from 810 after iteration 2 to 2,600 after iteration 3, while the rest of the block
+fell. The patch holds 276 cells on 1,364 um2 of its 3,200 um2, taps included: small gates (nor2_1, nand2_1,
+inv_1, o21ai_0) and 27 placement buffers, whose nets (net22748, net23148, net23459) carry the most
+markers, and the flip-flops among them are the moment fit's (``u_moment_fit.limits_q``). The area is not full, so the pins and the traffic through the band crowd met1 there. route_seventeenth's
+later iterations, which ran on about one core, most likely waited on this patch, but its marker reports were
+not written, so that is not shown.
+
+A second route on a routed database
+-----------------------------------
+
+A probe (``detailed_route`` for three iterations on this 6_route.odb, every wire kept, at 6 threads) tested
+whether a route can go on from a saved database in a later call. It could not: the markers stayed at 6,355,
+6,352 and 6,356, where the first call's next iterations had taken route_seventeenth from 6,343 to 5,006
+and 3,989. So a route that a session's end stops cannot be resumed from a saved database in this way, and
+each route must end within the session that starts it.
+
+ECO, first pass
+---------------
+
+The extraction and the ECO's analysis and edits took from 08:22 to 08:28. On the extracted routes setup
+was -0.087 ns at ss (TNS -0.210 ns), against -0.749 ns on the global route's estimate at the end of the main
+route::
+
+   eco_before slow setup_wns -0.087 setup_tns -0.210 hold_wns -0.032
+   eco: 2190 pins over 0.750 ns of slew or over the capacitance limit, on 252 nets
+   eco: 212 drivers resized, 0 ports and 44 SRAM read-data pins buffered
+   eco: 27 nets buffered at their far loads or beside their drivers
+   eco: 88 cells added, 221 resized or moved, 0 removed
+   eco: 702 nets touched, 614 of them lose their wires
+
+repair_timing left 4 setup endpoints (RSZ-0062), for the second pass on the new routes, and 6 hold buffers
+went in. The whole-block route of 79,622 nets began at 08:29.
