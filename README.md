@@ -46,15 +46,21 @@ the floorplan takes the frozen die, and the global route keeps one more
 met3 track and has the SRAM edges clear of the read pins' GCell row, which
 took the overflow from 747 to 207 in trial routes on route_sixteenth's
 database (D24, runs/overflow_sixteenth.rst). route_seventeenth, the build of
-12dcb26, ended its global route at 276 overflow against 673, and at -1.435
-ns of setup at ss on the global route's estimate (-0.471 ns in
-route_sixteenth), which the ECO is to repair on the extracted routes. Its
-detailed route was at 1,037 markers after twelve iterations at 07:00, close
-to route_sixteenth's count, but in 139 minutes against 72, with its later
-iterations waiting on a few slow regions at about one busy core. The
-session's end stops it before it saves a routed database.
-The next `make views` in its folder starts the route again from the saved
-global route (runs/route_seventeenth.rst).
+12dcb26, ended its global route at 276 overflow against 673, but its
+detailed route was still at 1,037 markers after 139 minutes, with its later
+iterations waiting on a few slow regions at about one busy core, and the
+session's end stopped it unsaved (runs/route_seventeenth.rst).
+
+Since commit 0002b9d the main route stops after six iterations, because the
+ECO's first pass routes the whole block again after its edits and uses the
+main route only for extraction (design review D25). route_eighteenth, that
+flow on route_seventeenth's saved global route, ended its main route at
+6,343 markers in 46 minutes. A third of them lay in one met1 patch of the
+moment fit's gates in the centre band (D26). On the extracted routes setup
+was -0.087 ns at ss, and the ECO's first pass began its route of the whole
+block at 08:29 (runs/route_eighteenth.rst). A second `detailed_route` call
+on a saved route did not go on clearing its markers, so a route that a
+session's end stops is lost, and each route must end within its session.
 
 The flow of signoff_fifteenth repairs antennas on the global routes, routes
 once in detail, and finishes from the ECO's second pass. That pass left 22
@@ -125,8 +131,9 @@ Closed since signoff_fourteenth:
 Open, each with its cause:
 
 * **Layout and sign-off of the current RTL.** No build of the RTL of
-  0f259bb has ended: route_sixteenth was stopped for its die, and
-  route_seventeenth is under way. So neither of the RTL's two fixes has
+  0f259bb has ended: route_sixteenth was stopped for its die,
+  route_seventeenth by a session's end, and route_eighteenth is in the
+  ECO's whole-block route. So neither of the RTL's two fixes has
   been through crossings on the routed netlist or the sign-off. On the placed
   netlist the sign-off's crossings check passed with the new reason of the
   `rst_n` waiver. The bench, coverage and mutant checks pass on the current
@@ -152,16 +159,16 @@ Open, each with its cause:
   met3 reserve of 0.10 and the SRAMs 0.2 um lower took the overflow from
   747 to 207 (runs/overflow_sixteenth.rst). Both are in the flow since commit
   12dcb26 and have not been through a whole build.
-* **Run time.** A whole `make signoff` takes more than one working session
-  (route_sixteenth: 33 min to the clock tree, about 30 min of global
-  route and 3 h of detailed route, after which the ECO's first pass routes
-  the whole block again in about 3 h and runs its antenna rounds, then two
-  more ECO passes, the views and the sign-off). Builds are resumed from
-  their saved stages, but the detailed router saves nothing before its end,
-  so a route of about three hours that a session's end stops is lost, as
-  route_seventeenth's was. The ECO's first pass routes the whole block
-  because its nets stood at 2,491 markers among kept wires that no
-  iteration moved (design review D17).
+* **Run time.** A whole `make signoff` takes more than one working session.
+  route_sixteenth took 33 min to the clock tree, about 30 min of global
+  route and 3 h of detailed route, and the ECO's first pass then routed the
+  whole block again. Builds are resumed from their saved stages, but a
+  detailed route that a session's end stops is lost. Since commit 0002b9d
+  the main route stops after six iterations (46 minutes in
+  route_eighteenth), which leaves one whole-block route in each build, that
+  of the ECO's first pass (design review D17, D25). How long that route
+  takes on the current placement is open, since route_seventeenth's main
+  route cleared its last markers at about 20 minutes an iteration.
 
 The die of 3,168.94 by 1,591.20 um (5,042,417 um2) is the outline that the
 specification fixed at RTL freeze, derived from the cells of the RTL before
