@@ -248,5 +248,5 @@ Faults found during the design work get the same treatment.
    * - D26
      - In route_eighteenth's main route, a third of the markers (1,997 of 6,343) lay in one 100 um tile of the centre band, about 1,400 of them met1 shorts and spacing in an 80 by 40 um patch of the moment fit's small gates (limits_q logic), whose count rose while the rest of the block fell. The patch's cells fill 43% of it, so the pins and the band's through traffic crowd met1.
      - medium
-     - Open. Global placement in routability mode is on trial (runs/route_eighteenth.rst).
+     - Open. A trial of global placement in routability mode took the first global route from 276 to 122 overflow, but its global-route stage stopped in repair_timing with GRT-0229, so it has no detailed route (runs/route_eighteenth.rst).
      - marker report of the main route (scripts/marker_map.py)

@@ -66,3 +66,20 @@ route::
 
 repair_timing left 4 setup endpoints (RSZ-0062), for the second pass on the new routes, and 6 hold buffers
 went in. The whole-block route of 79,622 nets began at 08:29.
+
+Trial: global placement in routability mode
+-------------------------------------------
+
+To spread the patch, a second folder built the flow of 0002b9d with ``-routability_driven`` added to
+``global_placement`` in flow/global_place.tcl, from route_seventeenth's synthesis, floorplan and grid, at
+the lowest priority beside the ECO. The placer inflated cells by 24% and stopped short of its congestion
+target (GPL-0089, final weighted congestion 1.14). Legalized wirelength rose from 3.93 to 4.61 m. Slack
+after the clock tree was alike (+0.043 ns at ss against +0.016 ns). The first global route left 122
+overflow against 276, on 6.92 m of routes against 6.27 m::
+
+   met1  5 (44)   met2  12 (62)   met3  78 (139)   met4  27 (31)     in brackets route_eighteenth's
+
+Setup on those routes was -1.769 ns at ss with 383 endpoints failing (-3.011 ns in route_seventeenth), and the global-route stage then
+stopped at the first step of repair_timing with GRT-0229 (vertical edge usage 65,535 at GCell (336, 137)),
+the global router's fault that D15 also met. The trial therefore has no detailed route, and whether this
+placement clears the met1 patch is not known. The change is not in the flow.
