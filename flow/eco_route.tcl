@@ -3,6 +3,90 @@ set eco_route_step antenna
 source flow/eco_route_common.tcl
 set markers [saved_markers]
 puts "eco_route: the route of $eco_wired has $markers markers"
+
+# Marker areas
+# Markers that the route left are cleared area by area: every net whose guide comes within the reach of a
+# marker loses its wires, and those nets are routed again. The route's own retry, which takes up only the
+# nets named in the markers, took route_eighteenth's first pass from 5 markers to 101 in one patch, since a
+# later call of the router routes its nets round the wires that it finds and does not move them.
+set eco_marker_reaches {10.0 25.0 50.0}
+
+proc marker_areas {reach} {
+    global dbu
+    set margin [expr {round($reach * $dbu)}]
+    set category [[ord::get_db_block] findMarkerCategory DRC]
+    if {$category eq "NULL"} { error "eco_route: the database holds no markers of its route" }
+    set areas {}
+    foreach kind [$category getMarkerCategories] {
+        foreach marker [$kind getMarkers] {
+            set box [$marker getBBox]
+            lappend areas [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                               [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+    }
+    set count [llength $areas]
+
+    # Overlapping areas merge, so that each guide is tested against a few boxes.
+    set merged 1
+    while {$merged} {
+        set merged 0
+        set result {}
+        foreach area $areas {
+            lassign $area x0 y0 x1 y1
+            set kept {}
+            foreach other $result {
+                lassign $other u0 v0 u1 v1
+                if {$x0 <= $u1 && $x1 >= $u0 && $y0 <= $v1 && $y1 >= $v0} {
+                    set x0 [expr {min($x0, $u0)}]
+                    set y0 [expr {min($y0, $v0)}]
+                    set x1 [expr {max($x1, $u1)}]
+                    set y1 [expr {max($y1, $v1)}]
+                    set merged 1
+                } else {
+                    lappend kept $other
+                }
+            }
+            set result [linsert $kept end [list $x0 $y0 $x1 $y1]]
+        }
+        set areas $result
+    }
+    return [list $count $areas]
+}
+
+proc clear_marker_areas {areas} {
+    global block
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+        set inside 0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            foreach area $areas {
+                lassign $area x0 y0 x1 y1
+                if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+                    set inside 1
+                    break
+                }
+            }
+            if {$inside} break
+        }
+        if {$inside} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
+foreach reach $eco_marker_reaches {
+    if {$markers == 0} break
+    lassign [marker_areas $reach] count areas
+    if {$count != $markers} { error "eco_route: the database holds $count markers of its route, and its report $markers" }
+    set cleared [clear_marker_areas $areas]
+    puts [format "eco_route: %d markers in %d areas, %d nets within %.0f um lose their wires" \
+              $markers [llength $areas] $cleared $reach]
+    set markers [route_round "marker areas within $reach um"]
+}
 # The route before each round is kept under a scratch name and takes the stage's name only at the end, so a
 # stage stopped in a round leaves no database that make would take for its result.
 set eco_kept [file rootname $eco_routed]_kept.odb
