@@ -67,6 +67,34 @@ route::
 repair_timing left 4 setup endpoints (RSZ-0062), for the second pass on the new routes, and 6 hold buffers
 went in. The whole-block route of 79,622 nets began at 08:29.
 
+The ECO's whole-block route
+---------------------------
+
+The route of all 79,622 nets took 41 iterations and 12,960 s (3 h 36 min), and ended at 5 markers (met1
+shorts and spacing, one met2 short). Its markers by iteration, with the router's minutes summed::
+
+   iteration      0      3      6      9     10    13    17    21   25   29   31   35   38   40
+   markers    72080  18527   5464   2918   1498   683  1917   185  117   81   66   53   26    5
+   minutes        7     30     50     74     81    99   114   130  143  150  169  183  208  212
+
+From iteration 10 on, the met1 patch of the main route held the most markers (581 of 1,498), and after
+iteration 29 (81 markers) 16 lay in one 20 um tile of it. Iterations 30, 36 and 37 took 15, 11 and 10
+minutes, about one core being busy in each.
+
+The route's retry (``eco_marker_retries 1``) then took the wires off the 6 nets named in the 5 markers and
+routed them again in a new call, among the kept wires. That call started at 216 markers and stayed at
+101 from its fourth iteration, all in the patch, 80 of them on one net (``_049330_``)::
+
+   6_eco_route_drc.rpt-6.rpt: 101 markers in 7 tiles of 20 um
+   by layer and type: met1 Short 50, met3 Short 23, met1 Metal Spacing 15, met2 Short 8, ...
+     x    1220-1240    y    920-940       44: met1 Short 36, met1 Metal Spacing 8
+
+As in the probe above, the later call routes its nets round the wires that it finds and does not move
+them. Since commit 3f3bdd7 the ECO's antenna stage therefore starts by clearing the markers area by area:
+every net whose guide comes within 10 um of a marker loses its wires and those nets are routed again, and
+then within 25 and 50 um while markers remain. On this route's main-route database the 6,343 markers
+merged into 44 areas at 10 um in 0.2 s, and 16,799 nets had a guide in them.
+
 Trial: global placement in routability mode
 -------------------------------------------
 

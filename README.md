@@ -57,10 +57,16 @@ main route only for extraction (design review D25). route_eighteenth, that
 flow on route_seventeenth's saved global route, ended its main route at
 6,343 markers in 46 minutes. A third of them lay in one met1 patch of the
 moment fit's gates in the centre band (D26). On the extracted routes setup
-was -0.087 ns at ss, and the ECO's first pass began its route of the whole
-block at 08:29 (runs/route_eighteenth.rst). A second `detailed_route` call
-on a saved route did not go on clearing its markers, so a route that a
-session's end stops is lost, and each route must end within its session.
+was -0.087 ns at ss. The ECO's route of the whole block then ended at 5
+markers after 41 iterations (3 h 36 min), all in that patch. A second
+`detailed_route` call does not move the wires that it finds: on the saved
+main route its markers stayed at about 6,350, and the route's retry, which
+routes only the nets named in the markers again, went from 5 markers to 101
+(runs/route_eighteenth.rst). Since commit 3f3bdd7 the ECO's antenna stage
+first clears each marker's area, every net whose guide comes within 10 um
+of it being routed again, and then within 25 and 50 um. That stage has not
+run yet. A route that a session's end stops is lost, so each route must end
+within its session.
 
 The flow of signoff_fifteenth repairs antennas on the global routes, routes
 once in detail, and finishes from the ECO's second pass. That pass left 22
