@@ -251,7 +251,7 @@ Faults found during the design work get the same treatment.
      - Open. A trial of global placement in routability mode took the first global route from 276 to 122 overflow, but its global-route stage stopped in repair_timing with GRT-0229, so it has no detailed route (runs/route_eighteenth.rst).
      - marker report of the main route (scripts/marker_map.py)
    * - D27
-     - The ECO route's retry takes the wires off only the nets named in the markers left and routes them again in a new call, among kept wires that that call does not move. In route_eighteenth's first pass it went from 5 markers to 101, all in D26's patch, 80 of them on one net.
+     - The ECO route's retry takes the wires off only the nets named in the markers left and routes them again in a new call, among the kept wires. In route_eighteenth's first pass it went from 5 markers to 216, stood at 101 for seven iterations, 80 of them on one net, and ended at 7 after 48 minutes, all in D26's patch.
      - high
      - Open. Since commit 3f3bdd7 the ECO's antenna stage first clears the markers area by area: every net whose guide comes within 10 um of a marker loses its wires and those nets are routed again, then within 25 and 50 um while markers remain. Not yet run on a route. The retry itself (``eco_marker_retries 1`` in flow/maule_trg/eco_setup.tcl) is kept until then, since changing it would start route_eighteenth's ECO route again.
      - ECO route log, sign-off routing check

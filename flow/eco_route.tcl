@@ -6,9 +6,9 @@ puts "eco_route: the route of $eco_wired has $markers markers"
 
 # Marker areas
 # Markers that the route left are cleared area by area: every net whose guide comes within the reach of a
-# marker loses its wires, and those nets are routed again. The route's own retry, which takes up only the
-# nets named in the markers, took route_eighteenth's first pass from 5 markers to 101 in one patch, since a
-# later call of the router routes its nets round the wires that it finds and does not move them.
+# marker loses its wires, and those nets are routed again. The route's own retry takes up only the nets
+# named in the markers, and on route_eighteenth's first pass it went from 5 markers to 216 among the kept
+# wires and ended at 7 after 48 minutes, all in one patch.
 set eco_marker_reaches {10.0 25.0 50.0}
 
 proc marker_areas {reach} {

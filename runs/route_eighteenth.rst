@@ -82,17 +82,20 @@ iteration 29 (81 markers) 16 lay in one 20 um tile of it. Iterations 30, 36 and 
 minutes, about one core being busy in each.
 
 The route's retry (``eco_marker_retries 1``) then took the wires off the 6 nets named in the 5 markers and
-routed them again in a new call, among the kept wires. That call started at 216 markers and stayed at
-101 from its fourth iteration, all in the patch, 80 of them on one net (``_049330_``)::
+routed them again in a new call, among the kept wires. That call started at 216 markers, stood at 101 from
+its third to its ninth iteration, all in the patch and 80 of them on one net (``_049330_``), and ended at 7
+after 41 iterations and 2,904 s::
 
    6_eco_route_drc.rpt-6.rpt: 101 markers in 7 tiles of 20 um
    by layer and type: met1 Short 50, met3 Short 23, met1 Metal Spacing 15, met2 Short 8, ...
      x    1220-1240    y    920-940       44: met1 Short 36, met1 Metal Spacing 8
 
-As in the probe above, the later call routes its nets round the wires that it finds and does not move
-them. Since commit 3f3bdd7 the ECO's antenna stage therefore starts by clearing the markers area by area:
-every net whose guide comes within 10 um of a marker loses its wires and those nets are routed again, and
-then within 25 and 50 um while markers remain. On this route's main-route database the 6,343 markers
+   retry iteration    0    2    3-9   10   12   16   19-40
+   markers          216  105   101    91   42   20      7
+
+6_eco_wires.odb was written at 12:53 with those 7 markers. Since commit 3f3bdd7 the ECO's antenna stage
+starts by clearing the markers area by area: every net whose guide comes within 10 um of a marker loses
+its wires and those nets are routed again, and then within 25 and 50 um while markers remain. On this route's main-route database the 6,343 markers
 merged into 44 areas at 10 um in 0.2 s, and 16,799 nets had a guide in them.
 
 Trial: global placement in routability mode
