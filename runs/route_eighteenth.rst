@@ -98,6 +98,12 @@ starts by clearing the markers area by area: every net whose guide comes within 
 its wires and those nets are routed again, and then within 25 and 50 um while markers remain. On this route's main-route database the 6,343 markers
 merged into 44 areas at 10 um in 0.2 s, and 16,799 nets had a guide in them.
 
+The antenna stage began at 12:53 on 6_eco_wires.odb. Its 7 markers made one area at 10 um, and 292 nets
+lost their wires there. Their route among the kept wires started at 3,778 markers and stood at 2,243 and
+then 2,045 after the next two iterations at 13:05, when the session's end was near. Landing stopped the
+stage, so whether the area route converges is not known, and the next ``make views`` in the folder starts
+the antenna stage again from the saved 6_eco_wires.odb.
+
 Trial: global placement in routability mode
 -------------------------------------------
 

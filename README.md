@@ -64,8 +64,11 @@ main route its markers stayed at about 6,350, and the route's retry, which
 routes only the nets named in the markers again, went from 5 markers to 216
 and ended at 7 after 48 minutes (runs/route_eighteenth.rst). Since commit 3f3bdd7 the ECO's antenna stage
 first clears each marker's area, every net whose guide comes within 10 um
-of it being routed again, and then within 25 and 50 um. That stage has not
-run yet. A route that a session's end stops is lost, so each route must end
+of it being routed again, and then within 25 and 50 um. On
+route_eighteenth's 7 markers that took 292 nets, whose route among the kept
+wires began at 3,778 markers and stood at 2,045 after two more iterations
+when the session's end stopped it. The next `make views` in the build's
+folder starts that stage again from the saved 6_eco_wires.odb. A route that a session's end stops is lost, so each route must end
 within its session.
 
 The flow of signoff_fifteenth repairs antennas on the global routes, routes
@@ -138,8 +141,9 @@ Open, each with its cause:
 
 * **Layout and sign-off of the current RTL.** No build of the RTL of
   0f259bb has ended: route_sixteenth was stopped for its die,
-  route_seventeenth by a session's end, and route_eighteenth is in the
-  ECO's whole-block route. So neither of the RTL's two fixes has
+  route_seventeenth by a session's end, and route_eighteenth has saved
+  the ECO's first-pass route (6_eco_wires.odb, 7 markers) and stopped in
+  the stage after it. So neither of the RTL's two fixes has
   been through crossings on the routed netlist or the sign-off. On the placed
   netlist the sign-off's crossings check passed with the new reason of the
   `rst_n` waiver. The bench, coverage and mutant checks pass on the current
@@ -172,9 +176,11 @@ Open, each with its cause:
   detailed route that a session's end stops is lost. Since commit 0002b9d
   the main route stops after six iterations (46 minutes in
   route_eighteenth), which leaves one whole-block route in each build, that
-  of the ECO's first pass (design review D17, D25). How long that route
-  takes on the current placement is open, since route_seventeenth's main
-  route cleared its last markers at about 20 minutes an iteration.
+  of the ECO's first pass (design review D17, D25). In route_eighteenth
+  that route took 3 h 36 min to 5 markers and its retry 48 min more, so
+  with the main route, the ECO's antenna stage, two later passes, the
+  views and the sign-off a build still does not fit one session. The
+  route's last iterations wait on the met1 patch of D26.
 
 The die of 3,168.94 by 1,591.20 um (5,042,417 um2) is the outline that the
 specification fixed at RTL freeze, derived from the cells of the RTL before
