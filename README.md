@@ -59,8 +59,8 @@ flow on route_seventeenth's saved global route, ended its main route at
 moment fit's gates in the centre band (D26). On the extracted routes setup
 was -0.087 ns at ss. The ECO's route of the whole block then ended at 5
 markers after 41 iterations (3 h 36 min), all in that patch. A second
-`detailed_route` call does not move the wires that it finds: on the saved
-main route its markers stayed at about 6,350, and the route's retry, which
+`detailed_route` call on a saved route clears little: on the saved main
+route its markers stayed at about 6,350 over three iterations, and the route's retry, which
 routes only the nets named in the markers again, went from 5 markers to 216
 and ended at 7 after 48 minutes (runs/route_eighteenth.rst). Since commit 3f3bdd7 the ECO's antenna stage
 first clears each marker's area, every net whose guide comes within 10 um
