@@ -13,7 +13,9 @@ set seeded_insts {}
 if {[file exists flow/$design/gplace_setup.tcl]} { source flow/$design/gplace_setup.tcl }
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
-global_placement -timing_driven -density $place_density
+# Routability mode inflates cells where the routes crowd. Without it, route_eighteenth's main route kept a
+# third of its markers in one 80 by 40 um patch of small gates in the centre band, on met1.
+global_placement -timing_driven -routability_driven -density $place_density
 foreach inst $seeded_insts { $inst setPlacementStatus PLACED }
 
 stitch_scan_chains $scan_chains

@@ -29,8 +29,12 @@ global_route -congestion_report_file $build/reports/6_congestion.rpt -verbose {*
 if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
     # Slew and load first: with routed lengths a nor2_1 drove 0.38 pF to the shadow clock gate at a 10.6 ns
     # slew, and timing repair then stalled on 704 endpoints at -11.7 ns.
+    # The repair runs on the routes' parasitics without the incremental global route: on the routability
+    # placement the incremental route under repair_timing stopped with GRT-0229 (vertical edge usage 65,535,
+    # a count that went below zero), as in D15's trial and GRT-0228 before it. The nets that the repair
+    # changes get placement estimates, and the whole block is routed again afterwards, which takes about two
+    # minutes (runs/route_nineteenth.rst).
     estimate_parasitics -global_routing
-    global_route -start_incremental {*}$route_options {*}$rip_up_rounds
     # On route_ninth's extracted routes 704 pins broke the 0.75 ns slew limit at ss, 587 of them by less than
     # 0.15 ns. With -slew_margin 20 -cap_margin 10 here, repair_design had not ended after 50 minutes on the
     # clocked database of commit 99a455e, where plain repair took a few minutes (runs/detour_guides.rst).
@@ -40,7 +44,7 @@ if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
     global_connect
     set_placement_padding -masters $tie_cell -left 1 -right 1
     detailed_placement
-    global_route -end_incremental {*}$route_options {*}$rip_up_rounds
+    global_route -congestion_report_file $build/reports/6_congestion_repaired.rpt -verbose {*}$route_options {*}$rip_up_rounds
 }
 
 # ROUTE_ANTENNA_ITERATIONS sets rounds of antenna repair on the global routes (default 5). Each round routes
