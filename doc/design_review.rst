@@ -248,7 +248,7 @@ Faults found during the design work get the same treatment.
    * - D26
      - In route_eighteenth's main route, a third of the markers (1,997 of 6,343) lay in one 100 um tile of the centre band, about 1,400 of them met1 shorts and spacing in an 80 by 40 um patch of the moment fit's small gates (limits_q logic), whose count rose while the rest of the block fell. The patch's cells fill 43% of it, so the pins and the band's through traffic crowd met1.
      - medium
-     - Open. A trial of global placement in routability mode took the first global route from 276 to 122 overflow, but its global-route stage stopped in repair_timing with GRT-0229, so it has no detailed route (runs/route_eighteenth.rst).
+     - Open. The cause is the band's east-west traffic: at x 1,250 um, where the delay summation's west half ends and the moment fit's cells begin, 1,038 met1 and met3 routes cross the band against about 900 elsewhere, which fills both layers, and the global route's overflow lies in a line there. Padding and legalizing the patch's cells did not lower its markers. Since commit 649dcc6 the flow places in routability mode and repairs on the global routes without the incremental global route, whose GRT-0229 had stopped the first trial of that placement; route_nineteenth's repaired global route has 122 overflow against 276, no line at x 1,250 um, and at most 920 crossing routes. Its detailed route is not yet known (runs/route_nineteenth.rst).
      - marker report of the main route (scripts/marker_map.py)
    * - D27
      - The ECO route's retry takes the wires off only the nets named in the markers left and routes them again in a new call, among the kept wires. In route_eighteenth's first pass it went from 5 markers to 216, stood at 101 for seven iterations, 80 of them on one net, and ended at 7 after 48 minutes, all in D26's patch.
