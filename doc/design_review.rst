@@ -253,5 +253,5 @@ Faults found during the design work get the same treatment.
    * - D27
      - The ECO route's retry takes the wires off only the nets named in the markers left and routes them again in a new call, among the kept wires. In route_eighteenth's first pass it went from 5 markers to 216, stood at 101 for seven iterations, 80 of them on one net, and ended at 7 after 48 minutes, all in D26's patch.
      - high
-     - Open. Since commit 3f3bdd7 the ECO's antenna stage first clears the markers area by area: every net whose guide comes within 10 um of a marker loses its wires and those nets are routed again, then within 25 and 50 um while markers remain. Not yet run on a route. The retry itself (``eco_marker_retries 1`` in flow/maule_trg/eco_setup.tcl) is kept until then, since changing it would start route_eighteenth's ECO route again.
+     - Open. Since commit 3f3bdd7 the ECO's antenna stage first clears the markers area by area: every net whose guide comes within 10 um of a marker loses its wires and those nets are routed again, then within 25 and 50 um while markers remain. On route_eighteenth's 7 markers, 292 nets within 10 um lost their wires, and their route ended clean after 40 iterations (2 h 16 min), as long as the whole block's own tail. The retry itself (``eco_marker_retries 1`` in flow/maule_trg/eco_setup.tcl) is kept until then, since changing it would start route_eighteenth's ECO route again.
      - ECO route log, sign-off routing check

@@ -100,9 +100,17 @@ merged into 44 areas at 10 um in 0.2 s, and 16,799 nets had a guide in them.
 
 The antenna stage began at 12:53 on 6_eco_wires.odb. Its 7 markers made one area at 10 um, and 292 nets
 lost their wires there. Their route among the kept wires started at 3,778 markers and stood at 2,243 and
-then 2,045 after the next two iterations at 13:05, when the session's end was near. Landing stopped the
-stage, so whether the area route converges is not known, and the next ``make views`` in the folder starts
-the antenna stage again from the saved 6_eco_wires.odb.
+then 2,045 after the next two iterations at 13:05, when the session's end was near, and landing stopped
+the stage. The next session ran ``make views`` in the folder at commit f8fb003 from 13:46, which started
+the antenna stage again from the saved 6_eco_wires.odb. The same 292 nets lost their wires, and their
+route ended clean after 40 iterations in 8,183 s (2 h 16 min)::
+
+   3778 2243 2045 1879 1829 1799 1751 1731 1731 1636 1634 1402 1043 753 619 408 397 1206 372 244
+   168 144 136 136 72 72 66 66 21 21 21 21 12 12 4 4 3 3 3 0
+
+The first antenna round then found 191 nets over a ratio and placed 246 diodes, and its route began at
+11,996 markers, as the diodes' first round did on route_eleventh (runs/eco_incremental.rst). From 16:10
+the stage ran at a lower priority than route_nineteenth's ECO route in the next folder.
 
 Trial: global placement in routability mode
 -------------------------------------------
