@@ -108,10 +108,13 @@ proc antenna_pins {report} {
 }
 
 # antenna rounds
-# A gate pin over a ratio first gets one diode beside it, legalized with every other cell locked, and its net
-# keeps its wires, so the router only adds the stub to the diode. repair_antennas takes the wires off every
-# net that it repairs, and on route_tenth those long nets started again at 11,143 markers and did not
-# converge. A pin that still breaks the rule with its diode hangs off several hundred microns of met3, more
+# A gate pin over a ratio first gets one diode beside it, legalized with every other cell locked. The global
+# route's incremental end takes the wires off each net that it routes again, so the nets with a new diode
+# are routed again whole among the kept wires (on route_nineteenth 205 nets, and the route was clean after
+# six iterations once DRT-1231 was out of the way). Keeping their wires instead left every diode
+# unconnected, since the detailed router adds no pin to a net that has wires (runs/route_nineteenth.rst).
+# repair_antennas would take the wires off every net that it repairs, and on route_tenth those long nets
+# started again at 11,143 markers and did not converge. A pin that still breaks the rule with its diode hangs off several hundred microns of met3, more
 # than any number of diodes can cover, so it gets a buffer beside it and the long wire then ends on the
 # buffer's larger gate. A pin too close to a setup miss for the buffer gets another diode instead. Clock nets
 # get no buffer, because a stage on a scan clock branch moves the lanes' shift-mode arrivals.

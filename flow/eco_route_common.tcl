@@ -18,32 +18,67 @@ set dbu [$block getDbUnitsPerMicron]
 # markers stay while a long route runs.
 # The router computes pin access again in each call, and can then lose the access point at which a kept
 # wire meets a pin. It stops with DRT-1231 when a search-and-repair iteration takes up such a wire
-# (mismatch_mask[135] RESET_B on the first run on route_eleventh, twice alike). That net then loses its
-# wires and the route starts again, up to eco_access_retries times.
+# (mismatch_mask[135] RESET_B on route_eleventh, mismatch_mask[277] RESET_B on route_nineteenth). After such
+# a stop the router's later calls in the same session stall: on route_nineteenth the antenna round's route
+# stood at 1,083 markers from its fifth iteration on, every iteration taking no time, and so did its retry,
+# while the same round with that net's wires taken off before the call was clean after six iterations
+# (runs/route_nineteenth.rst). So the net goes on the stage's access list and the stage starts again in a new
+# session, which takes the wires off the listed nets before each route, up to eco_access_retries times.
+set eco_stage_script [dict get [dict create wires flow/eco_wires.tcl antenna flow/eco_route.tcl] $eco_route_step]
+file mkdir $eco_dir
+set eco_access_list $eco_dir/${eco_route_step}_access_nets.txt
+set eco_access_attempt [expr {[info exists ::env(ECO_ACCESS_ATTEMPT)] ? $::env(ECO_ACCESS_ATTEMPT) : 0}]
+# A stage that make starts begins with an empty list, so its result depends on its inputs alone.
+if {$eco_access_attempt == 0} { file delete $eco_access_list }
+
+proc access_nets {} {
+    global eco_access_list
+    if {![file exists $eco_access_list]} { return {} }
+    set handle [open $eco_access_list]
+    set names [split [string trim [read $handle]] "\n"]
+    close $handle
+    return $names
+}
+
 proc route_round {name} {
-    global build block eco_route_iterations eco_suffix eco_access_retries
+    global build block eco_route_iterations eco_suffix eco_access_retries eco_access_list eco_access_attempt \
+        eco_stage_script
     set start [clock milliseconds]
+    set cleared 0
+    foreach net_name [access_nets] {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} { error "eco_route: net $net_name of $eco_access_list is not in the design" }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    if {$cleared > 0} { puts "eco_route: $cleared nets of the access list lose their wires" }
     set log $build/logs/6_eco${eco_suffix}_route_call.log
-    for {set attempt 0} {1} {incr attempt} {
-        utl::teeFileBegin $log
-        set failed [catch {
-            detailed_route -output_drc $build/reports/6_eco${eco_suffix}_route_drc.rpt -verbose 1 \
-                -droute_end_iter $eco_route_iterations -drc_report_iter_step 1
-        } message]
-        utl::teeFileEnd
-        if {!$failed} break
+    utl::teeFileBegin $log
+    set failed [catch {
+        detailed_route -output_drc $build/reports/6_eco${eco_suffix}_route_drc.rpt -verbose 1 \
+            -droute_end_iter $eco_route_iterations -drc_report_iter_step 1
+    } message]
+    utl::teeFileEnd
+    if {$failed} {
         set handle [open $log]
         set text [read $handle]
         close $handle
-        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin] || $attempt >= $eco_access_retries} {
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin] || $eco_access_attempt >= $eco_access_retries} {
             error "eco_route: $name stopped: $message"
         }
         set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
         if {$inst eq "NULL"} { error "eco_route: no instance for pin $pin named by DRT-1231" }
         set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
-        if {$net eq "NULL" || [$net getWire] eq "NULL"} { error "eco_route: pin $pin named by DRT-1231 has no routed net" }
-        odb::dbWire_destroy [$net getWire]
-        puts "eco_route: $name stopped at pin $pin without an access point, so [$net getName] loses its wires"
+        if {$net eq "NULL"} { error "eco_route: pin $pin named by DRT-1231 has no net" }
+        set handle [open $eco_access_list a]
+        puts $handle [$net getName]
+        close $handle
+        puts "eco_route: $name stopped at pin $pin without an access point, so [$net getName] goes on the access list and the stage starts again"
+        set ::env(ECO_ACCESS_ATTEMPT) [expr {$eco_access_attempt + 1}]
+        if {[catch {exec openroad -no_init -exit $eco_stage_script >@ stdout 2>@ stderr}]} { exit 1 }
+        exit 0
     }
     set count 0
     set handle [open $build/reports/6_eco${eco_suffix}_route_drc.rpt]
