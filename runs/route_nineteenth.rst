@@ -74,3 +74,79 @@ Commit 649dcc6 puts both changes in the flow. ``make views`` at 649dcc6 in the t
 (/var/cache/maule_trg/G, ``build`` linked to G_build), at 12 threads. The stages up to 5_hold.odb are the
 trial's, whose inputs are the same. The global-route stage ran again, since its script's comments
 changed, and gave the same figures. The main route started at 15:09.
+
+Main route
+----------
+
+The main route wrote 6_route.odb after six iterations in 28 min 45 s::
+
+   iteration      0      1      2     3     4    5
+   markers    59720  31554  28676  5211  1028  377
+   minutes      6.2    5.5    5.9   7.4   2.2  1.5
+
+against route_eighteenth's 71,778 to 6,343 in 46 minutes. The 377 markers lie in 22 tiles of 100 um, at
+most 90 in one (x 1,300 to 1,400 um, y 700 to 800 um, just above bank 2), mostly met1 shorts.
+
+ECO, first pass
+---------------
+
+On the extracted routes, before the edits, function mode at each corner (eco_before.slack)::
+
+   slow      setup -0.204 ns, TNS -0.417 ns, hold 0.160 ns
+   typical   setup  3.468 ns,                hold 0.091 ns
+   fast      setup  3.712 ns,                hold 0.035 ns
+
+The pass padded 5 shift-mode endpoints, found 2,655 pins over the slew or load limit on 273 nets, and
+buffered 46 SRAM read-data pins; it added 91 cells and resized or moved 248. One setup endpoint was left at
+-0.204 ns at ss on the edits' estimate. The whole block was then routed again from its guides (82,082
+nets), starting at 15:45::
+
+   59353 30925 28439 5688 1352 419 189 120 81 58 18 7 6 6 1 0
+
+and was clean after 16 iterations in 2,405 s, against route_eighteenth's 41 iterations and 3 h 36 min to 5
+markers. 6_eco_wires.odb was written at 16:25.
+
+The stall after DRT-1231
+------------------------
+
+The antenna stage's first round found 205 nets over a ratio and placed 258 diodes (at most 13.6 um from
+their gates). The tool's lines, in order::
+
+   eco_route: antenna round 1 stopped at pin mismatch_mask\[277\]$_DFF_PN0_/RESET_B without an access point, so net26245 loses its wires
+   eco_route: antenna round 1, 1083 markers, 461 s
+   eco_route: 579 nets named in the markers lose their wires
+   eco_route: antenna round 1, retry 1, 1083 markers, 321 s
+   eco_route: antenna round 1 left 1083 markers, so 6_eco_route.odb keeps the route before it
+
+After the DRT-1231 stop the router was called again in the same session. Its markers went 4267, 1784,
+1646, 1114 and then stood at 1,083 for the 36 remaining iterations, each taking no time; the retry went
+6719, 2010, 1916, 1142, 1088 and ended at the same 1,083. Every one of those markers had a net of the
+antenna round on one side. The second pass then stopped at the same pin in its route of 146 nets, and
+its next call stood at 402 markers from the seventh iteration on, again with iterations of no time; its
+retry ended at 402 too. The build was stopped at 17:07 in the second pass's antenna stage, which had
+begun to route 10,313 nets within 10 um of those markers.
+
+Three probes on 6_eco_wires.odb, at 4 threads, each in a session of its own, found the cause:
+
+* The global route's incremental end takes the wires off the nets that it routes again: 82,082 nets had
+  wires before the round's diodes and 81,877 after, the 205 antenna nets having none. So the antenna
+  round routes those nets whole, and the comment in flow/eco_route.tcl that said they kept their wires
+  was wrong.
+* With the diodes placed, no incremental global route, and guides added around each diode, the nets kept
+  their wires, the route ended at 0 markers, and all 205 nets still broke an antenna ratio: the router
+  adds no pin to a net that has wires, so the diodes were left unconnected.
+* With net26245's wires taken off before the first call, the round as the flow runs it did not stop on
+  DRT-1231, and its route was clean after six iterations (3184, 701, 563, 31, 6, 0; 5 min 13 s of iterations),
+  with 16 nets over a ratio left for the next rounds.
+
+So the stall follows the DRT-1231 stop, not the round itself. Since commit 1732064 a DRT-1231 stop puts
+the net on the stage's access list (build/maule_trg/eco/<step>_access_nets.txt) and starts the stage again
+in a new session, which takes the listed nets' wires off before each route call. A stage that make starts
+begins with an empty list.
+
+The build at landing
+--------------------
+
+The folder was moved to commit 1732064 at 17:20 and ``make views`` started again. Since the ECO's route
+scripts changed, the first pass's route of the whole block runs again from 6_eco.odb, and the antenna
+stage and the later passes follow it.

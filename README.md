@@ -37,39 +37,36 @@ before it and passes after it. **No layout of the current RTL has been
 finished.** Every layout figure below is of signoff_fifteenth, built from
 the RTL before that change.
 
-The first build of the current RTL, route_sixteenth, reached a clean
-detailed route (44 iterations, 2 h 58 min, on a global route with 673
-overflow) and the ECO's first pass, and was stopped in that pass's route
-because its die, derived again from the new netlist, was over the outline
-goal (design review D23, runs/route_sixteenth.rst). Since commit 12dcb26
-the floorplan takes the frozen die, and the global route keeps one more
-met3 track and has the SRAM edges clear of the read pins' GCell row, which
-took the overflow from 747 to 207 in trial routes on route_sixteenth's
-database (D24, runs/overflow_sixteenth.rst). route_seventeenth, the build of
-12dcb26, ended its global route at 276 overflow against 673, but its
-detailed route was still at 1,037 markers after 139 minutes, with its later
-iterations waiting on a few slow regions at about one busy core, and the
-session's end stopped it unsaved (runs/route_seventeenth.rst).
+The builds of the current RTL so far: route_sixteenth was stopped for its
+die (design review D23, runs/route_sixteenth.rst), route_seventeenth's
+detailed route by a session's end (runs/route_seventeenth.rst), and
+route_eighteenth saved the ECO's first-pass route with 7 markers, all in one
+met1 patch of the centre band (D26, runs/route_eighteenth.rst). Since commit
+0002b9d the main route stops after six iterations, because the ECO's first
+pass routes the whole block again after its edits (D25). A route that a
+session's end stops is lost, so each route must end within its session.
 
-Since commit 0002b9d the main route stops after six iterations, because the
-ECO's first pass routes the whole block again after its edits and uses the
-main route only for extraction (design review D25). route_eighteenth, that
-flow on route_seventeenth's saved global route, ended its main route at
-6,343 markers in 46 minutes. A third of them lay in one met1 patch of the
-moment fit's gates in the centre band (D26). On the extracted routes setup
-was -0.087 ns at ss. The ECO's route of the whole block then ended at 5
-markers after 41 iterations (3 h 36 min), all in that patch. A second
-`detailed_route` call on a saved route clears little: on the saved main
-route its markers stayed at about 6,350 over three iterations, and the route's retry, which
-routes only the nets named in the markers again, went from 5 markers to 216
-and ended at 7 after 48 minutes (runs/route_eighteenth.rst). Since commit 3f3bdd7 the ECO's antenna stage
-first clears each marker's area, every net whose guide comes within 10 um
-of it being routed again, and then within 25 and 50 um. On
-route_eighteenth's 7 markers that took 292 nets, whose route among the kept
-wires began at 3,778 markers and stood at 2,045 after two more iterations
-when the session's end stopped it. The next `make views` in the build's
-folder starts that stage again from the saved 6_eco_wires.odb. A route that a session's end stops is lost, so each route must end
-within its session.
+The patch's cause is the band's east-west traffic: at x 1,250 um about
+1,040 routes cross the band on met1 and met3, which fills both, and spreading
+the patch's cells did not lower its markers. Since commit 649dcc6 the flow
+places in routability mode and repairs on the global routes without the
+incremental global route, whose GRT-0229 had stopped the first trial of that
+placement. route_nineteenth, the build of that flow, ended its global route
+at 122 overflow against route_eighteenth's 276, without the column at x
+1,250 um, and its main route at 377 markers in 29 minutes against 6,343 in 46
+(runs/route_nineteenth.rst). On its extracted routes setup was -0.204 ns at
+ss before the ECO's repair, and the ECO's route of the whole block was clean
+after 16 iterations in 40 minutes (3 h 36 min to 5 markers in
+route_eighteenth).
+
+The ECO's antenna round and second pass then stalled: after the detailed
+router stopped on DRT-1231 (a kept wire's pin without an access point), its
+next calls in the same session stood at 1,083 and 402 markers with
+iterations of no time. With that net's wires taken off before the call, the
+same round was clean in six iterations. Since commit 1732064 such a stop puts
+the net on the stage's access list and starts the stage again in a new
+session. route_nineteenth was restarted with it, from the ECO's first-pass
+route; it had not ended at this commit.
 
 The flow of signoff_fifteenth repairs antennas on the global routes, routes
 once in detail, and finishes from the ECO's second pass. That pass left 22
@@ -141,17 +138,20 @@ Open, each with its cause:
 
 * **Layout and sign-off of the current RTL.** No build of the RTL of
   0f259bb has ended: route_sixteenth was stopped for its die,
-  route_seventeenth by a session's end, and route_eighteenth has saved
-  the ECO's first-pass route (6_eco_wires.odb, 7 markers) and stopped in
-  the stage after it. So neither of the RTL's two fixes has
-  been through crossings on the routed netlist or the sign-off. On the placed
-  netlist the sign-off's crossings check passed with the new reason of the
-  `rst_n` waiver. The bench, coverage and mutant checks pass on the current
-  RTL.
-* **Global-route stop.** Ten rip-up rounds in place of fifty let the stage
-  end, at 673 overflow against 276, and the detailed route then took 2 h 58
-  min against 57 min for signoff_fifteenth's 195. Whether GRT-0228 is tied
-  to the number of rounds or only to this placement was not settled.
+  route_seventeenth by a session's end, route_eighteenth stayed in a met1
+  patch of the centre band (D26), and route_nineteenth, with the
+  routability placement, reached a clean ECO route of the whole block and
+  was started again from it after the DRT-1231 stall (runs/route_nineteenth.rst).
+  So neither of the RTL's two fixes has been through crossings on the routed
+  netlist or the sign-off. On the placed netlist the sign-off's crossings
+  check passed with the new reason of the `rst_n` waiver. The bench,
+  coverage and mutant checks pass on the current RTL.
+* **Global-route repair without the incremental route.** The incremental
+  global route under the repair stopped with GRT-0228 (route_sixteenth,
+  fifty rip-up rounds) and GRT-0229 (the routability placement), edge usage
+  counts gone below zero. Since commit 649dcc6 the repair runs without it,
+  so the nets that the repair changes are timed on placement estimates
+  until the whole block is routed again after the repair.
 * **Slew and SRAM read load.** The misses lie on nets that the ECO's second
   pass touched and whose incremental global routes took detours, on a
   flip-flop that still drives the wire to its far buffer, on a buffer beside
@@ -160,27 +160,23 @@ Open, each with its cause:
   (design review D19). The flow of commit f1fd9e7 repairs each of these and
   passed every electrical item in trials (runs/eco_detours.rst); a whole
   build of it has not ended.
-* **Global-route overflow**, 195 in signoff_fifteenth and 673 in
-  route_sixteenth, cleared by the detailed router. In route_sixteenth it
-  has three causes: east-west traffic of the moment fit across one cut of
-  the centre band, the SRAMs' obstruction reaching 0.18 um into the GCell
-  row of row A's read pins, and the lane training check's nets from the
-  south band to the east strip through gap 3-4. In trial global routes a
-  met3 reserve of 0.10 and the SRAMs 0.2 um lower took the overflow from
-  747 to 207 (runs/overflow_sixteenth.rst). Both are in the flow since commit
-  12dcb26 and have not been through a whole build.
-* **Run time.** A whole `make signoff` takes more than one working session.
-  route_sixteenth took 33 min to the clock tree, about 30 min of global
-  route and 3 h of detailed route, and the ECO's first pass then routed the
-  whole block again. Builds are resumed from their saved stages, but a
-  detailed route that a session's end stops is lost. Since commit 0002b9d
-  the main route stops after six iterations (46 minutes in
-  route_eighteenth), which leaves one whole-block route in each build, that
-  of the ECO's first pass (design review D17, D25). In route_eighteenth
-  that route took 3 h 36 min to 5 markers and its retry 48 min more, so
-  with the main route, the ECO's antenna stage, two later passes, the
-  views and the sign-off a build still does not fit one session. The
-  route's last iterations wait on the met1 patch of D26.
+* **Global-route overflow**, 122 in route_nineteenth (276 in
+  route_eighteenth, 195 in signoff_fifteenth), cleared by the detailed
+  router so far. route_eighteenth's overflow lay in a line across the
+  centre band at x 1,250 um, where about 1,040 east-west routes filled met1
+  and met3; the routability placement of commit 649dcc6 removed that line
+  (runs/route_nineteenth.rst). Of the repaired route's 19 overflowing
+  GCells, 12 lie at the corners of banks 4 and 9 beside the east strip, 3 in
+  the east strip and 4 at x 1,276 um in the centre band.
+* **Run time.** A whole `make signoff` has taken more than one working
+  session. Builds are resumed from their saved stages, but a detailed route
+  that a session's end stops is lost. Since commit 0002b9d the main route
+  stops after six iterations, which leaves one whole-block route in each
+  build, that of the ECO's first pass (design review D17, D25). In
+  route_nineteenth the main route took 29 minutes and the ECO's whole-block
+  route 40 minutes (46 minutes and 3 h 36 min in route_eighteenth); its
+  antenna stage, two later passes, the views and the sign-off have not yet
+  run to their end.
 
 The die of 3,168.94 by 1,591.20 um (5,042,417 um2) is the outline that the
 specification fixed at RTL freeze, derived from the cells of the RTL before
