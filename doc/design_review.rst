@@ -253,5 +253,10 @@ Faults found during the design work get the same treatment.
    * - D27
      - The ECO route's retry takes the wires off only the nets named in the markers left and routes them again in a new call, among the kept wires. In route_eighteenth's first pass it went from 5 markers to 216, stood at 101 for seven iterations, 80 of them on one net, and ended at 7 after 48 minutes, all in D26's patch.
      - high
-     - Open. Since commit 3f3bdd7 the ECO's antenna stage first clears the markers area by area: every net whose guide comes within 10 um of a marker loses its wires and those nets are routed again, then within 25 and 50 um while markers remain. On route_eighteenth's 7 markers, 292 nets within 10 um lost their wires, and their route ended clean after 40 iterations (2 h 16 min), as long as the whole block's own tail. The retry itself (``eco_marker_retries 1`` in flow/maule_trg/eco_setup.tcl) is kept until then, since changing it would start route_eighteenth's ECO route again.
+     - Open. Since commit 3f3bdd7 the ECO's antenna stage first clears the markers area by area: every net whose guide comes within 10 um of a marker loses its wires and those nets are routed again, then within 25 and 50 um while markers remain. On route_eighteenth's 7 markers, 292 nets within 10 um lost their wires, and their route ended clean after 40 iterations (2 h 16 min), as long as the whole block's own tail. The retry itself (``eco_marker_retries 1`` in flow/maule_trg/eco_setup.tcl) is kept; route_nineteenth's whole-block ECO route was clean without it.
      - ECO route log, sign-off routing check
+   * - D28
+     - After the detailed router stops on DRT-1231 (a kept wire's pin without an access point), its later calls in the same session stall. In route_nineteenth the antenna round's route and its retry stood at 1,083 markers, and the second pass's route and retry at 402, each with iterations of no time, so the ECO left either a dirty route or its antenna nets unrepaired. With the named net's wires taken off before the first call, the same antenna round was clean after six iterations.
+     - high
+     - Open. Since commit 1732064 the stop puts the net on the stage's access list and starts the stage again in a new session, which takes the listed nets' wires off before each route. A probe of the antenna stage on route_nineteenth's 6_eco_wires.odb stopped once on DRT-1231, started again with net26245 listed, and its first antenna round was clean in 814 s (runs/route_nineteenth.rst); the build with it has not ended.
+     - ECO route log

@@ -142,7 +142,15 @@ Three probes on 6_eco_wires.odb, at 4 threads, each in a session of its own, fou
 So the stall follows the DRT-1231 stop, not the round itself. Since commit 1732064 a DRT-1231 stop puts
 the net on the stage's access list (build/maule_trg/eco/<step>_access_nets.txt) and starts the stage again
 in a new session, which takes the listed nets' wires off before each route call. A stage that make starts
-begins with an empty list.
+begins with an empty list. The antenna stage of that commit, run on 6_eco_wires.odb in a probe folder at 4
+threads, stopped once::
+
+   eco_route: antenna round 1 stopped at pin mismatch_mask\[277\]$_DFF_PN0_/RESET_B without an access point, so net26245 goes on the access list and the stage starts again
+   eco_route: 1 nets of the access list lose their wires
+   eco_route: antenna round 1, 0 markers, 814 s
+   eco_route: antenna round 2, 16 nets, 2 diodes and 13 buffers, at most 11.4 um from their gates, 56 s
+
+The started session's route went 3184, 701, 563, 31, 6, 0, as in the third probe.
 
 The build at landing
 --------------------
