@@ -150,7 +150,16 @@ threads, stopped once::
    eco_route: antenna round 1, 0 markers, 814 s
    eco_route: antenna round 2, 16 nets, 2 diodes and 13 buffers, at most 11.4 um from their gates, 56 s
 
-The started session's route went 3184, 701, 563, 31, 6, 0, as in the third probe.
+The started session's route went 3184, 701, 563, 31, 6, 0, as in the third probe. The probe's stage then
+ended with one net over a ratio::
+
+   eco_route: antenna round 2, 0 markers, 731 s
+   eco_route: clock net clknet_4_8__leaf_g_lane_reset\[0\].u_reset.clk_regs left with its diode at u_lane_rx0.capture_q\[54\]$_DFF_P_/CLK
+   eco_route: 1 nets over an antenna ratio, after 260 diodes and 13 buffers
+
+That pin's met1 side-area ratio is 840.31 against 400 with its diode in place, so the diode does not
+cover it, and the flow gives clock nets no buffer. The probe ran at 4 threads, so the build's own route at
+12 threads may differ; whether the later passes or another repair clear such a pin is open.
 
 The build at landing
 --------------------
