@@ -167,3 +167,9 @@ The build at landing
 The folder was moved to commit 1732064 at 17:20 and ``make views`` started again. Since the ECO's route
 scripts changed, the first pass's route of the whole block runs again from 6_eco.odb, and the antenna
 stage and the later passes follow it.
+
+The build's antenna stage, started again with the same access list, ended like the probe's: round 1 clean
+after the restart, round 2 (16 nets, 2 diodes and 13 buffers) clean in 274 s, and the same clock net over
+its met1 side-area ratio, at 18:20. runs/route_nineteenth_layout.png is that stage's database
+(6_eco_route.odb) drawn by ``scripts/layout_shapes.tcl`` and ``scripts/layout_png.py`` (layout), without
+fill, taps and diodes: the clock tree in red and orange over the cells, the SRAMs in grey.
