@@ -173,3 +173,32 @@ after the restart, round 2 (16 nets, 2 diodes and 13 buffers) clean in 274 s, an
 its met1 side-area ratio, at 18:20. runs/route_nineteenth_layout.png is that stage's database
 (6_eco_route.odb) drawn by ``scripts/layout_shapes.tcl`` and ``scripts/layout_png.py`` (layout), without
 fill, taps and diodes: the clock tree in red and orange over the cells, the SRAMs in grey.
+
+ECO, second pass
+----------------
+
+On the extracted routes of the first pass, before the edits (eco_before.slack)::
+
+   slow      setup -0.531 ns, TNS -2.308 ns, hold 0.164 ns
+   typical   setup  3.466 ns,                hold 0.136 ns
+   fast      setup  3.714 ns,                hold 0.064 ns
+
+So the whole-block route moved setup at ss from -0.204 ns (on the main route's wires) to -0.531 ns. The
+pass found 247 pins over the slew or load limit on 43 nets and buffered 2 SRAM read-data pins; its timing
+repair took the 10 failing endpoints to +0.070 ns on its estimate. 17 cells added, 51 resized or moved,
+148 nets touched. The route of 155 nets among the kept wires was clean in 302 s, and the antenna stage
+gave the clock pin of the first pass a second diode (route clean in 248 s), after which no net was over
+a ratio. The third pass began at 18:38.
+
+ECO, third pass
+---------------
+
+Before its edits, on the second pass's extracted routes::
+
+   slow      setup -0.149 ns, TNS -0.242 ns, hold 0.163 ns
+   typical   setup  3.466 ns,                hold 0.136 ns
+   fast      setup  3.714 ns,                hold 0.065 ns
+
+65 pins over the slew or load limit on 6 nets; timing repair to +0.049 ns on its estimate; 18 nets
+touched. The route of 27 nets was clean in 265 s and no net was over an antenna ratio. flow/finish.tcl
+wrote 7_final.odb at 18:47 and the GDS at 18:48, and the views began.
