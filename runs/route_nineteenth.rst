@@ -202,3 +202,31 @@ Before its edits, on the second pass's extracted routes::
 65 pins over the slew or load limit on 6 nets; timing repair to +0.049 ns on its estimate; 18 nets
 touched. The route of 27 nets was clean in 265 s and no net was over an antenna ratio. flow/finish.tcl
 wrote 7_final.odb at 18:47 and the GDS at 18:48, and the views began.
+
+Sign-off run at landing
+-----------------------
+
+``signoff run signoff/maule_trg.toml --out build/signoff/maule_trg`` in the build's folder from 18:50,
+while the views were still being written, so views/ held signoff_fifteenth's LEF and Liberty. Not recorded
+(no ``--record``). The tool's lines that did not pass::
+
+   FAIL  rebuilt      0 of 2 items passed
+           fail views/maule_trg.lef: differs from build/maule_trg/handoff/maule_trg.lef
+   OPEN  electrical   17 of 19 items passed
+           fail slew/func/ss_100C_1v60: 17 pins over; worst _074330_/B 0.753 ns (at most 0.75), _074338_/A 0.753 ns (at most 0.75)
+           fail slew/shift/ss_100C_1v60: 17 pins over; worst _074330_/B 0.753 ns (at most 0.75), _074338_/A 0.753 ns (at most 0.75)
+   FAIL  slack        47 of 48 items passed
+           fail setup/func/ss_100C_1v60: -0.011477 ns (at least 0), u_delay_sum.column_sum_q[190]$_DFF_P_/Q to u_delay_sum.phase_sum_q[0][23]$_DFF_P_/D; 1 of 21261 endpoints miss, by 0.01148 ns in all
+   FAIL  clocks       23 of 25 items passed
+           fail slew/func/tt_025C_1v80: 153.8 ps (at most 150), ring_words0[113]$_DFF_P_/CLK; 3 of 10400 pins over
+           fail slew/shift/tt_025C_1v80: 153.8 ps (at most 150), ring_words0[113]$_DFF_P_/CLK; 3 of 10400 pins over
+
+Every other group that had ended by 19:15 passed: design, size, structure, bench, coverage, equiv, grid,
+placement, crossings (on the routed netlist, with the RTL of commit 0f259bb), antenna, macros, gatesim,
+parasitics, power, corners, mutants, routing, exceptions, constrained, sdc, ir, rtl and lvs. DRC had not ended when the session landed.
+
+The misses are small: one setup endpoint by 11 ps at ss, in the delay summation that the third pass's
+repair had at +0.049 ns on its estimate; three ring-buffer clock pins 3.8 ps over the 150 ps slew at tt;
+17 data pins at most 3 ps over the 0.75 ns slew at ss. The electrical row in signoff/pending still gives
+signoff_fifteenth's figures. The next step is an ECO on this routed database for these pins and that
+path, a whole sign-off with the views copied, and the pending row matched or removed.

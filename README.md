@@ -65,8 +65,17 @@ next calls in the same session stood at 1,083 and 402 markers with
 iterations of no time. With that net's wires taken off before the call, the
 same round was clean in six iterations. Since commit 1732064 such a stop puts
 the net on the stage's access list and starts the stage again in a new
-session. route_nineteenth was restarted with it, from the ECO's first-pass
-route; it had not ended at this commit.
+session (design review D28). route_nineteenth was restarted with it from the
+ECO's first-pass edits at 17:20 and reached 7_final.odb and its GDS at 18:48,
+through three ECO passes with clean routes and no net over an antenna ratio
+(setup at ss -0.149 ns on the third pass's extracted routes before its
+repair). A sign-off run on it at landing, with views/ still holding
+signoff_fifteenth's views and not recorded, failed on those views, on one
+setup endpoint by 11 ps at ss and on three ring-buffer clock pins 3.8 ps
+over the 150 ps slew at tt, and listed 17 pins up to 3 ps over the slew
+limit at ss under the electrical pending row; LVS, antenna, routing,
+crossings on the routed netlist and every other group that had ended
+passed, and DRC had not ended (runs/route_nineteenth.rst).
 
 The flow of signoff_fifteenth repairs antennas on the global routes, routes
 once in detail, and finishes from the ECO's second pass. That pass left 22
@@ -140,11 +149,12 @@ Open, each with its cause:
   0f259bb has ended: route_sixteenth was stopped for its die,
   route_seventeenth by a session's end, route_eighteenth stayed in a met1
   patch of the centre band (D26), and route_nineteenth, with the
-  routability placement, reached a clean ECO route of the whole block and
-  was started again from it after the DRT-1231 stall (runs/route_nineteenth.rst).
-  So neither of the RTL's two fixes has been through crossings on the routed
-  netlist or the sign-off. On the placed netlist the sign-off's crossings
-  check passed with the new reason of the `rst_n` waiver. The bench,
+  routability placement, reached 7_final.odb, but its sign-off run missed
+  setup at ss by 11 ps on one endpoint and the clock pin slew at tt by 3.8
+  ps on three pins, and had 17 slew pins at ss up to 3 ps over, with views/
+  not yet holding its views (runs/route_nineteenth.rst). Its crossings
+  check on the routed netlist passed with the new reason of the `rst_n`
+  waiver. The bench,
   coverage and mutant checks pass on the current RTL.
 * **Global-route repair without the incremental route.** The incremental
   global route under the repair stopped with GRT-0228 (route_sixteenth,
