@@ -34,7 +34,7 @@ applied configuration, and `rst_n` resets only the first stage of the
 `hclk` side's synchronizers of core signals. The bench case `reset_core`
 now sends APPLY, `hresetn` alone and then `rst_n`, and fails on the RTL
 before it and passes after it. **No layout of the current RTL has been
-finished.** Every layout figure below is of signoff_fifteenth, built from
+signed off.** Every layout figure in Results is of signoff_fifteenth, built from
 the RTL before that change.
 
 The builds of the current RTL so far: route_sixteenth was stopped for its
