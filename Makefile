@@ -132,9 +132,9 @@ ECO_SETUP := $(SETUP)/eco_setup.tcl
 # stopped in the antenna rounds starts again from the saved route (the whole block's route takes hours).
 ECO_ROUTE_SCRIPTS := flow/eco_route_common.tcl $(ECO_SETUP) $(CONSTRAINTS) $(OPENROAD_SCRIPTS)
 
-# $(call eco_pass,PASS,SUFFIX,SOURCE)
+# $(call eco_pass,PASS,SUFFIX,SOURCE,EXTRA): EXTRA lists the files that only that pass reads.
 define eco_pass
-$$(HASH)/extract$(2): $$(BUILD)/$(3) flow/extract.tcl $$(ECO_SETUP) $$(OPENROAD_SCRIPTS) FORCE
+$$(HASH)/extract$(2): $$(BUILD)/$(3) flow/extract.tcl $$(ECO_SETUP) $$(OPENROAD_SCRIPTS) $(4) FORCE
 	@flow/hash.sh $$@ $$(filter-out FORCE,$$^)
 
 $$(BUILD)/eco$(2)/slow.spef $$(BUILD)/eco$(2)/typical.spef $$(BUILD)/eco$(2)/fast.spef &: $$(HASH)/extract$(2)
@@ -143,7 +143,7 @@ $$(BUILD)/eco$(2)/slow.spef $$(BUILD)/eco$(2)/typical.spef $$(BUILD)/eco$(2)/fas
 	done
 
 $$(HASH)/eco$(2)_analysis: $$(BUILD)/eco$(2)/slow.spef $$(BUILD)/eco$(2)/typical.spef $$(BUILD)/eco$(2)/fast.spef \
-		flow/eco_analysis.tcl $$(ECO_SETUP) constraints/shift.sdc $$(CONSTRAINTS) $$(OPENROAD_SCRIPTS) FORCE
+		flow/eco_analysis.tcl $$(ECO_SETUP) constraints/shift.sdc $$(CONSTRAINTS) $$(OPENROAD_SCRIPTS) $(4) FORCE
 	@flow/hash.sh $$@ $$(filter-out FORCE,$$^)
 
 $$(BUILD)/eco$(2)/shift.tcl: $$(HASH)/eco$(2)_analysis
@@ -151,19 +151,19 @@ $$(BUILD)/eco$(2)/shift.tcl: $$(HASH)/eco$(2)_analysis
 
 $$(HASH)/eco$(2): $$(BUILD)/$(3) $$(BUILD)/eco$(2)/slow.spef $$(BUILD)/eco$(2)/typical.spef $$(BUILD)/eco$(2)/fast.spef \
 		$$(BUILD)/eco$(2)/shift.tcl $$(SETUP)/eco.tcl flow/eco_detours.tcl flow/detour_guides_apply.tcl \
-		flow/detour_guides_alone.tcl flow/global_route_setup.tcl $$(ECO_SETUP) $$(CONSTRAINTS) $$(OPENROAD_SCRIPTS) FORCE
+		flow/detour_guides_alone.tcl flow/global_route_setup.tcl $$(ECO_SETUP) $$(CONSTRAINTS) $$(OPENROAD_SCRIPTS) $(4) FORCE
 	@flow/hash.sh $$@ $$(filter-out FORCE,$$^)
 
 $$(BUILD)/6_eco$(2).odb: $$(HASH)/eco$(2)
 	export ECO_PASS=$(1) && $$(call stage,$$(SETUP)/eco.tcl,6_eco$(2))
 
-$$(HASH)/eco$(2)_wires: $$(BUILD)/6_eco$(2).odb flow/eco_wires.tcl $$(ECO_ROUTE_SCRIPTS) FORCE
+$$(HASH)/eco$(2)_wires: $$(BUILD)/6_eco$(2).odb flow/eco_wires.tcl $$(ECO_ROUTE_SCRIPTS) $(4) FORCE
 	@flow/hash.sh $$@ $$(filter-out FORCE,$$^)
 
 $$(BUILD)/6_eco$(2)_wires.odb: $$(HASH)/eco$(2)_wires
 	export ECO_PASS=$(1) && $$(call stage,flow/eco_wires.tcl,6_eco$(2)_wires)
 
-$$(HASH)/eco$(2)_route: $$(BUILD)/6_eco$(2)_wires.odb flow/eco_route.tcl $$(ECO_ROUTE_SCRIPTS) FORCE
+$$(HASH)/eco$(2)_route: $$(BUILD)/6_eco$(2)_wires.odb flow/eco_route.tcl $$(ECO_ROUTE_SCRIPTS) $(4) FORCE
 	@flow/hash.sh $$@ $$(filter-out FORCE,$$^)
 
 $$(BUILD)/6_eco$(2)_route.odb: $$(HASH)/eco$(2)_route
@@ -173,16 +173,20 @@ endef
 $(eval $(call eco_pass,1,,6_route.odb))
 $(eval $(call eco_pass,2,2,6_eco_route.odb))
 $(eval $(call eco_pass,3,3,6_eco2_route.odb))
+$(eval $(call eco_pass,4,4,6_eco3_route.odb,$(SETUP)/eco_close.tcl))
 
 # finish
-# ECO=N finishes the block from the incremental ECO's pass N (1 to 3). The main route stops with markers that
+# ECO=N finishes the block from the incremental ECO's pass N (1 to 4). The main route stops with markers that
 # the first pass's route of the whole block clears (flow/route.tcl), and leaves its antenna misses to the
 # ECO's antenna rounds. After a second pass, each pass's own route had moved a few nets it had not chosen a
 # few percent over the slew limit; a third pass repaired the 21 pins left on four nets with five cells and a
-# route of 11 nets (runs/eco_detours.rst), so the default is the third pass.
-ECO ?= 3
-ifeq ($(filter 1 2 3,$(ECO)),)
-$(error ECO must be 1, 2 or 3, not $(ECO))
+# route of 11 nets (runs/eco_detours.rst). The third pass of route_nineteenth left one setup endpoint 11 ps
+# short at ss, three register clock pins 3.8 ps over the clock slew limit at tt and 17 pins up to 3 ps over
+# the slew limit at ss (runs/route_nineteenth.rst). The fourth pass closes those with margins of its own
+# (flow/maule_trg/eco_close.tcl), so the default is the fourth pass.
+ECO ?= 4
+ifeq ($(filter 1 2 3 4,$(ECO)),)
+$(error ECO must be 1, 2, 3 or 4, not $(ECO))
 endif
 ROUTED := 6_eco$(filter-out 1,$(ECO))_route.odb
 eco: $(BUILD)/$(ROUTED)

@@ -305,6 +305,13 @@ foreach name $left {
 puts "eco: $far_buffered nets buffered at their far loads or beside their drivers"
 step_done "slew and capacitance repair" $start
 
+# register clock pins over the clock slew limit at tt, in the closing pass (flow/maule_trg/eco_close.tcl)
+if {$eco_close} {
+    set start [clock milliseconds]
+    close_clock_pins
+    step_done "clock pin slew repair" $start
+}
+
 # Setup and hold after the edits. The edited nets have lost their extracted parasitics, so these figures
 # leave out the wires of those nets.
 set start [clock milliseconds]
@@ -312,8 +319,8 @@ report_corners eco_edits
 set setup_miss 0
 set hold_miss 0
 foreach corner [dict keys $corners] {
-    if {[sta::worst_slack_scene $corner max] < 0} { set setup_miss 1 }
-    if {[sta::worst_slack_scene $corner min] < 0} { set hold_miss 1 }
+    if {[sta::time_sta_ui [sta::worst_slack_scene $corner max]] < $eco_setup_repair_below} { set setup_miss 1 }
+    if {[sta::time_sta_ui [sta::worst_slack_scene $corner min]] < $eco_hold_repair_below} { set hold_miss 1 }
 }
 if {$setup_miss} { repair_timing -setup -setup_margin $eco_setup_margin }
 if {$hold_miss} { repair_timing -hold -hold_margin $eco_hold_margin }
@@ -338,16 +345,24 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 puts "eco: [llength $locked] unchanged cells locked in legalization"
 step_done "legalization" $start
 
-# Nets of every cell that was added, removed, resized or moved lose their wires.
+# Nets of every cell that was added, removed, resized, moved or connected to other nets lose their wires.
+# A cell that changed nets loses the wires of its old nets too, since they still reach its pins.
 set start [clock milliseconds]
 set touched {}
 set added 0
 set changed 0
+set reconnected 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]} {
-        if {[dict get $before $name] eq [cell_state $inst]} continue
-        incr changed
+        set same_state [expr {[dict get $before $name] eq [cell_state $inst]}]
+        set same_nets [expr {[dict get $before_nets $name] eq [cell_nets $inst]}]
+        if {$same_state && $same_nets} continue
+        if {!$same_nets} {
+            foreach net [dict get $before_nets $name] { dict set touched $net 1 }
+            incr reconnected
+        }
+        if {!$same_state} { incr changed }
     } else {
         incr added
     }
@@ -366,7 +381,7 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy [$net getWire]
     incr unrouted
 }
-puts "eco: $added cells added, $changed resized or moved, $removed removed"
+puts "eco: $added cells added, $changed resized or moved, $reconnected connected to other nets, $removed removed"
 puts "eco: [dict size $touched] nets touched, $unrouted of them lose their wires"
 global_route -end_incremental -allow_congestion {*}$eco_rip_up_rounds
 step_done "incremental global route" $start

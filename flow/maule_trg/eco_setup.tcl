@@ -3,11 +3,13 @@
 # passes
 # ECO_PASS 1 starts from the main route, and each later pass from the route of the pass before it, with
 # parasitics extracted again. A pass names its folder, databases and new cells with its number, because
-# dbInst_create refuses a name that a cell of an earlier pass holds.
+# dbInst_create refuses a name that a cell of an earlier pass holds. The fourth pass is the closing pass:
+# it takes the settings and the clock pin repair of flow/maule_trg/eco_close.tcl, sourced at the end.
 set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
-if {![string is integer -strict $eco_pass] || $eco_pass < 1 || $eco_pass > 3} {
-    error "eco_setup: ECO_PASS must be 1, 2 or 3, not $eco_pass"
+if {![string is integer -strict $eco_pass] || $eco_pass < 1 || $eco_pass > 4} {
+    error "eco_setup: ECO_PASS must be 1, 2, 3 or 4, not $eco_pass"
 }
+set eco_close [expr {$eco_pass == 4}]
 set eco_suffix [expr {$eco_pass == 1 ? "" : $eco_pass}]
 set eco_source [expr {$eco_pass == 1 ? "6_route.odb" : "6_eco[expr {$eco_pass == 2 ? "" : $eco_pass - 1}]_route.odb"}]
 set eco_dir $build/eco$eco_suffix
@@ -67,9 +69,11 @@ set eco_sram_cap_margin 0.12
 # at most 448 um off ended under the limit (runs/eco_detours.rst).
 set eco_drive_buffer_reach 500.0
 
-# timing repair, used only when the repairs above leave a miss
+# timing repair, used only when the repairs above leave a corner's worst slack under the bound
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+set eco_setup_repair_below 0.0
+set eco_hold_repair_below 0.0
 
 # detailed routing
 # On route_tenth the ECO nets came down to 73 markers in five iterations and stayed there, and a cap of ten
@@ -98,3 +102,6 @@ set eco_diode_pin DIODE
 # is kept off pins with less setup slack than this on the placement estimate.
 set eco_antenna_buffer_cell sky130_fd_sc_hd__buf_8
 set eco_antenna_buffer_slack 0.30
+
+# closing pass
+if {$eco_close} { source flow/$::env(BLOCK)/eco_close.tcl }
