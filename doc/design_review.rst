@@ -248,7 +248,7 @@ Faults found during the design work get the same treatment.
    * - D26
      - In route_eighteenth's main route, a third of the markers (1,997 of 6,343) lay in one 100 um tile of the centre band, about 1,400 of them met1 shorts and spacing in an 80 by 40 um patch of the moment fit's small gates (limits_q logic), whose count rose while the rest of the block fell. The patch's cells fill 43% of it, so the pins and the band's through traffic crowd met1.
      - medium
-     - Open. The cause is the band's east-west traffic: at x 1,250 um, where the delay summation's west half ends and the moment fit's cells begin, 1,038 met1 and met3 routes cross the band against about 900 elsewhere, which fills both layers, and the global route's overflow lies in a line there. Padding and legalizing the patch's cells did not lower its markers. Since commit 649dcc6 the flow places in routability mode and repairs on the global routes without the incremental global route, whose GRT-0229 had stopped the first trial of that placement; route_nineteenth's repaired global route has 122 overflow against 276, no line at x 1,250 um, and at most 920 crossing routes. Its detailed route is not yet known (runs/route_nineteenth.rst).
+     - Closed. The cause is the band's east-west traffic: at x 1,250 um, where the delay summation's west half ends and the moment fit's cells begin, 1,038 met1 and met3 routes cross the band against about 900 elsewhere, which fills both layers, and the global route's overflow lies in a line there. Padding and legalizing the patch's cells did not lower its markers. Since commit 649dcc6 the flow places in routability mode and repairs on the global routes without the incremental global route, whose GRT-0229 had stopped the first trial of that placement. The repaired global route then has 122 overflow against 276, no line at x 1,250 um, and at most 920 crossing routes; the main route ends at 377 markers after six iterations, and the ECO's whole-block route is clean after 16 iterations in about 40 minutes, in route_nineteenth and again in signoff_twentieth (runs/route_nineteenth.rst, runs/signoff_twentieth.rst).
      - marker report of the main route (scripts/marker_map.py)
    * - D27
      - The ECO route's retry takes the wires off only the nets named in the markers left and routes them again in a new call, among the kept wires. In route_eighteenth's first pass it went from 5 markers to 216, stood at 101 for seven iterations, 80 of them on one net, and ended at 7 after 48 minutes, all in D26's patch.
@@ -258,5 +258,10 @@ Faults found during the design work get the same treatment.
    * - D28
      - After the detailed router stops on DRT-1231 (a kept wire's pin without an access point), its later calls in the same session stall. In route_nineteenth the antenna round's route and its retry stood at 1,083 markers, and the second pass's route and retry at 402, each with iterations of no time, so the ECO left either a dirty route or its antenna nets unrepaired. With the named net's wires taken off before the first call, the same antenna round was clean after six iterations.
      - high
-     - Open. Since commit 1732064 the stop puts the net on the stage's access list and starts the stage again in a new session, which takes the listed nets' wires off before each route. A probe of the antenna stage on route_nineteenth's 6_eco_wires.odb stopped once on DRT-1231, started again with net26245 listed, and its first antenna round was clean in 814 s (runs/route_nineteenth.rst); the build with it has not ended.
+     - Since commit 1732064 the stop puts the net on the stage's access list and starts the stage again in a new session, which takes the listed nets' wires off before each route. In route_nineteenth's and signoff_twentieth's builds the first pass's antenna stage stopped once on DRT-1231 at the same pin, started again, and ended its rounds clean (runs/route_nineteenth.rst, runs/signoff_twentieth.rst). The stall itself is the router's and is not mended.
      - ECO route log
+   * - D29
+     - route_nineteenth's third ECO pass left one setup endpoint of the delay summation 11 ps short at ss, three ring-buffer clock pins 3.8 ps over the 150 ps slew limit at tt, on leaves that a clkbuf_16 already drove, and 17 pins up to 3 ps over the slew limit at ss. The ECO had no step for register clock pin slew, and its timing repair read its own edits on figures without their nets' wires (+0.049 ns on that endpoint). A cell whose pins the timing repair swapped also kept the wires of its nets, which reached the swapped pins; that was found by reading flow/maule_trg/eco.tcl, and no routed database was checked for such a pin.
+     - high
+     - Open. Since commit 4e5b39f a fourth, closing pass (flow/maule_trg/eco_close.tcl) repairs slew to 2% under the limit and setup from 0.03 ns up to 0.10 ns, and splits a clock leaf over 142.5 ps at tt whose driver is the largest clock buffer; a cell on other nets loses its old nets' wires. In signoff_twentieth the clock items passed, but setup at ss missed by 0.230 ns on 3 endpoints of the same path, whose launch leaf is 0.75 ns later than its capture leaf, and the pass's timing repair left 3 pins at 0.849 ns of slew at ss (runs/signoff_twentieth.rst).
+     - sign-off slack, clocks and electrical checks

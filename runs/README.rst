@@ -69,6 +69,7 @@ the last whole sign-off run and is written by ``signoff run --record``.
    route_seventeenth_    global route     -1.435     -14.469    0.053      0.067      276       not run  not measured
    route_eighteenth_     6_route, extr.   -0.087     -0.210     -0.032     0.057      276       6343     not measured
    route_nineteenth_     7_final, sign.   -0.011     -0.011     not read   not read   122       0        not measured
+   signoff_twentieth_    whole sign-off   -0.230     -0.445     not read   not read   122       0        not measured
    ====================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 route_sixteenth's and route_eighteenth's slack is that of the detailed route on the parasitics that the
@@ -132,6 +133,7 @@ built.
 .. _route_seventeenth: route_seventeenth.rst
 .. _route_eighteenth: route_eighteenth.rst
 .. _route_nineteenth: route_nineteenth.rst
+.. _signoff_twentieth: signoff_twentieth.rst
 
 The project's own checks on a run have records of their own:
 lane_table_tenth.rst and lane_table_eleventh.rst (the lane tables of
