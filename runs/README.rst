@@ -69,12 +69,12 @@ the last whole sign-off run and is written by ``signoff run --record``.
    route_seventeenth_    global route     -1.435     -14.469    0.053      0.067      276       not run  not measured
    route_eighteenth_     6_route, extr.   -0.087     -0.210     -0.032     0.057      276       6343     not measured
    route_nineteenth_     7_final, sign.   -0.011     -0.011     not read   not read   122       0        not measured
-   signoff_twentieth_    whole sign-off   -0.230     -0.445     not read   not read   122       0        not measured
+   signoff_twentieth_    whole sign-off   -0.230     -0.445     0.158      0.049      122       0        2.69 mm2, 55%
    ====================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 route_sixteenth's and route_eighteenth's slack is that of the detailed route on the parasitics that the
 ECO's first pass extracted, in function mode, before the ECO's edits. route_nineteenth's is the sign-off's
-on its final database (not recorded, DRC not ended at landing); its main route left 377 markers for the ECO's
+on its final database (not recorded, DRC not ended at landing); signoff_twentieth's is its recorded sign-off run; its main route left 377 markers for the ECO's
 whole-block route, which was clean. route_eighteenth's main route stops
 after six iterations, so its markers are those left for the ECO's route of the whole block. overflow_sixteenth's overflow is its best trial global route
 (met3 reserve 0.10, SRAMs 0.2 um down) on route_sixteenth's 6_global.odb, against 747 for the same route as

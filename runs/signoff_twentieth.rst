@@ -114,8 +114,15 @@ with signoff/pending still giving signoff_fifteenth's electrical row. The tool's
 Passed: lock, rebuilt (7 of 7), design, size, structure, bench (20 of 20), equiv, coverage, antenna,
 crossings (10 of 10, on the routed netlist with the waiver reason of commit 0f259bb), placement, grid,
 gatesim, macros, parasitics, mutants, corners, power, routing, ir, exceptions, constrained, clocks (25 of
-25: the clock pin slew at tt is met), sdc, rtl and lvs; frozen was N/A (the configuration freezes
-nothing).
+25: the clock pin slew at tt is met, worst 147.2 ps), sdc, rtl, lvs, drc (after 2,695 s) and goals; N/A:
+frozen, levels, faults and record (15 figures written to runs/signoff.csv). The last line::
+
+   SIGNOFF FAIL maule_trg (not signed off): 28 passed; failed: slack; open: electrical; not applicable: frozen, levels, faults, record
+
+Figures of the run (report.json): setup at ss -0.230 ns in function mode, +3.460 ns at tt, +3.711 ns at
+ff, and +5.235 ns at ss in shift mode; hold +0.158, +0.104 and +0.049 ns at ss, tt and ff in function
+mode, and +0.250, +0.104 and +0.049 ns in shift mode; 65,985 synthesized cells, 97,517 placed, 54.8%
+utilization; 5.50 m of wire; IR drop 0.35% (6.24 mV); 155.0 mW.
 
 **The setup path.** In the sign-off's report at ss the path launches at 3.168 ns on clock_core_leaf213
 (trunk0, centre9, branch29) and captures at 2.414 ns on clock_core_leaf155 (trunk1, centre7, branch22),

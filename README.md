@@ -23,8 +23,9 @@ then `signoff run signoff/maule_trg.toml --record` with its views in views/
 (commit 26aff18). It ended in SIGNOFF FAIL on slack: setup in function mode
 at ss misses by 0.230 ns on 3 endpoints of the delay summation. Electrical
 (3 slew pins at ss on the same path) is open and listed in signoff/pending.
-Every other check that had ended passed, and DRC had not ended at this
-commit; the project's own checks passed (runs/signoff_twentieth.rst). Release 1.0 is commit 394a104 with the layout
+The other 28 checks passed, DRC and LVS among them (frozen, levels, faults
+and record were not applicable), and so did the project's own checks
+(runs/signoff_twentieth.rst). Release 1.0 is commit 394a104 with the layout
 of route_eleventh, of the RTL before commit 0f259bb, whose release run ended
 in SIGNOFF FAIL (runs/release_1_0.rst).
 
@@ -38,35 +39,37 @@ that commit.
 
 ## Results
 
-The figures come from signoff_fifteenth, on the RTL before commit 0f259bb:
-`make signoff SIGNOFF_FLAGS=--record` from an empty build folder with the flow of commit f8c805e, finished from the
-ECO's second pass, and its sign-off run again at commit 6b85018 with its
-views committed (runs/signoff_fifteenth.rst). The project's own checks ran
-in the make run.
+The figures come from signoff_twentieth, of the current RTL: `make views`
+from an empty build folder with the flow of commit 4e5b39f, finished from
+the ECO's fourth pass, then `signoff run signoff/maule_trg.toml --record`
+with its views in views/ (commit 26aff18), which ended in SIGNOFF FAIL
+(runs/signoff_twentieth.rst). The project's own checks ran beside it on the
+same build. The lane table of this build is not recorded yet; the lane
+figures below are signoff_fifteenth's, on the RTL before commit 0f259bb.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, sustained run | 100% | 100% on RTL and on the routed netlist | runs/sustained_fifteenth.rst, f8c805e |
-| latency, lane pin to primitive | at most 48 cycles | 24 cycles on RTL and on the routed netlist | runs/sustained_fifteenth.rst, f8c805e |
-| bench runs | all pass | 20 of 20 bench check items | runs/signoff_fifteenth.rst, 6b85018 |
-| line and branch coverage | 90% each | 99.1% and 99.0% | runs/signoff_fifteenth.rst, 6b85018 |
-| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | runs/signoff_fifteenth.rst, 6b85018 |
-| synthesized cells | 38,000 planned, 114,000 at most | 65,462 at N_HYP = 2 (63,449 without buffers and ties) | runs/signoff_fifteenth.rst, 6b85018 |
-| SRAM area | at least 1,907,000 um2 | 1,907,125 um2 | runs/signoff_fifteenth.rst, 6b85018 |
-| outline | die area at most 5,042,500 um2 | 3,168.94 by 1,591.20 um, 5,042,417 um2; 54.1% utilization when routed | runs/signoff_fifteenth.rst, 6b85018 |
-| setup, every mode and corner | 0 | +0.218 ns at ss, +3.584 at tt, +3.765 at ff | runs/signoff_fifteenth.rst, 6b85018 |
-| hold, function mode | 0 | +0.032 ns at ss, +0.165 at tt, +0.079 at ff | runs/signoff_fifteenth.rst, 6b85018 |
-| hold, shift mode | 0 | +0.263 ns at ss, +0.111 at tt, +0.050 at ff | runs/signoff_fifteenth.rst, 6b85018 |
-| lane clocks at ss and ff | insertion 3.0 ns, capture skew 0.5 ns, pin setup and hold met | met on every lane; at most 2.842 ns, skew 0.074 ns, hold +0.032 ns at ss (lane 1) | runs/lane_table_fifteenth.rst, f8c805e |
-| clk_core tree at ss | insertion 3.5 ns, skew 0.6 ns, SRAM pins not late | 2.808 to 3.355 ns, skew 0.548 ns, SRAM lead -0.025 ns | runs/lane_table_fifteenth.rst, f8c805e |
-| clock pin slew at tt, port skew | 150 ps; port registers within 3% of the period or 500 ps of the mean, scan_clk 1.5 ns | 121.7 ps; every clock item met, scan_clk 1.142 ns | runs/signoff_fifteenth.rst, 6b85018 |
-| global-route overflow | 0 | 195, cleared by the detailed router (missed) | runs/signoff_fifteenth.rst, 92e5508 |
-| detailed-route markers, DRC, LVS | clean | clean | runs/signoff_fifteenth.rst, 6b85018 |
-| antenna | clean | 0 nets | runs/signoff_fifteenth.rst, 6b85018 |
-| slew and load, every corner | the Liberty and SDC limits | 22 slew misses at ss (worst 1.31 ns) and 6 at tt (0.762 ns); 1 SRAM read-data pin over its load limit at ss, 28.11 fF (missed) | runs/signoff_fifteenth.rst, 6b85018 |
-| static IR drop | 3% | 0.36% (6.46 mV) | runs/signoff_fifteenth.rst, 6b85018 |
-| power | reported | 153.9 mW | runs/signoff_fifteenth.rst, 6b85018 |
-| hand-off timing models against the block, ss and ff | a few ps | within 0.01 ps | runs/model_compare_fifteenth.rst, f8c805e |
+| throughput, sustained run | 100% | 100% on RTL and on the routed netlist | runs/sustained_twentieth.rst, 4e5b39f |
+| latency, lane pin to primitive | at most 48 cycles | 24 cycles on RTL and on the routed netlist | runs/sustained_twentieth.rst, 4e5b39f |
+| bench runs | all pass | 20 of 20 bench check items | runs/signoff_twentieth.rst, 26aff18 |
+| line and branch coverage | 90% each | 99.1% and 99.0% | runs/signoff_twentieth.rst, 26aff18 |
+| mutants caught | 85% of 30, 70% of 20 | 100% and 100% | runs/signoff_twentieth.rst, 26aff18 |
+| synthesized cells | 38,000 planned, 114,000 at most | 65,985 at N_HYP = 2 (63,994 logic cells) | runs/signoff_twentieth.rst, 26aff18 |
+| SRAM area | at least 1,907,000 um2 | 1,907,125 um2 | runs/signoff_twentieth.rst, 26aff18 |
+| outline | die area at most 5,042,500 um2 | 3,168.94 by 1,591.20 um, 5,042,417 um2; 54.8% utilization when routed | runs/signoff_twentieth.rst, 26aff18 |
+| setup, every mode and corner | 0 | **-0.230 ns at ss** in function mode (3 endpoints, missed), +3.460 at tt, +3.711 at ff; shift mode +5.235 at ss | runs/signoff_twentieth.rst, 26aff18 |
+| hold, function mode | 0 | +0.158 ns at ss, +0.104 at tt, +0.049 at ff | runs/signoff_twentieth.rst, 26aff18 |
+| hold, shift mode | 0 | +0.250 ns at ss, +0.104 at tt, +0.049 at ff | runs/signoff_twentieth.rst, 26aff18 |
+| lane clocks at ss and ff | insertion 3.0 ns, capture skew 0.5 ns, pin setup and hold met | met on every lane; at most 2.842 ns, skew 0.074 ns, hold +0.032 ns at ss (lane 1) | runs/lane_table_fifteenth.rst, f8c805e (RTL before 0f259bb) |
+| clk_core tree at ss | insertion 3.5 ns, skew 0.6 ns, SRAM pins not late | 2.808 to 3.355 ns, skew 0.548 ns, SRAM lead -0.025 ns | runs/lane_table_fifteenth.rst, f8c805e (RTL before 0f259bb) |
+| clock pin slew at tt, port skew | 150 ps; port registers within 3% of the period or 500 ps of the mean, scan_clk 1.5 ns | 147.2 ps; every clock item met | runs/signoff_twentieth.rst, 26aff18 |
+| global-route overflow | 0 | 122, cleared by the detailed router (missed) | runs/route_nineteenth.rst, runs/signoff_twentieth.rst, 4e5b39f |
+| detailed-route markers, DRC, LVS | clean | clean | runs/signoff_twentieth.rst, 26aff18 |
+| antenna | clean | 0 nets | runs/signoff_twentieth.rst, 26aff18 |
+| slew and load, every corner | the Liberty and SDC limits | 3 slew pins at ss, 0.849 ns (missed, pending); load and every other corner met | runs/signoff_twentieth.rst, 26aff18 |
+| static IR drop | 3% | 0.35% (6.24 mV) | runs/signoff_twentieth.rst, 26aff18 |
+| power | reported | 155.0 mW | runs/signoff_twentieth.rst, 26aff18 |
+| hand-off timing models against the block, ss and ff | a few ps | within 0.01 ps | runs/model_compare_twentieth.rst, 4e5b39f |
 
 ## Status
 
