@@ -140,4 +140,6 @@ lane_table_tenth.rst and lane_table_eleventh.rst (the lane tables of
 route_tenth and route_eleventh), sustained_tenth.rst and sustained_eleventh.rst
 (the sustained workload on RTL and on the routed netlist, written by ``make
 sustained``), and model_compare_tenth.rst and model_compare_eleventh.rst (the
-hand-off models against the block).
+hand-off models against the block); signoff_twentieth's are
+lane_table_twentieth.rst, sustained_twentieth.rst and
+model_compare_twentieth.rst.

@@ -140,7 +140,10 @@ repair comes before the timing repair, so nothing took in the new load.
 The project's own checks, beside the sign-off: four-state simulation FOURSTATE PASS (368 checks); scan
 shift simulation on 7_final.odb SCAN PASS (16 chains, 1,464 shift cycles); sustained run SUSTAINED PASS
 (runs/sustained_twentieth.rst); model comparison MODEL COMPARE PASS, 28 groups within 3.0 ps
-(runs/model_compare_twentieth.rst). The lane table runs on the sign-off's SPEF after the sign-off.
+(runs/model_compare_twentieth.rst). After the sign-off, the lane table on its SPEF ended in LANE TABLE FAIL: every lane met its targets, but
+the clk_core tree's skew at ss is 0.776 ns against 0.6, and bank 5's SRAM clock pin arrives 0.081 ns (ss)
+and 0.021 ns (ff) after its nearest flops (runs/lane_table_twentieth.rst). The setup miss sits on that
+spread.
 
 runs/layout.png, runs/signoff_twentieth_congestion.png and runs/signoff_twentieth_clock.png are
 6_eco4_route.odb drawn by ``make pictures``.

@@ -24,8 +24,11 @@ then `signoff run signoff/maule_trg.toml --record` with its views in views/
 at ss misses by 0.230 ns on 3 endpoints of the delay summation. Electrical
 (3 slew pins at ss on the same path) is open and listed in signoff/pending.
 The other 28 checks passed, DRC and LVS among them (frozen, levels, faults
-and record were not applicable), and so did the project's own checks
-(runs/signoff_twentieth.rst). Release 1.0 is commit 394a104 with the layout
+and record were not applicable). Of the project's own checks the four-state
+and scan shift simulations, the sustained run and the model comparison
+passed, and the lane table failed on the clk_core tree's skew at ss (0.776
+ns against 0.6) and on one SRAM clock pin's lead (runs/signoff_twentieth.rst,
+runs/lane_table_twentieth.rst). Release 1.0 is commit 394a104 with the layout
 of route_eleventh, of the RTL before commit 0f259bb, whose release run ended
 in SIGNOFF FAIL (runs/release_1_0.rst).
 
@@ -44,8 +47,8 @@ from an empty build folder with the flow of commit 4e5b39f, finished from
 the ECO's fourth pass, then `signoff run signoff/maule_trg.toml --record`
 with its views in views/ (commit 26aff18), which ended in SIGNOFF FAIL
 (runs/signoff_twentieth.rst). The project's own checks ran beside it on the
-same build. The lane table of this build is not recorded yet; the lane
-figures below are signoff_fifteenth's, on the RTL before commit 0f259bb.
+same build; the lane table ended in LANE TABLE FAIL on the clk_core tree
+(runs/lane_table_twentieth.rst).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -60,8 +63,8 @@ figures below are signoff_fifteenth's, on the RTL before commit 0f259bb.
 | setup, every mode and corner | 0 | **-0.230 ns at ss** in function mode (3 endpoints, missed), +3.460 at tt, +3.711 at ff; shift mode +5.235 at ss | runs/signoff_twentieth.rst, 26aff18 |
 | hold, function mode | 0 | +0.158 ns at ss, +0.104 at tt, +0.049 at ff | runs/signoff_twentieth.rst, 26aff18 |
 | hold, shift mode | 0 | +0.250 ns at ss, +0.104 at tt, +0.049 at ff | runs/signoff_twentieth.rst, 26aff18 |
-| lane clocks at ss and ff | insertion 3.0 ns, capture skew 0.5 ns, pin setup and hold met | met on every lane; at most 2.842 ns, skew 0.074 ns, hold +0.032 ns at ss (lane 1) | runs/lane_table_fifteenth.rst, f8c805e (RTL before 0f259bb) |
-| clk_core tree at ss | insertion 3.5 ns, skew 0.6 ns, SRAM pins not late | 2.808 to 3.355 ns, skew 0.548 ns, SRAM lead -0.025 ns | runs/lane_table_fifteenth.rst, f8c805e (RTL before 0f259bb) |
+| lane clocks at ss and ff | insertion 3.0 ns, capture skew 0.5 ns, pin setup and hold met | met on every lane; at most 2.705 ns, skew 0.118 ns, hold +0.158 ns at ss (lane 1) | runs/lane_table_twentieth.rst, 4e5b39f |
+| clk_core tree at ss | insertion 3.5 ns, skew 0.6 ns, SRAM pins not late | 2.613 to 3.389 ns, **skew 0.776 ns**, **SRAM lead +0.081 ns** (bank 5; +0.021 ns at ff) (missed) | runs/lane_table_twentieth.rst, 4e5b39f |
 | clock pin slew at tt, port skew | 150 ps; port registers within 3% of the period or 500 ps of the mean, scan_clk 1.5 ns | 147.2 ps; every clock item met | runs/signoff_twentieth.rst, 26aff18 |
 | global-route overflow | 0 | 122, cleared by the detailed router (missed) | runs/route_nineteenth.rst, runs/signoff_twentieth.rst, 4e5b39f |
 | detailed-route markers, DRC, LVS | clean | clean | runs/signoff_twentieth.rst, 26aff18 |
@@ -99,6 +102,10 @@ review D26, D28).
 
 Open, each with its cause:
 
+* **clk_core tree** (lane table, a project check): skew 0.776 ns at ss
+  against 0.6, and bank 5's SRAM clock pin 0.081 ns after its nearest flops
+  at ss (0.021 at ff). The setup miss above sits on that spread: its launch
+  leaf is 0.75 ns after its capture leaf.
 * **Setup and slew above.** The next step is a repair of that path at its
   cause: the clock arrival gap between the trunk's halves for the delay
   summation's registers, or the 1,525 um net, with a slew repair after the
