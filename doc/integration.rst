@@ -11,13 +11,16 @@ picked up at the strap ends on all four edges.
 
 This page is for the owner of the chip's top level. The ports and registers
 are in the interface description and the processing in the specification.
-Figures come from run signoff_fifteenth, the flow of commit f8c805e from an
-empty build folder and its sign-off (runs/signoff_fifteenth.rst), whose views
-are the ones under views/, and the model figures from the comparison of
-runs/model_compare_fifteenth.rst on the same database. Release 1.0
-(commit 394a104, runs/release_1_0.rst) carries route_eleventh's views and
-figures instead. The block is not signed off, and the open items that concern the
-top level are listed at the end.
+Figures come from run signoff_twentieth, the flow of commit 4e5b39f from an
+empty build folder, finished from the ECO's fourth pass, and its sign-off
+(runs/signoff_twentieth.rst). Its LEF and Liberty views are the ones under
+views/ (commit 26aff18). The clock spreads and lane margins come from the
+lane table of runs/lane_table_twentieth.rst and the model figures from the
+comparison of runs/model_compare_twentieth.rst, both on the same database.
+The few figures that signoff_twentieth did not measure are marked with the
+run that did. Release 1.0 (commit 394a104, runs/release_1_0.rst) carries
+route_eleventh's views and figures instead. The block is not signed off, and
+the open items are listed at the end.
 
 Pins
 ----
@@ -76,8 +79,9 @@ points.
 
 The chip's static IR-drop limit is shared between the levels, because their
 drops add. The block's share is 3% of the supply per rail (54 mV at 1.8 V),
-counted from the strap ends. signoff_fifteenth measured 6.46 mV (0.36%) at the
-typical corner with the workload's 153.9 mW, which is about 85 mA per rail.
+counted from the strap ends. signoff_twentieth measured 6.24 mV (0.35%) at
+the typical corner with the workload's 155.0 mW, which is about 86 mA per
+rail.
 The drop from the chip's supply pads to the strap ends comes on top of this
 and must fit the top level's own share.
 
@@ -90,30 +94,49 @@ asynchronous to all of them. Each lane's capture flip-flops sit on a short
 tree of their own, close to the lane's pins.
 
 The top level balances its own trees against the block's insertion, which is
-the delay from the clock pin to the block's registers. We give the mean
-arrival at the registers, since every port budget below counts from it, and
-for the lanes and ``clk_core`` also the spread from the earliest to the
-latest register. For example, a top-level register that talks to
-``trig_out`` is balanced with the block when its clock arrives 2.93 ns after
-the ``clk_core`` edge at the block's pin (ss).
+the delay from the clock pin to the block's registers. Every port budget
+below counts from the mean arrival at the registers. For example, a
+top-level register that talks to ``trig_out`` is balanced with the block
+when its clock arrives as long after the ``clk_core`` edge at the block's
+pin as that mean. For the lanes and ``clk_core`` the lane table also gives
+the spread from the earliest to the latest register.
 
-.. table:: Clock insertion in function mode, ns (signoff_fifteenth; spread from runs/lane_table_fifteenth.rst)
+.. table:: Clock insertion spread in function mode, ns (runs/lane_table_twentieth.rst)
 
-   ==========  ==========  ==============  ==========  ==============
-   clock       mean at ss  spread at ss    mean at ff  spread at ff
-   ==========  ==========  ==============  ==========  ==============
-   clk_core    2.929       2.808 to 3.355  1.104       1.062 to 1.254
-   hclk        2.607                       0.935
-   rx_clk0     2.626       2.582 to 2.638  0.958       0.961 to 0.987
-   rx_clk1     2.819       2.779 to 2.842  0.996       0.993 to 1.019
-   rx_clk2     2.253       2.184 to 2.257  0.810       0.806 to 0.837
-   rx_clk3     2.148       2.122 to 2.143  0.770       0.781 to 0.789
-   ==========  ==========  ==============  ==========  ==============
+   ==========  ==============  ==============
+   clock       ss              ff
+   ==========  ==============  ==============
+   clk_core    2.613 to 3.389  0.993 to 1.269
+   rx_clk0     2.587 to 2.705  0.962 to 1.011
+   rx_clk1     2.483 to 2.523  0.909 to 0.930
+   rx_clk2     2.612 to 2.634  0.944 to 0.956
+   rx_clk3     2.244 to 2.283  0.821 to 0.838
+   ==========  ==============  ==============
 
-The lane spreads are those of the capture flip-flops alone, which is why a
-mean over all of a lane's registers can lie outside them. In shift mode
-``scan_clk`` reaches the registers at 3.203 ns (ss) and 1.185 ns (ff) on
-average. The timing models also give each clock pin a smallest and a largest
+The lane spreads are those of the capture flip-flops alone, and the
+``clk_core`` spread includes the 20 SRAM clock pins.
+
+The mean arrivals below are from signoff_fifteenth, an earlier layout, and
+were not measured again on signoff_twentieth. The timing models under
+views/ are signoff_twentieth's, and their arcs from the clock pins include
+the current insertion.
+
+.. table:: Mean clock insertion at the registers in function mode, ns (signoff_fifteenth)
+
+   ==========  ==========  ==========
+   clock       ss          ff
+   ==========  ==========  ==========
+   clk_core    2.929       1.104
+   hclk        2.607       0.935
+   rx_clk0     2.626       0.958
+   rx_clk1     2.819       0.996
+   rx_clk2     2.253       0.810
+   rx_clk3     2.148       0.770
+   ==========  ==========  ==========
+
+In shift mode ``scan_clk`` reached the registers at 3.203 ns (ss) and
+1.185 ns (ff) on average on signoff_fifteenth, which was not measured again
+either. The timing models also give each clock pin a smallest and a largest
 insertion (``min_clock_tree_path`` and ``max_clock_tree_path``) as
 ``write_timing_model`` finds them, without derates. A timer uses them only
 while the clocks are ideal.
@@ -153,17 +176,17 @@ Counted from the pin instead, the budgets of the other interfaces give the
 slacks below (model comparison, block side). They show how far the top
 level's clock may move against the block's. For example, an AHB input that
 changes right at the ``hclk`` edge at the pin misses hold inside the block
-by 1.83 ns at ss. The mean arrival of 2.61 ns, which the budget includes, is
-what covers it.
+by 1.42 ns at ss. The mean arrival of ``hclk``, which the budget includes,
+is what covers it.
 
-.. table:: Worst slack with the budget counted from the clock pin, ns
+.. table:: Worst slack with the budget counted from the clock pin, ns (runs/model_compare_twentieth.rst)
 
    ===========  ===========  ==========  ===========  ==========
    interface    setup at ss  hold at ss  setup at ff  hold at ff
    ===========  ===========  ==========  ===========  ==========
-   trig_out     0.490        3.583       4.666        1.267
-   AHB inputs   5.961        -1.826      9.140        -0.660
-   AHB outputs  5.311        3.403       8.720        1.179
+   trig_out     1.173        3.462       4.893        1.232
+   AHB inputs   5.443        -1.424      8.953        -0.554
+   AHB outputs  5.340        3.474       8.732        1.193
    ===========  ===========  ==========  ===========  ==========
 
 Lane skew
@@ -177,23 +200,22 @@ block leaves the margin below, which is the limit on that skew: a lane's
 clock may reach its pin later than its data by at most the hold margin, and
 its data later than its clock by at most the setup margin.
 
-.. table:: Skew limits between a lane's data and its rx_clk at the pins, ns (runs/lane_table_fifteenth.rst)
+.. table:: Skew limits between a lane's data and its rx_clk at the pins, ns (runs/lane_table_twentieth.rst)
 
    ====  ========================  ========================  =============
    lane  data later (setup, ss)    clock later (hold, ss)    hold at ff
    ====  ========================  ========================  =============
-   0     2.754                     0.087                     0.577
-   1     2.860                     0.032                     0.591
-   2     3.382                     0.225                     0.639
-   3     3.359                     0.311                     0.675
+   0     2.472                     0.186                     0.613
+   1     2.955                     0.158                     0.609
+   2     2.772                     0.251                     0.648
+   3     3.630                     0.161                     0.625
    ====  ========================  ========================  =============
 
 For example, a deserializer that meets exactly 4.5 and 1.0 ns at its outputs
-may drive lane 1 through wires on which ``rx_clk1`` is at most 0.032 ns
-slower than the slowest data bit. Lanes 0 and 1 leave the top level little
-such skew at ss, because their clocks reach the capture flip-flops later
-than on route_eleventh (0.496 and 0.341 ns there); this is an open item
-below. The timing models carry the setup and hold
+may drive lane 1 through wires on which ``rx_clk1`` is at most 0.158 ns
+slower than the slowest data bit. Hold at ss is the tight limit on every
+lane, so a lane's clock wire should be no longer than its data wires. The
+timing models carry the setup and hold
 of every lane bit against its own ``rx_clkN``, so the top level can also
 time its lane wires directly. Their values hold for an ideal edge at the
 pin, while this table, like the sign-off, drives every pin with a
@@ -243,8 +265,9 @@ set, a clock mux switches every ``rx_clkN`` and ``hclk`` root to
 the reset synchronizers are bypassed so that the tester controls the resets.
 ``scan_en`` at 1 shifts the chains and opens every clock gate. Shift runs at
 20 MHz. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and none
-crosses a clock domain. The chain lengths below come from the scan shift
-simulation of signoff_fifteenth, which flushed every chain.
+crosses a clock domain. The scan shift simulation of signoff_twentieth
+passed on all 16 chains, but its record gives no chain lengths, so the
+lengths below are from signoff_fifteenth, of the RTL before commit 0f259bb.
 
 .. table:: Scan chains
 
@@ -257,8 +280,9 @@ simulation of signoff_fifteenth, which flushed every chain.
    6 to 15   clk_core    699 or 700
    ========  ==========  ===============
 
-That is 10,349 flip-flops, and a load takes 700 shift cycles (35 us at
-20 MHz). The 51 flip-flops on no chain are synchronizer stages.
+On signoff_fifteenth that was 10,349 flip-flops, and a load took 700 shift
+cycles (35 us at 20 MHz). The 51 flip-flops on no chain were synchronizer
+stages.
 
 Views
 -----
@@ -314,13 +338,14 @@ the late arc for setup and the early arc for hold.
 models at ss and ff against the block. For every lane, trigger and AHB port
 it compares the slack of the model in a wrapper with that of the block with
 its SPEF, rise and fall apart, under the same budgets, and it fails on any
-difference above 3 ps. On route_tenth, route_eleventh, route_thirteenth and
-signoff_fifteenth every pair agreed within 0.01 ps, the rounding of the
-Liberty values (runs/model_compare_tenth.rst, runs/model_compare_eleventh.rst,
-runs/model_compare_thirteenth.rst, runs/model_compare_fifteenth.rst). As
-``write_timing_model`` wrote them, before the corrections, the models were
-up to 0.48 ns optimistic at ss. The shift-mode and typical models were not
-compared.
+difference above 3 ps. On route_tenth, route_eleventh, route_thirteenth,
+signoff_fifteenth and signoff_twentieth every pair agreed within 0.01 ps,
+the rounding of the Liberty values (runs/model_compare_tenth.rst,
+runs/model_compare_eleventh.rst, runs/model_compare_thirteenth.rst,
+runs/model_compare_fifteenth.rst, runs/model_compare_twentieth.rst). On
+route_tenth the models as ``write_timing_model`` wrote them, before the
+corrections, were up to 0.48 ns optimistic at ss. The shift-mode and typical
+models were not compared.
 
 Estimates
 ---------
@@ -336,14 +361,15 @@ budgets, the lane margins and the timing models do not rest on that view.
 Open items
 ----------
 
-The block is not signed off. These items of signoff/pending concern the top
-level:
+The block is not signed off. signoff/pending lists two items of
+signoff_twentieth, both inside the block, so neither is a port:
 
-* Lanes 0 and 1 meet hold at their pins at ss by only 0.087 and 0.032 ns,
-  so ``rx_clk0`` and ``rx_clk1`` may reach their pins later than their
-  lane's data by no more than that (see the skew limits above).
-* 22 pins inside the block are over the 0.75 ns slew limit at ss and 6 at
-  tt, and one SRAM read-data pin drives 28.11 fF against its 27.56 fF
-  (signoff/pending). None of them is a port. Every net meets the antenna
-  rule, and the pins carry their antenna areas in the abstract, so the top
-  level's own check covers the wires outside.
+* 3 pins inside the block are over the 0.75 ns slew limit at ss in each
+  mode, the worst at 0.849 ns on the path of the setup miss below. Every
+  other electrical item passed, the SRAM read loads and the tt and ff
+  corners included.
+* Setup in function mode at ss misses by 0.230 ns on 3 internal endpoints of
+  the delay summation. The port paths meet setup and hold at every corner.
+
+Every net meets the antenna rule, and the pins carry their antenna areas in
+the abstract, so the top level's own check covers the wires outside.

@@ -23,8 +23,8 @@ then `signoff run signoff/maule_trg.toml --record` with its views in views/
 (commit 26aff18). It ended in SIGNOFF FAIL on slack: setup in function mode
 at ss misses by 0.230 ns on 3 endpoints of the delay summation. Electrical
 (3 slew pins at ss on the same path) was open and listed in signoff/pending;
-the setup miss is listed there too since this run, so that the same layout
-now ends in SIGNOFF OPEN, not signed off.
+the setup miss is listed there too since that run, so every item that
+signoff_twentieth failed is now on the list. No sign-off has run with it.
 The other 28 checks passed, DRC and LVS among them (frozen, levels, faults
 and record were not applicable). Of the project's own checks the four-state
 and scan shift simulations, the sustained run and the model comparison
