@@ -166,7 +166,11 @@ included. It ends with a line `N passed, N failed`.
 hand-off views and runs the whole sign-off with the project's own checks
 (the four-state simulation, the scan shift simulation, the per-lane table,
 the sustained workload on RTL and on the routed netlist, and the comparison
-of the timing models with the block). `make views` writes the hand-off views
+of the timing models with the block). It ends with status 1 if any of them
+fails. On the current layout the lane table fails on the clk_core tree
+(runs/lane_table_twentieth.rst), so `make signoff` ends with status 1 even
+though every item that the sign-off failed there is on signoff/pending.
+`make views` writes the hand-off views
 alone: GDS, the LEF abstract with antenna areas, a Liberty model for each
 corner and mode, the netlist, SPEF and the SDC of each mode. The LEF and Liberty views under views/ were
 written by `make views` on signoff_twentieth's database, one corner per
