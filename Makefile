@@ -150,7 +150,7 @@ $$(BUILD)/eco$(2)/shift.tcl: $$(HASH)/eco$(2)_analysis
 	export ECO_PASS=$(1) && $$(call stage,flow/eco_analysis.tcl,6_eco$(2)_shift)
 
 $$(HASH)/eco$(2): $$(BUILD)/$(3) $$(BUILD)/eco$(2)/slow.spef $$(BUILD)/eco$(2)/typical.spef $$(BUILD)/eco$(2)/fast.spef \
-		$$(BUILD)/eco$(2)/shift.tcl $$(SETUP)/eco.tcl flow/eco_detours.tcl flow/detour_guides_apply.tcl \
+		$$(BUILD)/eco$(2)/shift.tcl $$(SETUP)/eco.tcl flow/spef_merge.py flow/eco_detours.tcl flow/detour_guides_apply.tcl \
 		flow/detour_guides_alone.tcl flow/global_route_setup.tcl $$(ECO_SETUP) $$(CONSTRAINTS) $$(OPENROAD_SCRIPTS) $(4) FORCE
 	@flow/hash.sh $$@ $$(filter-out FORCE,$$^)
 

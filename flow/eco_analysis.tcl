@@ -28,4 +28,18 @@ dict for {name value} $result { puts [format "eco_analysis: %s %.3f" $name $valu
 set handle [open $eco_dir/shift.tcl w]
 puts $handle "# shift-mode hold endpoints on $eco_source, from flow/eco_analysis.tcl"
 puts $handle [list set eco_shift $result]
+# The closing pass delays the clocks of some capture registers (flow/maule_trg/eco_close.tcl), which takes
+# shift-mode hold from their data pins, so it also gets the shift-mode hold at each corner of every endpoint
+# under a wider bound.
+if {$eco_close} {
+    set near {}
+    foreach corner [dict keys $corners] {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $eco_capture_shift_bound \
+                          -group_path_count 200000 -endpoint_path_count 1] {
+            dict set near [get_full_name [get_property $path endpoint]] $corner [get_property $path slack]
+        }
+    }
+    puts "eco_analysis: [dict size $near] shift-mode endpoints under $eco_capture_shift_bound ns of hold slack"
+    puts $handle [list set eco_shift_near $near]
+}
 close $handle

@@ -550,6 +550,25 @@ foreach mux $clock_muxes {
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 
+proc mean_arrival {pins} {
+    set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {__clk(buf|dlybuf4s\d+)_} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} { lappend sinks {*}[tree_sinks $output] }
+        } elseif {![regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
+            lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $sinks
+}
+
 # SRAM clocks
 # Each SRAM clock pin gets a clkbuf_16 of its own beside it, on the branch net that clocks most of the 32
 # flops nearest to the pin, so that it comes at about the time of those flops. Hung straight on a branch net,
@@ -578,57 +597,64 @@ estimate_parasitics -placement
 
 # SRAM clock lead
 # With leaves of 20 flops or fewer, a leaf can be faster than an SRAM's own buffer, and one SRAM pin came
-# 0.06 ns after the flops round it on the placement estimate. A pin less than 0.05 ns ahead of its 32 nearest
-# flops is fed instead from the tap net above its branch, through two more clkbuf_8 in front of its buffer.
-# Where it still comes after them, one of those buffers goes in each round. Its buffer alone on the tap net
-# is about 0.5 ns early, so that is the last step. A pin 0.047 ns ahead that lost a buffer came 0.23 ns ahead
-# on the global route and set the tree's minimum, so a pin that is ahead at all keeps its buffers.
+# 0.06 ns after the flops round it on the placement estimate. A pin less than 0.10 ns ahead of its 32 nearest
+# clk_core flops is fed instead from the net above its branch, through two more clkbuf_8 in front of its
+# buffer. Where it still comes after them, one of those buffers goes in each round. Its buffer alone on the
+# tap net is about 0.5 ns early, so that is the last step. A pin 0.047 ns ahead that lost a buffer came 0.23 ns
+# ahead on the global route and set the tree's minimum, so a pin that is ahead at all keeps its buffers. The
+# nearest flops are every clk_core flop, gated ones too, as in the lane table. Counted over the tap trees
+# alone, bank 5's clk0 stood 0.05 ns or more ahead here on signoff_twentieth and came 0.081 ns late at sign-off.
 proc pin_of {iterm} {
     return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 proc sram_lead {iterm} {
-    global registers
     lassign [centre_of $iterm] x y
-    set ranked [lsort -real -index 0 [lmap register $registers {
-        lassign $register register_x register_y flop
-        list [expr {hypot($register_x - $x, $register_y - $y)}] $flop
-    }]]
-    set near [lmap entry [lrange $ranked 0 31] { get_property [pin_of [lindex $entry 1]] arrival_max_rise }]
+    set ranked {}
+    foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
+        if {[get_property $pin lib_pin_name] in {clk0 clk1}} continue
+        lassign [centre_of [[sta::sta_to_db_pin $pin] getInst]] flop_x flop_y
+        lappend ranked [list [expr {hypot($flop_x - $x, $flop_y - $y)}] $pin]
+    }
+    set near [lmap entry [lrange [lsort -real -index 0 $ranked] 0 31] { get_property [lindex $entry 1] arrival_max_rise }]
     return [expr {[get_property [pin_of $iterm] arrival_max_rise] - [tcl::mathop::+ {*}$near] / [llength $near]}]
 }
-set feeds {}
-for {set round 0} {$round < 3} {incr round} {
-    set changed 0
-    foreach iterm $sram_clocks {
-        set lead [sram_lead $iterm]
-        if {$lead <= -0.05} continue
-        set buffer [[[$iterm getNet] getFirstOutput] getInst]
-        set input [$buffer findITerm A]
-        if {$round == 0} {
-            set branch [[[$input getNet] getFirstOutput] getInst]
-            set first [add_clock_buffer [$buffer getName]_feed0 sky130_fd_sc_hd__clkbuf_8 [centre_of $buffer] \
-                [[$branch findITerm A] getNet]]
-            $input disconnect
-            $input connect [add_clock_buffer [$buffer getName]_feed1 sky130_fd_sc_hd__clkbuf_8 [centre_of $buffer] $first]
-            dict set feeds $iterm 2
-        } elseif {$lead > 0.0 && [dict exists $feeds $iterm] && [dict get $feeds $iterm]} {
-            set feed [[[$input getNet] getFirstOutput] getInst]
-            set net [$input getNet]
-            $input disconnect
-            $input connect [[$feed findITerm A] getNet]
-            odb::dbInst_destroy $feed
-            odb::dbNet_destroy $net
-            dict incr feeds $iterm -1
-        } else {
-            continue
+proc sram_feeds {} {
+    global sram_clocks feeds
+    for {set round 0} {$round < 3} {incr round} {
+        set changed 0
+        foreach iterm $sram_clocks {
+            set lead [sram_lead $iterm]
+            if {$lead <= -0.10} continue
+            set buffer [[[$iterm getNet] getFirstOutput] getInst]
+            set input [$buffer findITerm A]
+            if {$round == 0 && ![dict exists $feeds $iterm]} {
+                set branch [[[$input getNet] getFirstOutput] getInst]
+                set first [add_clock_buffer [$buffer getName]_feed0 sky130_fd_sc_hd__clkbuf_8 [centre_of $buffer] \
+                    [[$branch findITerm A] getNet]]
+                $input disconnect
+                $input connect [add_clock_buffer [$buffer getName]_feed1 sky130_fd_sc_hd__clkbuf_8 [centre_of $buffer] $first]
+                dict set feeds $iterm 2
+            } elseif {$round > 0 && $lead > 0.0 && [dict exists $feeds $iterm] && [dict get $feeds $iterm]} {
+                set feed [[[$input getNet] getFirstOutput] getInst]
+                set net [$input getNet]
+                $input disconnect
+                $input connect [[$feed findITerm A] getNet]
+                odb::dbInst_destroy $feed
+                odb::dbNet_destroy $net
+                dict incr feeds $iterm -1
+            } else {
+                continue
+            }
+            incr changed
+            puts [format "clock: %s/%s at %+.3f ns against its flops, %d buffers from the tap net" \
+                [[$iterm getInst] getName] [[$iterm getMTerm] getName] $lead [expr {[dict get $feeds $iterm] + 1}]]
         }
-        incr changed
-        puts [format "clock: %s/%s at %+.3f ns against its flops, %d buffers from the tap net" \
-            [[$iterm getInst] getName] [[$iterm getMTerm] getName] $lead [expr {[dict get $feeds $iterm] + 1}]]
+        if {!$changed} break
+        estimate_parasitics -placement
     }
-    if {!$changed} break
-    estimate_parasitics -placement
 }
+set feeds {}
+sram_feeds
 
 # the functional clock port of a mux, straight or through its pin buffer
 proc mux_port {mux} {
@@ -671,24 +697,6 @@ estimate_parasitics -placement
 # A domain's port budgets count from the mean arrival at its registers, and most of them sit behind the gates.
 # Where the registers on the mux's own tree lead that mean by more than 0.3 ns, their tree moves from the mux
 # output on to the gate feed, one clkbuf_16 later. At ss the AHB port registers led the hclk mean by 0.63 ns.
-proc mean_arrival {pins} {
-    set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
-    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-proc tree_sinks {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[regexp {__clkbuf_} [[$inst getMaster] getName]]} {
-            set output [[$inst findITerm X] getNet]
-            if {$output ne "NULL"} { lappend sinks {*}[tree_sinks $output] }
-        } elseif {![regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
-            lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-    return $sinks
-}
 set moved_trees 0
 foreach mux $clock_muxes {
     set mux_net [[[$block findInst clock_drive_[regsub -all {[^A-Za-z0-9]+} [$mux getName] _]] findITerm X] getNet]
@@ -836,6 +844,113 @@ puts "clock: $delay_cells delay cells in front of the test inputs"
 
 free_test_controls
 repair_clock_nets
+
+# Tap balance
+# On signoff_twentieth the tap means at ss spread from 2.66 to 3.30 ns on the extracted route (2.42 to 2.95 ns on
+# the placement estimate), most of the tree's 0.78 ns of skew, and the worst setup path launched 0.75 ns after
+# its capture flop was clocked. A tap or gate buffer whose registers come more than 0.30 ns before the latest
+# one's gets a cell in front of it, the one whose delay brings it nearest 0.20 ns before that one, and two
+# more rounds correct a pick that lands more than 0.06 ns off. Later taps are left alone, because raising them
+# too moves the routed maximum towards the 3.5 ns insertion limit. The delays are those of each cell in front
+# of a tap buffer on signoff_twentieth's placement estimate at ss. The SRAM buffers below a tap move with it.
+estimate_parasitics -placement
+set balance_cells {
+    sky130_fd_sc_hd__clkbuf_16 0.21 sky130_fd_sc_hd__clkbuf_1 0.26 sky130_fd_sc_hd__clkdlybuf4s18_2 0.37
+    sky130_fd_sc_hd__clkdlybuf4s15_2 0.40 sky130_fd_sc_hd__clkdlybuf4s18_1 0.45 sky130_fd_sc_hd__clkdlybuf4s25_2 0.53
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.59
+}
+proc balance_cell {shift} {
+    global balance_cells
+    set best ""
+    set best_error 0.0
+    dict for {master delay} $balance_cells {
+        set error [expr {abs($delay - $shift)}]
+        if {$best eq "" || $error < $best_error} {
+            set best $master
+            set best_error $error
+        }
+    }
+    return $best
+}
+set tap_sinks {}
+foreach inst [$block getInsts] {
+    if {![regexp {^clock_core_(centre|gate)\d+$} [$inst getName]]} continue
+    dict set tap_sinks [$inst getName] [lmap name [tree_sinks [[$inst findITerm X] getNet]] { sta::find_pin $name }]
+}
+set tap_means [dict map {name pins} $tap_sinks { mean_arrival $pins }]
+set latest [tcl::mathfunc::max {*}[dict values $tap_means]]
+set balance_target [expr {$latest - 0.20}]
+set balanced {}
+for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    dict for {name mean} $tap_means {
+        set tap [$block findInst $name]
+        set shift [expr {$balance_target - $mean}]
+        set cell_name ${name}_balance
+        if {![dict exists $balanced $name]} {
+            if {$round > 0 || $mean >= $latest - 0.30} continue
+            set master [balance_cell $shift]
+            set input [$tap findITerm A]
+            set net [$input getNet]
+            $input disconnect
+            $input connect [add_clock_buffer $cell_name $master [centre_of $tap] $net]
+            dict set balanced $name $master
+            incr changed
+            continue
+        }
+        if {abs($shift) <= 0.06} continue
+        set cell [$block findInst $cell_name]
+        set wanted [expr {[dict get $balance_cells [dict get $balanced $name]] + $shift}]
+        if {$wanted < 0.10} {
+            set input [$tap findITerm A]
+            set output [$input getNet]
+            $input disconnect
+            $input connect [[$cell findITerm A] getNet]
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $output
+            dict unset balanced $name
+            incr changed
+            continue
+        }
+        set master [balance_cell $wanted]
+        if {$master eq [dict get $balanced $name]} continue
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        dict set balanced $name $master
+        incr changed
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+    set tap_means [dict map {name pins} $tap_sinks { mean_arrival $pins }]
+}
+dict for {name master} $balanced {
+    puts [format "clock: %s at %.3f ns behind %s" $name [dict get $tap_means $name] [regsub {^sky130_fd_sc_hd__} $master ""]]
+}
+puts [format "clock: %d of %d taps and gates balanced, their means %.3f to %.3f ns against a latest of %.3f ns" \
+    [dict size $balanced] [dict size $tap_means] [tcl::mathfunc::min {*}[dict values $tap_means]] \
+    [tcl::mathfunc::max {*}[dict values $tap_means]] $latest]
+
+# SRAM clock pins after the balance
+# The balance moves some SRAM pins against the flops nearest to them, so the feeds above are checked again.
+# A pin whose feed buffer went because it came after its flops is then about 0.2 ns ahead of them, and such
+# a pin set the minimum on the old tree. A pin more than 0.25 ns ahead of its nearest flops gets one clkbuf_8
+# in front of its buffer.
+sram_feeds
+set early_srams 0
+foreach iterm $sram_clocks {
+    set lead [sram_lead $iterm]
+    if {$lead >= -0.25} continue
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    $input disconnect
+    $input connect [add_clock_buffer [$buffer getName]_late sky130_fd_sc_hd__clkbuf_8 [centre_of $buffer] $net]
+    puts [format "clock: %s/%s at %+.3f ns against its flops, one buffer more" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $lead]
+    incr early_srams
+}
+if {$early_srams} { estimate_parasitics -placement }
+detailed_placement
+
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 global_connect
@@ -843,6 +958,11 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+set core_arrivals [lmap pin [all_registers -clock clk_core -clock_pins -edge_triggered] { get_property $pin arrival_max_rise }]
+puts [format "clock: clk_core at %.3f to %.3f ns, mean %.3f ns, latest SRAM lead %+.3f ns" \
+    [tcl::mathfunc::min {*}$core_arrivals] [tcl::mathfunc::max {*}$core_arrivals] \
+    [expr {[tcl::mathop::+ {*}$core_arrivals] / [llength $core_arrivals]}] \
+    [tcl::mathfunc::max {*}[lmap iterm $sram_clocks { sram_lead $iterm }]]]
 report_clock_skew > $build/reports/5_cts_skew.rpt
 report_corners 5_cts
 report_design_area

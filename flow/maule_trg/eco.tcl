@@ -102,32 +102,38 @@ puts "eco: $padded shift-mode endpoints padded"
 step_done "shift-mode hold pads" $start
 
 # slew and capacitance violators
-set start [clock milliseconds]
-# The design's slew limit is lowered by the margin while the violators are listed, and put back after.
-set report $build/reports/eco${eco_suffix}_violators.rpt
-set_max_transition $repair_slew [current_design]
-report_check_types -max_slew -max_capacitance -violators > $report
-set handle [open $report]
-set violators {}
-while {[gets $handle line] >= 0} {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} { lappend violators $name }
-}
-close $handle
-set expected [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {[llength $violators] < $expected} {
-    error "eco: read [llength $violators] violators from $report, the timer counts $expected"
-}
-set violating_nets {}
-foreach name $violators {
-    set pin [get_pins -quiet $name]
-    if {$pin ne ""} {
-        set net [[sta::sta_to_db_pin $pin] getNet]
-    } else {
-        set net [[$block findBTerm $name] getNet]
+# Pins over the bound of slew or over the capacitance limit, written to REPORT, and the nets that hold them as a
+# dictionary. The design's slew limit is lowered to the bound while the violators are listed, and put back after.
+proc slew_violators {bound report} {
+    global block slew_limit
+    set_max_transition $bound [current_design]
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set handle [open $report]
+    set violators {}
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} { lappend violators $name }
     }
-    if {$net ne "NULL"} { dict set violating_nets [$net getName] 1 }
+    close $handle
+    set expected [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {[llength $violators] < $expected} {
+        error "eco: read [llength $violators] violators from $report, the timer counts $expected"
+    }
+    set violating_nets {}
+    foreach name $violators {
+        set pin [get_pins -quiet $name]
+        if {$pin ne ""} {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+        } else {
+            set net [[$block findBTerm $name] getNet]
+        }
+        if {$net ne "NULL"} { dict set violating_nets [$net getName] 1 }
+    }
+    set_max_transition $slew_limit [current_design]
+    return [list $violators $violating_nets]
 }
-set_max_transition $slew_limit [current_design]
+
+set start [clock milliseconds]
+lassign [slew_violators $repair_slew $build/reports/eco${eco_suffix}_violators.rpt] violators violating_nets
 puts [format "eco: %d pins over %.3f ns of slew or over the capacitance limit, on %d nets" [llength $violators] $repair_slew \
           [dict size $violating_nets]]
 
@@ -305,15 +311,91 @@ foreach name $left {
 puts "eco: $far_buffered nets buffered at their far loads or beside their drivers"
 step_done "slew and capacitance repair" $start
 
-# register clock pins over the clock slew limit at tt, in the closing pass (flow/maule_trg/eco_close.tcl)
+# In the closing pass (flow/maule_trg/eco_close.tcl): register clock pins over the clock slew limit at tt, and
+# the capture clocks of the setup endpoints under the closing bound
 if {$eco_close} {
     set start [clock milliseconds]
     close_clock_pins
     step_done "clock pin slew repair" $start
+    set start [clock milliseconds]
+    close_capture_delay
+    step_done "capture clock delay" $start
 }
 
-# Setup and hold after the edits. The edited nets have lost their extracted parasitics, so these figures
-# leave out the wires of those nets.
+# legalization of new and resized cells
+# Tie cells stay free, because a new cell beside a locked one broke its padding (DPL-0011).
+proc legalize_edits {} {
+    global block before tie_cell
+    global_connect
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} continue
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getName] eq $tie_cell} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    set_placement_padding -masters $tie_cell -left 1 -right 1
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    puts "eco: [llength $locked] unchanged cells locked in legalization"
+}
+
+# Nets of every cell that was added, removed, resized, moved or connected to other nets, with the counts of
+# those cells. A cell that changed nets touches its old nets too, since their wires still reach its pins.
+proc touched_nets {} {
+    global block before before_nets
+    set touched {}
+    set added 0
+    set changed 0
+    set reconnected 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            set same_state [expr {[dict get $before $name] eq [cell_state $inst]}]
+            set same_nets [expr {[dict get $before_nets $name] eq [cell_nets $inst]}]
+            if {$same_state && $same_nets} continue
+            if {!$same_nets} {
+                foreach net [dict get $before_nets $name] { dict set touched $net 1 }
+                incr reconnected
+            }
+            if {!$same_state} { incr changed }
+        } else {
+            incr added
+        }
+        foreach net [cell_nets $inst] { dict set touched $net 1 }
+    }
+    set removed 0
+    dict for {name nets} $before_nets {
+        if {[$block findInst $name] ne "NULL"} continue
+        incr removed
+        foreach net $nets { dict set touched $net 1 }
+    }
+    return [list [dict keys $touched] $added $changed $reconnected $removed]
+}
+
+set start [clock milliseconds]
+legalize_edits
+step_done "legalization" $start
+
+# wires of the edited nets
+# The edited nets have lost their extracted parasitics. The third and fourth passes of signoff_twentieth
+# judged their setup repairs without those wires, at +0.020 and +0.037 ns, and the same endpoint was at
+# -0.162 and -0.230 ns once routed. Each touched net now takes its placement estimate in a copy of the
+# extracted parasitics, and the timing repair below estimates every net that it edits in the same way.
+set start [clock milliseconds]
+set handle [open $eco_dir/edited.txt w]
+foreach name [lindex [touched_nets] 0] { puts $handle $name }
+close $handle
+estimate_parasitics -placement -spef_file $eco_dir/estimate.spef
+foreach corner [dict keys $corners] {
+    puts [exec python3 flow/spef_merge.py $eco_dir/$corner.spef $eco_dir/estimate_$corner.spef $eco_dir/edited.txt \
+              $eco_dir/edited_$corner.spef]
+    read_spef -corner $corner $eco_dir/edited_$corner.spef
+}
+step_done "edited nets estimated" $start
+
+# Setup and hold after the edits, on those figures
 set start [clock milliseconds]
 report_corners eco_edits
 set setup_miss 0
@@ -327,62 +409,57 @@ if {$hold_miss} { repair_timing -hold -hold_margin $eco_hold_margin }
 puts "eco: setup repair [expr {$setup_miss ? "run" : "not needed"}], hold repair [expr {$hold_miss ? "run" : "not needed"}]"
 step_done "timing check" $start
 
-# legalization of new and resized cells
-# Tie cells stay free, because a new cell beside a locked one broke its padding (DPL-0011).
+# slew after the timing repair
+# In signoff_twentieth the fourth pass's timing repair made a load of a nor2_1 an a21oi_4 after the slew
+# repair had run, and its two loads ended at 0.849 ns of slew at ss. After the timing repair the pins over
+# the slew bound are listed again, and each net's driver takes the smallest larger size that brings the net
+# under it. A net that no size brings under it is printed.
 set start [clock milliseconds]
-global_connect
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} continue
-    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getName] eq $tie_cell} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-puts "eco: [llength $locked] unchanged cells locked in legalization"
-step_done "legalization" $start
-
-# Nets of every cell that was added, removed, resized, moved or connected to other nets lose their wires.
-# A cell that changed nets loses the wires of its old nets too, since they still reach its pins.
-set start [clock milliseconds]
-set touched {}
-set added 0
-set changed 0
-set reconnected 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-        set same_state [expr {[dict get $before $name] eq [cell_state $inst]}]
-        set same_nets [expr {[dict get $before_nets $name] eq [cell_nets $inst]}]
-        if {$same_state && $same_nets} continue
-        if {!$same_nets} {
-            foreach net [dict get $before_nets $name] { dict set touched $net 1 }
-            incr reconnected
-        }
-        if {!$same_state} { incr changed }
-    } else {
-        incr added
+lassign [slew_violators $repair_slew $build/reports/eco${eco_suffix}_violators_after_repair.rpt] violators late_nets
+puts [format "eco: after the timing repair %d pins over %.3f ns of slew or over the capacitance limit, on %d nets" \
+          [llength $violators] $repair_slew [dict size $late_nets]]
+set late_resized 0
+foreach name [dict keys $late_nets] {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+        puts [format "eco: net %s has no driving cell, left at %.3f ns" $name [worst_slew $net]]
+        continue
     }
-    foreach net [cell_nets $inst] { dict set touched $net 1 }
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    set fixed 0
+    foreach size [larger_sizes $master] {
+        replace_cell $inst $size
+        if {[worst_slew $net] <= $repair_slew} {
+            set fixed 1
+            break
+        }
+    }
+    if {$fixed} {
+        puts [format "eco: net %s driver %s %s to %s" $name [get_full_name $inst] $master [get_property $inst ref_name]]
+        incr late_resized
+    } else {
+        if {[get_property $inst ref_name] ne $master} { replace_cell $inst $master }
+        puts [format "eco: net %s left at %.3f ns, no size of %s brings it under" $name [worst_slew $net] $master]
+    }
 }
-set removed 0
-dict for {name nets} $before_nets {
-    if {[$block findInst $name] ne "NULL"} continue
-    incr removed
-    foreach net $nets { dict set touched $net 1 }
-}
+puts "eco: $late_resized drivers resized after the timing repair"
+if {$setup_miss || $hold_miss || $late_resized} { legalize_edits }
+step_done "slew check after the timing repair" $start
+
+# Touched nets lose their wires.
+set start [clock milliseconds]
+lassign [touched_nets] touched added changed reconnected removed
 set unrouted 0
-foreach name [dict keys $touched] {
+foreach name $touched {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr unrouted
 }
 puts "eco: $added cells added, $changed resized or moved, $reconnected connected to other nets, $removed removed"
-puts "eco: [dict size $touched] nets touched, $unrouted of them lose their wires"
+puts "eco: [llength $touched] nets touched, $unrouted of them lose their wires"
 global_route -end_incremental -allow_congestion {*}$eco_rip_up_rounds
 step_done "incremental global route" $start
 
@@ -390,7 +467,7 @@ step_done "incremental global route" $start
 # flow/detour_guides.tcl, twice the box and 300 um more. At three times and 300 um, a sdfxtp_4 net with a
 # guide of 1,518 um for a box of 460 um was not listed and ended at 1.11 ns of slew at ss (runs/eco_detours.rst).
 set detours {}
-foreach name [dict keys $touched] {
+foreach name $touched {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
     set length 0

@@ -147,3 +147,178 @@ proc close_clock_pins {} {
     puts "eco: $resized clock buffers resized, $clock_splits clock nets split, [dict size $nets] clock nets left over the bound:\
         [dict keys $nets]"
 }
+
+# capture clock delay
+# In signoff_twentieth the setup miss at ss launched on a clk_core leaf 0.75 ns later than its capture leaf
+# (runs/signoff_twentieth.rst), so the closing pass first delays the capture clock of each register whose
+# data pin is under the bound. One clock buffer or clock delay cell goes between the leaf and the
+# register's clock pin, the smallest in the list that brings it to the target, as long as every delayed
+# register keeps the setup slack below on its outputs and the hold slack below on its data pins, at every
+# corner and in both modes. A delayed clock pin must also stay 0.05 ns before the latest clk_core register,
+# so that the delay never widens the tree's skew, and a register among an SRAM's nearest flops only moves
+# their mean later. A register that has less than that before the delay is left out, and one whose first
+# cell breaks a bound gets none. The figures leave out the new nets' wires, which the margins cover.
+set eco_capture_below 0.10
+set eco_capture_skew_keep 0.05
+set eco_capture_target 0.25
+set eco_capture_setup_keep 0.25
+set eco_capture_hold_keep 0.10
+set eco_capture_shift_bound 0.60
+set eco_capture_cells {
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+
+# The worst slack on PINS, of KIND slack_max or slack_min; an unconstrained pin counts as the bound DEFAULT
+proc worst_pin_slack {pins kind default} {
+    set worst $default
+    foreach pin $pins {
+        set slack [get_property $pin $kind]
+        if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+# Slack figures of a register, as a dictionary: setup and worst hold on its data pins, setup on its outputs,
+# and hold on its data pins at each corner, in function mode and, from the analysis session, in shift mode
+proc register_slacks {name} {
+    global eco_shift_near eco_corners
+    set inst [get_cells $name]
+    set data {}
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if {![get_property $pin is_register_clock]} { lappend data $pin }
+    }
+    set outputs [get_pins -of_objects $inst -filter "direction == output"]
+    set hold {}
+    set shift {}
+    foreach corner [dict keys $eco_corners] {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -to $data -group_path_count 1 -endpoint_path_count 1] {
+            dict set hold $corner [get_property $path slack]
+        }
+        foreach pin $data {
+            set pin_name [get_full_name $pin]
+            if {![dict exists $eco_shift_near $pin_name $corner]} continue
+            set slack [dict get $eco_shift_near $pin_name $corner]
+            if {![dict exists $shift $corner] || $slack < [dict get $shift $corner]} { dict set shift $corner $slack }
+        }
+    }
+    return [dict create data_setup [worst_pin_slack $data slack_max 1e9] output_setup [worst_pin_slack $outputs slack_max 1e9] \
+                data_hold [worst_pin_slack $data slack_min 1e9] hold $hold shift $shift]
+}
+
+# The first bound that a delayed register breaks, or an empty string. The delay at each corner is what the
+# register's function-mode hold lost there, or where it has no hold path, what its setup gained at ss. A data
+# pin that the analysis session did not list at a corner counts at the list's bound there.
+proc capture_delay_broken {name before} {
+    global eco_capture_setup_keep eco_capture_hold_keep eco_clock_slew_limit eco_clock_slew_margin eco_corners \
+        eco_capture_shift_bound eco_capture_skew_keep
+    set old [dict get $before $name]
+    set new [register_slacks $name]
+    if {[dict get $new output_setup] < $eco_capture_setup_keep} {
+        return [format "output setup %.3f ns" [dict get $new output_setup]]
+    }
+    if {[dict get $new data_hold] < $eco_capture_hold_keep} { return [format "data hold %.3f ns" [dict get $new data_hold]] }
+    set setup_gain [expr {[dict get $new data_setup] - [dict get $old data_setup]}]
+    foreach corner [dict keys $eco_corners] {
+        set shift_hold $eco_capture_shift_bound
+        if {[dict exists $old shift $corner]} { set shift_hold [dict get $old shift $corner] }
+        set delay $setup_gain
+        if {[dict exists $old hold $corner] && [dict exists $new hold $corner]} {
+            set delay [expr {[dict get $old hold $corner] - [dict get $new hold $corner]}]
+        }
+        if {$shift_hold - $delay < $eco_capture_hold_keep} {
+            return [format "shift-mode hold at %s %.3f ns less %.3f ns" $corner $shift_hold $delay]
+        }
+    }
+    set clock_pin [get_pins -of_objects [get_cells $name] -filter "is_register_clock"]
+    set slew [clock_corner_slew $clock_pin]
+    set clock_bound [expr {$eco_clock_slew_limit * (1.0 - $eco_clock_slew_margin)}]
+    if {$slew > $clock_bound} { return [format "clock pin slew %.4f ns" $slew] }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {$arrival > $::capture_latest} {
+        return [format "clock arrival %.3f ns, after the latest clk_core register less %.2f ns" $arrival $eco_capture_skew_keep]
+    }
+    return ""
+}
+
+# Undo a capture delay cell: its loads go back to the leaf, and the cell and its net are removed.
+proc remove_capture_delay {cell_name leaf_name} {
+    set cell [$::block findInst $cell_name]
+    set net [[$cell findITerm X] getNet]
+    set leaf [$::block findNet $leaf_name]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $cell} continue
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+}
+
+proc close_capture_delay {} {
+    global eco_prefix eco_capture_below eco_capture_target eco_capture_setup_keep eco_capture_hold_keep \
+        eco_capture_cells eco_shift_near eco_capture_skew_keep
+    if {![info exists eco_shift_near]} { error "eco_close: the analysis session gave no shift-mode hold list" }
+    set arrivals [lmap pin [all_registers -clock clk_core -clock_pins -edge_triggered] { get_property $pin arrival_max_rise }]
+    set ::capture_latest [expr {[tcl::mathfunc::max {*}$arrivals] - $eco_capture_skew_keep}]
+    # registers with a data pin under the bound
+    set candidates {}
+    set before {}
+    set found {}
+    foreach pin [all_registers -edge_triggered -data_pins] {
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack] || $slack >= $eco_capture_below} continue
+        set inst [get_cells -of_objects $pin]
+        set name [get_full_name $inst]
+        if {[dict exists $found $name]} continue
+        dict set found $name 1
+        set slacks [register_slacks $name]
+        set shift_hold 1e9
+        foreach slack [dict values [dict get $slacks shift]] { set shift_hold [expr {min($shift_hold, $slack)}] }
+        if {[dict get $slacks output_setup] < $eco_capture_setup_keep + 0.05 || \
+                [dict get $slacks data_hold] < $eco_capture_hold_keep + 0.05 || $shift_hold < $eco_capture_hold_keep + 0.05} {
+            puts [format "eco: capture register %s left out: data setup %.3f, output setup %.3f, data hold %.3f, shift hold %.3f ns" \
+                      $name [dict get $slacks data_setup] [dict get $slacks output_setup] [dict get $slacks data_hold] $shift_hold]
+            continue
+        }
+        dict set before $name $slacks
+        set clock_pin [get_pins -of_objects $inst -filter "is_register_clock"]
+        lappend candidates $name [get_full_name [get_nets -of_objects $clock_pin]]
+    }
+    puts "eco: [dict size $found] registers with setup under $eco_capture_below ns, [dict size $before] of them may be delayed"
+    set index 0
+    set delayed 0
+    foreach {register leaf} $candidates {
+        set clock_pin [get_pins -of_objects [get_cells $register] -filter "is_register_clock"]
+        # insert_buffer appends a number to the names it is given.
+        set name ${eco_prefix}_capture_delay$index
+        set inserted [insert_buffer -buffer_cell [lindex $eco_capture_cells 0] -load_pins $clock_pin \
+                          -location [pin_location $clock_pin] -buffer_name $name -net_name ${name}_net]
+        set cell_name [get_full_name $inserted]
+        incr index
+        [[[$::block findInst $cell_name] findITerm X] getNet] setSigType CLOCK
+        set chosen ""
+        foreach master $eco_capture_cells {
+            if {$master ne [lindex $eco_capture_cells 0]} { replace_cell [get_cells $cell_name] $master }
+            set broken [capture_delay_broken $register $before]
+            if {$broken ne ""} {
+                puts "eco: capture delay $cell_name as $master for $register breaks $broken"
+                break
+            }
+            set chosen $master
+            if {[dict get [register_slacks $register] data_setup] >= $eco_capture_target} break
+        }
+        if {$chosen eq ""} {
+            remove_capture_delay $cell_name $leaf
+            puts "eco: $register gets no capture delay"
+            continue
+        }
+        if {$chosen ne $master} { replace_cell [get_cells $cell_name] $chosen }
+        set new [register_slacks $register]
+        puts [format "eco: capture delay %s %s on %s for %s: setup %.3f to %.3f ns, outputs %.3f, hold %.3f" $cell_name $chosen \
+                  $leaf $register [dict get $before $register data_setup] [dict get $new data_setup] [dict get $new output_setup] \
+                  [dict get $new data_hold]]
+        incr delayed
+    }
+    puts "eco: $delayed registers given a capture delay"
+}
