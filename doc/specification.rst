@@ -293,7 +293,9 @@ The core's status reaches AHB the same way in the other direction. The
 ``hclk`` side requests a snapshot, the core copies its status into snapshot
 registers and acknowledges, and the ``hclk`` side captures them. The
 ``hclk`` side repeats this without pause unless STATUS_HOLD is set, so a
-status read is at most 0.5 us old and every word comes from one snapshot.
+status read is at most 0.5 us old, except in the first 12 ``hclk`` cycles
+after STATUS_HOLD is cleared, when it can still come from the held snapshot,
+and every word comes from one snapshot.
 
 The shadow and the snapshot registers have no reset. After its own reset a
 side neither loads them nor raises a request until it has seen the other
