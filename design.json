@@ -83,7 +83,7 @@
       "+test=pedestal",
       "+test=reset_core",
       "+test=reset_ahb",
-      "+test=apply",
+      "+test=apply,status_hold",
       "+test=skew3",
       "+test=skew4",
       "+test=training"

@@ -466,6 +466,18 @@ def case_training():
     return Case("training", stream, skews=(0, 2, 2, 2))
 
 
+# Every VALID pair triggers at PATCH_THRESHOLD 0, so TRIGGER_COUNT rises by one per core cycle and no
+# two snapshots read alike. The testbench runs its STATUS_HOLD trials in this traffic, and they end
+# about 400 words before it does.
+STATUS_HOLD_WORDS = 8000
+
+
+def case_status_hold():
+    stream = Stream(STATUS_HOLD_WORDS, noise=1.0, seed=1202)
+    stream.mark_frames()
+    return Case("status_hold", stream, writes=[(model.ADDRESS_PATCH_THRESHOLD, 0)])
+
+
 CASE_BUILDERS = [
     case_workload,
     case_uniform,
@@ -479,6 +491,7 @@ CASE_BUILDERS = [
     case_skew3,
     case_skew4,
     case_training,
+    case_status_hold,
 ]
 
 
@@ -656,6 +669,13 @@ def check_training(case):
             require(bool(segment.primitives[t] & 0x8000) != blocked, word)
 
 
+def check_status_hold(case):
+    require(len(case.result.segments) == 1)
+    primitives = case.result.segments[0].primitives
+    require(all(p & 0xC000 == 0xC000 for p in primitives[model.WARMUP_PAIRS:]))
+    require(case.result.status.trigger_count == len(primitives) - model.WARMUP_PAIRS, case.result.status.trigger_count)
+
+
 CASE_CHECKS = {
     "workload": check_workload,
     "uniform": check_uniform,
@@ -669,6 +689,7 @@ CASE_CHECKS = {
     "skew3": check_skew3,
     "skew4": check_skew4,
     "training": check_training,
+    "status_hold": check_status_hold,
 }
 
 

@@ -372,10 +372,15 @@ module ahb_regs
   // snapshot handshake
   logic snapshot_request_q;
   logic snapshot_release_q;
+  logic handshake;
   logic capture;
   logic capture_valid_q;
 
-  assign capture = snapshot_request_q && snapshot_acknowledge_sync && !core_reset;
+  // A snapshot already in flight when STATUS_HOLD is set completes its
+  // four-phase handshake but is not captured, so that every read under the
+  // hold returns the snapshot that stood when it was set.
+  assign handshake = snapshot_request_q && snapshot_acknowledge_sync && !core_reset;
+  assign capture = handshake && !status_hold_q;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -389,7 +394,7 @@ module ahb_regs
         snapshot_request_q <= 1'b1;
       end
 
-      if (capture) begin
+      if (handshake) begin
         snapshot_release_q <= 1'b1;
       end else if (!snapshot_acknowledge_sync) begin
         snapshot_release_q <= 1'b0;

@@ -55,6 +55,12 @@ module maule_trg_tb;
   // markers as close as allowed, which is also the ring depth
   localparam int SWEEP_FRAME = 8;
 
+  // STATUS_HOLD trials. The offsets span two rounds of the 9-cycle snapshot loop, because the loop's
+  // start alternates between the two hclk phases against clk_core.
+  localparam int HOLD_READS_LONGEST = 8;
+  localparam int HOLD_OFFSETS = 18;
+  localparam int HOLD_RELEASE_READS = 14;
+
   // design ports
   logic clk_core = 0;
   logic rst_n = 1;
@@ -123,6 +129,12 @@ module maule_trg_tb;
   );
 
   // run state
+  string test_list = "";
+  string case_names [$];
+  int case_index = 0;
+  string failed_cases [$];
+  bit run_over = 0;
+  string cases_root = "tests/cases";
   string case_name = "";
   string step = "start";
   string case_folder = "";
@@ -139,6 +151,7 @@ module maule_trg_tb;
   longint core_edge = 0;
   real core_edge_time = 0.0;
   real hclk_next_rise = 0.0;
+  longint hclk_edge = 0;
   longint lane_edge [4];
   real lane_edge_time [4][EDGE_HISTORY];
   longint lane_stop_from [4];
@@ -222,13 +235,32 @@ module maule_trg_tb;
 
   // reporting
 
-  task automatic finish_run();
+  // Each case ends with its own verdict line. A run of several cases in which any failed ends with one more
+  // BENCH FAIL line, so that its last line judges the whole run.
+  task automatic close_case();
     if (finished) return;
     finished = 1;
+    checks_on = 0;
+    ahb_checks_on = 0;
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
+      failed_cases.push_back(case_name);
       $display("BENCH FAIL %s: %0d failure(s), the first is above", case_name, failures);
+    end
+  endtask
+
+  // The fifth failure of a case ends the run, and the cases after it are not run.
+  task automatic finish_run();
+    string names;
+    if (run_over) return;
+    run_over = 1;
+    close_case();
+    for (int i = case_index + 1; i < case_names.size(); i++) $display("NOTE %s not run", case_names[i]);
+    if (case_names.size() > 1 && failed_cases.size() > 0) begin
+      names = "";
+      foreach (failed_cases[i]) names = {names, (i == 0) ? "" : ", ", failed_cases[i]};
+      $display("BENCH FAIL %s: %0d of %0d cases failed (%s)", test_list, failed_cases.size(), case_names.size(), names);
     end
     $finish;
   endtask
@@ -377,6 +409,7 @@ module maule_trg_tb;
       number++;
       #(number * HCLK_PERIOD + HCLK_PHASE - $realtime);
       hclk = 1;
+      hclk_edge = number;
       hclk_next_rise = (number + 1) * HCLK_PERIOD + HCLK_PHASE;
       #(number * HCLK_PERIOD + HCLK_PHASE + HCLK_PERIOD / 2.0 - $realtime);
       hclk = 0;
@@ -429,7 +462,11 @@ module maule_trg_tb;
     forever begin
       number++;
       rise = number * period + lane_phase[lane] + lane_jitter(lane);
-      if (rise > $realtime) #(rise - $realtime);
+
+      // A later case of the run may move the phase earlier, and its first rise would then come too soon
+      // after the last fall. That edge is skipped.
+      if (rise < $realtime + period / 4.0) continue;
+      #(rise - $realtime);
 
       // a stopped clock skips its edges and drives nothing new
       if (lane_stop_from[lane] >= 0 && number >= lane_stop_from[lane]
@@ -461,7 +498,7 @@ module maule_trg_tb;
       #(1000.0);
       if ($realtime > watchdog_limit) begin
         failures = MAX_FAILURES - 1;
-        fail($sformatf("watchdog: the run did not finish within %0.0f ns", watchdog_limit));
+        fail($sformatf("watchdog: the case did not finish by %0.0f ns", watchdog_limit));
       end
     end
   end
@@ -1730,6 +1767,117 @@ module maule_trg_tb;
     end
   endtask
 
+  // TRIGGER_COUNT rises every core cycle in the status_hold case, so no two snapshots read alike. Each trial
+  // sets STATUS_HOLD, reads TRIGGER_COUNT back to back, clears the hold and reads on.
+  task automatic status_hold_sweep();
+    logic [31:0] value [MAX_QUEUE];
+    logic [31:0] held;
+    logic [31:0] opening_count;
+    logic [31:0] closing_count;
+    longint start_edge;
+    longint hold_edge;
+    longint clear_edge;
+    int release_first;
+    int kept;
+    int worst;
+    longint worst_edge;
+    int worst_hold;
+    int trials;
+    int unseen;
+    int kept_count [HOLD_RELEASE_READS];
+    string histogram;
+    step = "STATUS_HOLD trials";
+    wait (segment_seen[0]);
+    #(SNAPSHOT_WAIT);
+    ahb_read(TRIGGER_COUNT, opening_count);
+    if (opening_count == 32'h0) fail("TRIGGER_COUNT is 0 before the trials, so no two snapshots could differ");
+    $display("NOTE %s %0d STATUS_HOLD trials from core cycle %0d, TRIGGER_COUNT %0d", case_name,
+             (HOLD_READS_LONGEST + 1) * HOLD_OFFSETS, core_edge, opening_count);
+
+    trials = 0;
+    worst = -1;
+    worst_edge = 0;
+    worst_hold = 0;
+    unseen = 0;
+    foreach (kept_count[i]) kept_count[i] = 0;
+    held = opening_count;
+    for (int hold_reads = 0; hold_reads <= HOLD_READS_LONGEST; hold_reads++) begin
+      for (int offset = 0; offset < HOLD_OFFSETS; offset++) begin
+        repeat (offset) @(posedge hclk);
+        queue_clear();
+        queue_write(CONTROL, STATUS_HOLD);
+        for (int i = 0; i < hold_reads; i++) queue_read_any(TRIGGER_COUNT);
+        queue_write(CONTROL, 32'h0);
+        for (int i = 0; i < HOLD_RELEASE_READS; i++) queue_read_any(TRIGGER_COUNT);
+        ahb_align();
+        start_edge = hclk_edge;
+        ahb_issue_now();
+        for (int i = 0; i < queue_length; i++) value[i] = transfer_rdata[i];
+        trials++;
+
+        // Transfer i has its address phase end at hclk edge start_edge + 1 + i.
+        hold_edge = start_edge + 2;
+        clear_edge = start_edge + hold_reads + 3;
+        release_first = hold_reads + 2;
+
+        // The first read under the hold may come from the snapshot before the held one.
+        if (hold_reads >= 2) begin
+          held = value[2];
+          if (value[1] > held) begin
+            fail($sformatf("STATUS_HOLD set at hclk edge %0d: TRIGGER_COUNT read at edge %0d is %0d, newer than %0d",
+                           hold_edge, hold_edge, value[1], held));
+          end
+          for (int i = 3; i <= hold_reads; i++) begin
+            if (value[i] != held) begin
+              fail({$sformatf("STATUS_HOLD set at hclk edge %0d (offset %0d, %0d reads under it): ", hold_edge,
+                              offset, hold_reads),
+                    $sformatf("TRIGGER_COUNT read at edge %0d is %0d, at edge %0d it was %0d", hold_edge + i - 1,
+                              value[i], hold_edge + 1, held)});
+              break;
+            end
+          end
+        end else begin
+          held = value[release_first];
+        end
+
+        // reads after the clear that still return the held snapshot
+        kept = -1;
+        for (int i = release_first; i < queue_length && value[i] == held; i++) kept = i - release_first;
+        if (kept == HOLD_RELEASE_READS - 1) unseen++;
+        if (kept >= 0) kept_count[kept]++;
+        if (kept > worst) begin
+          worst = kept;
+          worst_edge = clear_edge;
+          worst_hold = hold_reads;
+        end
+      end
+    end
+
+    // The trials prove nothing unless TRIGGER_COUNT kept rising through them.
+    #(SNAPSHOT_WAIT);
+    ahb_read(TRIGGER_COUNT, closing_count);
+    if (closing_count <= held) begin
+      fail($sformatf("TRIGGER_COUNT %0d after the trials is not above the last held %0d", closing_count, held));
+    end
+    if (core_edge >= traffic_start + word_count) fail("the STATUS_HOLD trials outlasted the traffic");
+
+    // The last read of the held snapshot after the clear is reported, not checked.
+    histogram = "";
+    foreach (kept_count[i]) begin
+      if (kept_count[i] == 0) continue;
+      histogram = {histogram, (histogram == "") ? "" : ", ", $sformatf("C+%0d %0d", i, kept_count[i])};
+    end
+    $display("NOTE %s held TRIGGER_COUNT read up to edge C+%0d after the clear at edge C, the worst of %0d trials",
+             case_name, worst, trials);
+    $display("NOTE %s worst trial: clear at hclk edge %0d after %0d reads under the hold", case_name, worst_edge,
+             worst_hold);
+    $display("NOTE %s trials by last held read: %s", case_name, histogram);
+    if (unseen > 0) begin
+      $display("NOTE %s %0d trials saw no new snapshot within %0d reads after the clear", case_name, unseen,
+               HOLD_RELEASE_READS);
+    end
+  endtask
+
   task automatic check_segments();
     if (synced) begin
       fail($sformatf("segment %0d stopped at pair %0d of %0d", current_segment, line - segment_first[current_segment],
@@ -1760,33 +1908,71 @@ module maule_trg_tb;
     end
   endtask
 
-  // main sequence
+  // case sequence
 
-  initial begin : main
-    longint last_word_edge;
-    int largest_skew;
+  // Everything that a case sets or accumulates starts again here, so that a case behind another in the
+  // same run sees the bench as the first one does.
+  task automatic clear_case();
+    step = "start";
+    lane2_jitter = 0;
+    checks_on = 0;
+    ahb_checks_on = 0;
+    failures = 0;
+    finished = 0;
+    watchdog_limit = $realtime + 5.0e6;
+
+    traffic_on = 0;
+    traffic_start = 0;
+    training_pattern = 8'hA5;
+    inject_edge = -1;
+    sweep_start = -1;
     for (int lane = 0; lane < 4; lane++) begin
-      lane_word[lane] = '0;
-      lane_edge[lane] = 0;
       lane_stop_from[lane] = -1;
       inject_first[lane] = '0;
       inject_second[lane] = '0;
+      sweep_skew[lane] = 0;
       skew[lane] = 0;
     end
+    ending_events = 0;
+    masks_cleared = 0;
+
     for (int i = 0; i < 64; i++) begin
       register_value[i] = 32'h0;
       applied_value[i] = 32'h0;
     end
+    status_hold = 0;
 
-    if (!$value$plusargs("test=%s", case_name)) begin
-      $display("BENCH FAIL: no +test=<case> given");
-      $finish;
-    end
-    if (!$value$plusargs("period_ns=%f", period)) period = 13.333;
-    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
-    case_folder = {case_folder, "/", case_name};
+    synced = 0;
+    current_segment = -1;
+    next_segment = 0;
+    line = 0;
+    matched_valid = 0;
+    latency_cycles = -1.0;
+    latency_ns = -1.0;
+    ending_count = 0;
+    unlisted_valid = 0;
+    restart_pending = 0;
+    quiet_from = 1.0e30;
+    restart_name = "";
+    trigger_time.delete();
+    clear_begin = 0.0;
+    clear_end = 0.0;
+    clear_pending = 0;
+    queue_length = 0;
+    in_data_phase = 0;
+  endtask
+
+  task automatic run_case(input string name);
+    longint last_word_edge;
+    int largest_skew;
+    clear_case();
+    case_name = name;
+    case_folder = {cases_root, "/", name};
     load_case();
-    if (failures > 0) finish_run();
+    if (failures > 0) begin
+      finish_run();
+      return;
+    end
 
     // Lanes 0, 1 and 3 sit at fixed phases between two core edges. The jittered case puts lane 2 on the
     // core edge itself, so its synchronized write pointer moves by one from cycle to cycle.
@@ -1796,7 +1982,7 @@ module maule_trg_tb;
     lane_phase[3] = 0.87 * period;
     largest_skew = 0;
     for (int lane = 0; lane < 4; lane++) if (skew[lane] > largest_skew) largest_skew = skew[lane];
-    watchdog_limit = 200000.0 + 3.0 * (word_count + largest_skew + DRAIN_CYCLES) * period;
+    watchdog_limit = $realtime + 200000.0 + 3.0 * (word_count + largest_skew + DRAIN_CYCLES) * period;
     $display("NOTE %s: %0d words, skews %0d %0d %0d %0d, %0d segments, flags %0h, %0d events", case_name, word_count,
              skew[0], skew[1], skew[2], skew[3], segment_count, case_flags, event_count);
 
@@ -1830,6 +2016,7 @@ module maule_trg_tb;
     traffic_on = 1;
     $display("NOTE %s traffic from core cycle %0d", case_name, traffic_start);
     run_events();
+    if (case_name == "status_hold") status_hold_sweep();
     step = "traffic";
     last_word_edge = traffic_start + word_count + largest_skew;
     wait (core_edge >= last_word_edge + DRAIN_CYCLES);
@@ -1839,7 +2026,37 @@ module maule_trg_tb;
     for (int lane = 0; lane < 4; lane++) if (case_flags[8 + lane]) stop_lane_clock(lane);
     if (case_name == "skew3") alignment_sweep();
     if (case_name == "workload") report_figures();
-    finish_run();
+    close_case();
+  endtask
+
+  // +test= names one case or several, separated by commas, which run in that order.
+  initial begin : main
+    int first;
+    bit empty_name;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_word[lane] = '0;
+      lane_edge[lane] = 0;
+    end
+
+    if (!$value$plusargs("test=%s", test_list)) test_list = "";
+    if (!$value$plusargs("period_ns=%f", period)) period = 13.333;
+    if (!$value$plusargs("cases=%s", cases_root)) cases_root = "tests/cases";
+    empty_name = 0;
+    first = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i < test_list.len() && test_list[i] != ",") continue;
+      if (i == first) empty_name = 1;
+      else case_names.push_back(test_list.substr(first, i - 1));
+      first = i + 1;
+    end
+
+    if (empty_name) begin
+      $display("BENCH FAIL: +test= must name one case or several separated by commas, not \"%s\"", test_list);
+      $finish;
+    end else begin
+      for (case_index = 0; case_index < case_names.size() && !run_over; case_index++) run_case(case_names[case_index]);
+      finish_run();
+    end
   end
 
 endmodule
