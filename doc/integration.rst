@@ -11,8 +11,9 @@ picked up at the strap ends on all four edges.
 
 This page is for the owner of the chip's top level. The ports and registers
 are in the interface description and the processing in the specification.
-Figures come from run signoff_twentieth, the flow of commit 4e5b39f from an
-empty build folder, finished from the ECO's fourth pass, and its sign-off
+Figures come from run signoff_twentieth, the RTL of commit 0f259bb and the
+flow of commit 4e5b39f from an empty build folder, finished from the ECO's
+fourth pass, and its sign-off
 (runs/signoff_twentieth.rst). Its LEF and Liberty views are the ones under
 views/ (commit 26aff18). The clock spreads and lane margins come from the
 lane table of runs/lane_table_twentieth.rst and the model figures from the
@@ -20,7 +21,9 @@ comparison of runs/model_compare_twentieth.rst, both on the same database.
 The few figures that signoff_twentieth did not measure are marked with the
 run that did. Release 1.0 (commit 394a104, runs/release_1_0.rst) carries
 route_eleventh's views and figures instead. The block is not signed off, and
-the open items are listed at the end.
+the open items are listed at the end. No layout of the current RTL, which
+mends STATUS_HOLD (design review D30), or of the current flow has finished
+yet, so these figures and views are not yet of it.
 
 Pins
 ----
@@ -362,7 +365,8 @@ Open items
 ----------
 
 The block is not signed off. signoff/pending lists two items of
-signoff_twentieth, both inside the block, so neither is a port:
+signoff_twentieth, both inside the block, so neither is a port, and the
+rebuilt views, since views/ is not yet of the current RTL and flow:
 
 * 3 pins inside the block are over the 0.75 ns slew limit at ss in each
   mode, the worst at 0.849 ns on the path of the setup miss below. Every

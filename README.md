@@ -16,35 +16,41 @@ review table in [doc/design_review.rst](doc/design_review.rst) and the notes
 for the top level in [doc/integration.rst](doc/integration.rst). Runs are
 recorded in [runs/](runs/README.rst).
 
-**The block is not signed off.** The newest whole sign-off run is
-signoff_twentieth, of the current RTL: `make views` from an empty build
-folder with the flow of commit 4e5b39f, finished from the ECO's fourth pass,
-then `signoff run signoff/maule_trg.toml --record` with its views in views/
-(commit 26aff18). It ended in SIGNOFF FAIL on slack: setup in function mode
-at ss misses by 0.230 ns on 3 endpoints of the delay summation. Electrical
-(3 slew pins at ss on the same path) was open and listed in signoff/pending;
-the setup miss is listed there too since that run, so every item that
-signoff_twentieth failed is now on the list. No sign-off has run with it.
-The other 28 checks passed, DRC and LVS among them (frozen, levels, faults
-and record were not applicable). Of the project's own checks the four-state
-and scan shift simulations, the sustained run and the model comparison
-passed, and the lane table failed on the clk_core tree's skew at ss (0.776
-ns against 0.6) and on one SRAM clock pin's lead (runs/signoff_twentieth.rst,
-runs/lane_table_twentieth.rst). Release 1.0 is commit 394a104 with the layout
-of route_eleventh, of the RTL before commit 0f259bb, whose release run ended
-in SIGNOFF FAIL (runs/release_1_0.rst).
+**The block is not signed off.** The last finished layout is
+signoff_twentieth, of the RTL of commit 0f259bb and the flow of commit
+4e5b39f: `make views` from an empty build folder, finished from the ECO's
+fourth pass, then `signoff run signoff/maule_trg.toml --record` with its
+views in views/ (commit 26aff18). It ended in SIGNOFF FAIL on slack (setup
+in function mode at ss, -0.230 ns on 3 endpoints of the delay summation) and
+electrical (3 slew pins at ss on the same path), both now listed in
+signoff/pending. The other 28 checks passed, DRC and LVS among them (frozen,
+levels, faults and record were not applicable). Of the project's own checks
+the lane table failed on the clk_core tree's skew at ss (0.776 ns against
+0.6) and on one SRAM clock pin's lead (runs/signoff_twentieth.rst,
+runs/lane_table_twentieth.rst). Release 1.0 is commit 394a104 with the
+layout of route_eleventh, of the RTL before commit 0f259bb, whose release
+run ended in SIGNOFF FAIL (runs/release_1_0.rst).
 
-The RTL of commit 0f259bb mends two faults of the `hclk` side (design review
-D20 and D21): a core reset after `hresetn` alone brings the reissue of the
-applied configuration, and `rst_n` resets only the first stage of the `hclk`
-side's synchronizers of core signals. The bench case `reset_core` fails on
-the RTL before it and passes after it, and signoff_twentieth's crossing
-check passed on the routed netlist of this RTL with the waiver's reason of
-that commit.
+The current RTL and flow are not those of that layout. Commit 8731e29 mends
+STATUS_HOLD (design review D30): a snapshot already in flight when it is set
+is no longer captured, and the bench case `status_hold` fails on the RTL
+before it and passes after it. Commits 908c56e and fb541d1 mend the causes of
+signoff_twentieth's misses in the flow (design review D29,
+runs/closing_mends.rst): the tree stage balances the clk_core taps, the SRAM
+clock lead is counted as the lane table counts it, every ECO pass judges its
+timing repair with the placement estimates of the nets it edited and lists
+the slew violators again after it, and the global routes plan all of met3's
+tracks. A build of this RTL and flow from an empty build folder
+(twenty_first) was in its main detailed route at this commit. No layout,
+views or sign-off of it exist yet, so views/ still holds signoff_twentieth's
+views, the layout figures below are signoff_twentieth's, and a whole sign-off
+of this tree would fail the rebuilt check, which is listed in
+signoff/pending. The function checks of the current RTL ran on its own (the
+rows that name commit 8731e29).
 
 ## Results
 
-The figures come from signoff_twentieth, of the current RTL: `make views`
+The figures come from signoff_twentieth, of the RTL of commit 0f259bb: `make views`
 from an empty build folder with the flow of commit 4e5b39f, finished from
 the ECO's fourth pass, then `signoff run signoff/maule_trg.toml --record`
 with its views in views/ (commit 26aff18), which ended in SIGNOFF FAIL
@@ -54,11 +60,12 @@ same build; the lane table ended in LANE TABLE FAIL on the clk_core tree
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, sustained run | 100% | 100% on RTL and on the routed netlist | runs/sustained_twentieth.rst, 4e5b39f |
-| latency, lane pin to primitive | at most 48 cycles | 24 cycles on RTL and on the routed netlist | runs/sustained_twentieth.rst, 4e5b39f |
+| throughput, sustained run | 100% | 100% on RTL and on the routed netlist; current RTL 100% on RTL | runs/sustained_twentieth.rst, 4e5b39f; `scripts/sustained.sh rtl`, 8731e29 (not recorded) |
+| latency, lane pin to primitive | at most 48 cycles | 24 cycles on RTL and on the routed netlist; current RTL 24 cycles on RTL | runs/sustained_twentieth.rst, 4e5b39f; `scripts/sustained.sh rtl`, 8731e29 (not recorded) |
 | bench runs | all pass | 20 of 20 bench check items | runs/signoff_twentieth.rst, 26aff18 |
-| line and branch coverage | 90% each | 99.1% and 99.0% | runs/signoff_twentieth.rst, 26aff18 |
-| mutants caught | 85% of 30, 70% of 20 | 100% and 100% | runs/signoff_twentieth.rst, 26aff18 |
+| bench runs, current RTL | all pass | 20 of 20 bench check items, 12 runs, `status_hold` in the run `apply,status_hold` | `signoff run --only design,bench`, 8731e29 (not recorded) |
+| line and branch coverage | 90% each | 99.1% and 99.0%; current RTL 99.108% and 99.048% | runs/signoff_twentieth.rst, 26aff18; `signoff run --only coverage,mutants`, 8731e29 (not recorded) |
+| mutants caught | 85% of 30, 70% of 20 | 100% and 100%; current RTL 30 of 30 and 20 of 20 | runs/signoff_twentieth.rst, 26aff18; `signoff run --only coverage,mutants`, 8731e29 (not recorded) |
 | synthesized cells | 38,000 planned, 114,000 at most | 65,985 at N_HYP = 2 (63,994 logic cells) | runs/signoff_twentieth.rst, 26aff18 |
 | SRAM area | at least 1,907,000 um2 | 1,907,125 um2 | runs/signoff_twentieth.rst, 26aff18 |
 | outline | die area at most 5,042,500 um2 | 3,168.94 by 1,591.20 um, 5,042,417 um2; 54.8% utilization when routed | runs/signoff_twentieth.rst, 26aff18 |
@@ -78,48 +85,53 @@ same build; the lane table ended in LANE TABLE FAIL on the clk_core tree
 
 ## Status
 
-The design is **not signed off**. signoff_twentieth, of the current RTL,
-failed one check and left one open:
+The design is **not signed off**. signoff_twentieth, the last finished
+layout, of the RTL of commit 0f259bb, failed two checks, both listed in
+signoff/pending:
 
 * **Setup at ss, function mode** (slack): -0.230 ns on 3 endpoints, the
   worst from `u_delay_sum.column_sum_q[190]` to
   `u_delay_sum.phase_sum_q[0][23]`. That path launches on a clk_core leaf
-  0.75 ns later than it captures (the trunk's two halves), and crosses the
-  delay summation on a 1,525 um net with two repeaters. The ECO's timing
-  repair reads it on estimates that leave out the edited nets' wires: the
-  third pass's pin swaps read +0.020 ns and left -0.162 ns on the next
-  extraction, and the fourth pass's repair read +0.037 ns. The miss is
-  listed in signoff/pending with its figure.
-* **Slew at ss** (electrical, listed in signoff/pending): 3 pins at 0.849 ns
-  against 0.75 ns in each mode, the loads of a nor2_1 on the same path. The
-  fourth pass's timing repair made one of them an a21oi_4, and no slew
-  repair follows the timing repair within a pass.
+  0.75 ns later than it captures, and crosses the delay summation on a
+  1,525 um net with two repeaters. The ECO's timing repair read it on
+  figures that left out the edited nets' wires: the third pass's pin swaps
+  read +0.020 ns and left -0.162 ns on the next extraction, and the fourth
+  pass's repair read +0.037 ns.
+* **Slew at ss** (electrical): 3 pins at 0.849 ns against 0.75 ns in each
+  mode, the loads of a nor2_1 on the same path. The fourth pass's timing
+  repair made one of them an a21oi_4, and no slew repair followed it.
 
-Closed in this run, against route_nineteenth's sign-off run: the clock pin
-slew at tt (the fourth pass split three ring-buffer clock leaves), and the
-rebuilt views (views/ holds this layout's views). D26's routing patch is
-gone and the DRT-1231 stall is handled by restarting the stage (design
-review D26, D28).
+Open, each with its cause and its state:
 
-Open, each with its cause:
-
-* **clk_core tree** (lane table, a project check): skew 0.776 ns at ss
-  against 0.6, and bank 5's SRAM clock pin 0.081 ns after its nearest flops
-  at ss (0.021 at ff). The setup miss above sits on that spread: its launch
-  leaf is 0.75 ns after its capture leaf.
-* **Setup and slew above.** The next step is a repair of that path at its
-  cause: the clock arrival gap between the trunk's halves for the delay
-  summation's registers, or the 1,525 um net, with a slew repair after the
-  timing repair, and a repair whose figures count the edited nets' wires.
+* **clk_core tree** (lane table, a project check): on signoff_twentieth,
+  skew 0.776 ns at ss against 0.6, and bank 5's SRAM clock pin 0.081 ns
+  after its nearest flops at ss (0.021 at ff). The setup miss above sits on
+  that spread. The tap means spread from 2.66 to 3.30 ns, and the tree stage
+  had counted SRAM leads over the tap trees' flops alone. The flow of
+  commit 908c56e balances the taps and counts every clk_core flop; in
+  twenty_first's tree stage the placement estimate put clk_core at 2.566 to
+  3.005 ns with the latest SRAM lead at -0.061 ns (runs/closing_mends.rst).
+  Not yet routed or signed off.
+* **Setup and slew above.** The flow of commit 908c56e judges each ECO
+  pass's timing repair with the placement estimates of the nets that the
+  pass edited, lists the slew violators again after that repair, and lets
+  the closing pass delay the clock of a capture register under 0.10 ns of
+  setup without widening the tree's skew. On a probe of the closing pass the
+  same edits read -0.030 ns at ss with their wires against +0.106 ns
+  without, and the repair took them to +0.127 ns. Not yet in a finished
+  layout.
+* **Rebuilt views** (listed in signoff/pending): views/ holds
+  signoff_twentieth's views, of the RTL and flow before the commits above.
 * **Global-route repair without the incremental route.** The incremental
   global route under the repair stopped with GRT-0228 and GRT-0229, edge
   usage counts gone below zero, so since commit 649dcc6 the repair runs
   without it, and the nets that the repair changes are timed on placement
   estimates until the whole block is routed again.
-* **Global-route overflow**, 122 (cleared by the detailed router). Of the
-  repaired route's 19 overflowing GCells, 12 lie at the corners of banks 4
-  and 9 beside the east strip, 3 in the east strip and 4 at x 1,276 um in
-  the centre band (runs/route_nineteenth.rst).
+* **Global-route overflow** (cleared by the detailed router): 122 on
+  signoff_twentieth. twenty_first's repaired global route overflowed by 134
+  with met3's reserve at 0.10, 17 of its 20 GCells one track short in the
+  centre band's cut at x 1,250 um, and by 53 with all ten met3 tracks
+  planned (commit fb541d1, runs/closing_mends.rst).
 * **Clock nets in the antenna rounds.** The flow gives a clock net no
   antenna buffer, so the lane 0 reset clock leaf stays over its met1
   side-area ratio with one diode after the ECO's first pass; the second
@@ -132,10 +144,11 @@ The die of 3,168.94 by 1,591.20 um (5,042,417 um2) is the outline that the
 specification fixed at RTL freeze, derived from the cells of the RTL before
 0f259bb (485,841 um2, 65,462 cells) with the ten SRAMs at 48% utilization in
 a 2:1 rectangle. The floorplan derived it again from each synthesis until
-commit 12dcb26, so route_sixteenth's die, from the current RTL's
-487,319 um2 of cells, was 3,169.86 by 1,591.20 um (5,043,881 um2), over the
+commit 12dcb26, so route_sixteenth's die, from the 487,319 um2 of cells of
+the RTL of 0f259bb, was 3,169.86 by 1,591.20 um (5,043,881 um2), over the
 outline goal (design review D23). The floorplan now takes the frozen die,
-which the current netlist fills at 48.0% starting utilization.
+which the current netlist (twenty_first: 65,900 cells, 486,900 um2) fills at
+48.0% starting utilization.
 
 The layout above is signoff_twentieth's routed database after the ECO's
 fourth pass, drawn by the commands of `make pictures` without fill, taps
