@@ -70,10 +70,12 @@ the last whole sign-off run and is written by ``signoff run --record``.
    route_eighteenth_     6_route, extr.   -0.087     -0.210     -0.032     0.057      276       6343     not measured
    route_nineteenth_     7_final, sign.   -0.011     -0.011     not read   not read   122       0        not measured
    signoff_twentieth_    whole sign-off   -0.230     -0.445     0.158      0.049      122       0        2.69 mm2, 55%
+   twenty_first_         6_route, extr.   -0.030     -0.042     -0.103     0.077      53        793      2.69 mm2, 54%
    ====================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
-route_sixteenth's and route_eighteenth's slack is that of the detailed route on the parasitics that the
-ECO's first pass extracted, in function mode, before the ECO's edits. route_nineteenth's is the sign-off's
+route_sixteenth's, route_eighteenth's and twenty_first's slack is that of the detailed route on the parasitics that the
+ECO's first pass extracted, in function mode, before the ECO's edits; twenty_first had not finished when its row was written,
+and its DRC is the main route's markers, left for the ECO's route of the whole block. route_nineteenth's is the sign-off's
 on its final database (not recorded, DRC not ended at landing); signoff_twentieth's is its recorded sign-off run; its main route left 377 markers for the ECO's
 whole-block route, which was clean. route_eighteenth's main route stops
 after six iterations, so its markers are those left for the ECO's route of the whole block. overflow_sixteenth's overflow is its best trial global route
@@ -134,6 +136,11 @@ built.
 .. _route_eighteenth: route_eighteenth.rst
 .. _route_nineteenth: route_nineteenth.rst
 .. _signoff_twentieth: signoff_twentieth.rst
+.. _twenty_first: twenty_first.rst
+
+closing_mends.rst records probes of single stages of the flow of commits 908c56e and fb541d1 (the tap
+balance, the ECO's repairs with the edited nets' wires, the global route with all met3 tracks) on the
+databases of a rebuild of signoff_twentieth; they are not runs of the table.
 
 The project's own checks on a run have records of their own:
 lane_table_tenth.rst and lane_table_eleventh.rst (the lane tables of

@@ -1,0 +1,64 @@
+twenty_first: the current RTL with the mended flow (not finished)
+=================================================================
+
+twenty_first is ``make views`` from an empty build folder at 12 threads, of
+the RTL of commit 8731e29 (the STATUS_HOLD mend) with the flow of commits
+908c56e and fb541d1. It is the layout that is to replace signoff_twentieth.
+It had not finished when this record was written, and nothing below has
+been signed off. The build's stages are saved as it goes, so a later
+``make views`` on the same inputs goes on from the last finished stage.
+
+Stages
+------
+
+.. table:: Stages of twenty_first (ss and ff on each stage's own parasitics)
+
+   ============================  ========  ================  ================  =================  ==========
+   stage                         ended     setup WNS (ss)    setup TNS (ss)    hold WNS (ss/ff)   overflow
+   ============================  ========  ================  ================  =================  ==========
+   synthesis, floorplan          23:03     n/a               n/a               n/a                n/a
+   global placement              23:33     n/a               n/a               n/a                n/a
+   placement                     23:51     -0.434            -1.087            -0.139 / -0.029    n/a
+   clock tree                    00:01     -0.043            -0.043            0.103 / 0.097      n/a
+   global route, met3 at 0.10    00:21     -1.046            -10.868           0.052 / 0.068      134
+   global route, met3 at 0       00:39     -0.598            -3.724            0.127 / 0.062      53
+   main route, extracted         01:41     -0.030            -0.042            -0.103 / 0.077     n/a
+   first ECO pass, edits         02:02     0.112             0.000             -0.103 / 0.077     n/a
+   ============================  ========  ================  ================  =================  ==========
+
+The synthesized netlist has 65,900 cells (63,913 logic cells, 486,900 um2),
+which fill the frozen die at 48.0%. The first global route with met3's
+reserve at 0.10 is discussed in runs/closing_mends.rst. The main route ended
+after its six iterations at 793 markers (signoff_twentieth's 377), which the
+first ECO pass's route of the whole block is to clear.
+
+Clock tree
+----------
+
+The tree stage balanced two taps, and on its placement estimate put
+clk_core at 2.566 to 3.005 ns (0.439 ns of skew) with the latest SRAM lead at
+-0.061 ns::
+
+   clock: clock_core_centre7 at 2.731 ns behind clkbuf_16
+   clock: clock_core_centre6 at 2.808 ns behind clkbuf_16
+   clock: 2 of 18 taps and gates balanced, their means 2.648 to 2.946 ns against a latest of 2.946 ns
+   clock: clk_core at 2.566 to 3.005 ns, mean 2.746 ns, latest SRAM lead -0.061 ns
+
+signoff_twentieth's tree stage had 2.373 to 3.007 ns on the same kind of
+estimate. The routed skew is measured by the lane table once the build
+ends.
+
+First ECO pass
+--------------
+
+On the main route's extraction setup at ss was -0.030 ns, against -0.204 ns
+on the rebuild of signoff_twentieth at the same point, and hold at ss
+-0.103 ns on lane 1's input pins (``lane1_data[24]`` to
+``u_lane_rx1.capture_q[24]``, a capture clock of 2.741 ns). The pass's
+edits, judged with the estimates of the 1,567 nets that they touched, left
+setup at +0.112 ns, and its hold repair inserted 7 buffers. The slew check
+after that repair resized two drivers and left one SRAM read-data net over
+its load limit (``u_ring_buffer.g_bank[1].u_sram.macro_read[23]``), since it
+has no larger size for an SRAM. The next pass buffers SRAM read-data nets
+near their limit, but a net that the closing pass's own timing repair put
+over the limit would stay, and that is not handled.
