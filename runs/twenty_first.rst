@@ -24,6 +24,7 @@ Stages
    global route, met3 at 0       00:39     -0.598            -3.724            0.127 / 0.062      53
    main route, extracted         01:41     -0.030            -0.042            -0.103 / 0.077     n/a
    first ECO pass, edits         02:02     0.112             0.000             -0.103 / 0.077     n/a
+   first ECO pass, extracted     03:20     0.119             0.000             -0.114 / 0.076     n/a
    ============================  ========  ================  ================  =================  ==========
 
 The synthesized netlist has 65,900 cells (63,913 logic cells, 486,900 um2),
@@ -62,3 +63,26 @@ its load limit (``u_ring_buffer.g_bank[1].u_sram.macro_read[23]``), since it
 has no larger size for an SRAM. The next pass buffers SRAM read-data nets
 near their limit, but a net that the closing pass's own timing repair put
 over the limit would stay, and that is not handled.
+
+The pass's route of the whole block ended with 0 markers, and its two
+antenna rounds (306 diodes and 9 buffers) left 0 nets over an antenna ratio
+and 0 markers (6_eco_route.odb at 03:12).
+
+Second ECO pass
+---------------
+
+On the first pass's route, extracted again::
+
+   eco_before slow setup_wns 0.119 setup_tns 0.000 hold_wns -0.114
+   eco_before typical setup_wns 3.606 setup_tns 0.000 hold_wns 0.156
+   eco_before fast setup_wns 3.798 setup_tns 0.000 hold_wns 0.076
+   eco_analysis: shift slow hold 0.351 ns
+
+Setup now meets at every corner with 0.119 ns at ss, but hold at ss misses
+by 0.114 ns on lane 0's input pins (``lane0_data[110]`` to
+``u_lane_rx0.capture_q[110]``, a capture clock of 2.741 ns at ss against
+the data's 1.0 ns of minimum input delay and one dlygate4sd3_1), after the
+first pass had repaired lane 1's. The second pass's edits (248 slew pins on
+39 nets, 8 SRAM read-data pins buffered, 477 nets estimated) left setup at
++0.119 ns, and its hold repair inserted 10 buffers. Its route had not ended
+when this record was written.

@@ -41,11 +41,16 @@ clock lead is counted as the lane table counts it, every ECO pass judges its
 timing repair with the placement estimates of the nets it edited and lists
 the slew violators again after it, and the global routes plan all of met3's
 tracks. A build of this RTL and flow from an empty build folder
-(twenty_first) was in its main detailed route at this commit. No layout,
-views or sign-off of it exist yet, so views/ still holds signoff_twentieth's
-views, the layout figures below are signoff_twentieth's, and a whole sign-off
-of this tree would fail the rebuilt check, which is listed in
-signoff/pending. The function checks of the current RTL ran on its own (the
+(twenty_first) had finished its first ECO pass and was in the second
+pass's route at this commit (runs/twenty_first.rst): on the first pass's
+extracted route setup met at every corner (+0.119 ns at ss), hold at ss
+missed by 0.114 ns on lane 0's input pins, and the route had 0 markers and
+0 antenna nets. On the machine that runs it the build folder keeps the
+finished stages, so `make views` on the same inputs goes on from there. No
+finished layout, views or sign-off of it exist yet, so views/ still holds
+signoff_twentieth's views, the layout figures below are signoff_twentieth's,
+and a whole sign-off of this tree would fail the rebuilt check, which is
+listed in signoff/pending. The function checks of the current RTL ran on its own (the
 rows that name commit 8731e29).
 
 ## Results
@@ -120,6 +125,17 @@ Open, each with its cause and its state:
   same edits read -0.030 ns at ss with their wires against +0.106 ns
   without, and the repair took them to +0.127 ns. Not yet in a finished
   layout.
+* **Hold at ss on the lane inputs** (twenty_first, not finished): after the
+  first ECO pass, lane 0's input pins missed hold at ss by 0.114 ns (capture
+  clock 2.741 ns against 1.0 ns of minimum input delay), after that pass
+  had repaired lane 1's. The second pass inserted 10 hold buffers; whether
+  the passes converge is seen only when the build ends.
+* **SRAM read-data load after a timing repair.** The slew check after each
+  pass's timing repair grows a net's driver, which an SRAM cannot do. In
+  twenty_first's first pass it left
+  `u_ring_buffer.g_bank[1].u_sram.macro_read[23]` over its load limit; the
+  next pass buffers such nets, but in the closing pass one would stay
+  (runs/twenty_first.rst).
 * **Rebuilt views** (listed in signoff/pending): views/ holds
   signoff_twentieth's views, of the RTL and flow before the commits above.
 * **Global-route repair without the incremental route.** The incremental
@@ -137,8 +153,11 @@ Open, each with its cause and its state:
   side-area ratio with one diode after the ECO's first pass; the second
   pass's antenna stage left no net over a ratio, and the sign-off found 0
   antenna nets.
-* **Run time.** A build from an empty folder to the views took 4 h 20 min
-  (22:05 to 02:25, at 12 threads), and the sign-off about 45 minutes more.
+* **Run time.** signoff_twentieth's build from an empty folder to the views
+  took 4 h 20 min at 12 threads, and its sign-off about 45 minutes more. On
+  the machine of twenty_first the same steps are slower (global placement
+  30 minutes, the main route 58), so a build and its sign-off take longer
+  than one working session, and a build goes on from its saved stages.
 
 The die of 3,168.94 by 1,591.20 um (5,042,417 um2) is the outline that the
 specification fixed at RTL freeze, derived from the cells of the RTL before
