@@ -25,6 +25,7 @@ Stages
    main route, extracted         01:41     -0.030            -0.042            -0.103 / 0.077     n/a
    first ECO pass, edits         02:02     0.112             0.000             -0.103 / 0.077     n/a
    first ECO pass, extracted     03:20     0.119             0.000             -0.114 / 0.076     n/a
+   second ECO pass, extracted    03:52     0.131             0.000             0.054 / 0.075      n/a
    ============================  ========  ================  ================  =================  ==========
 
 The synthesized netlist has 65,900 cells (63,913 logic cells, 486,900 um2),
@@ -84,5 +85,28 @@ by 0.114 ns on lane 0's input pins (``lane0_data[110]`` to
 the data's 1.0 ns of minimum input delay and one dlygate4sd3_1), after the
 first pass had repaired lane 1's. The second pass's edits (248 slew pins on
 39 nets, 8 SRAM read-data pins buffered, 477 nets estimated) left setup at
-+0.119 ns, and its hold repair inserted 10 buffers. Its route had not ended
-when this record was written.
++0.119 ns, and its hold repair inserted 10 buffers. Its route ended with
+0 markers, and one antenna round (2 diodes) left 0 nets over a ratio.
+
+Third ECO pass
+--------------
+
+On the second pass's route, extracted again::
+
+   eco_before slow setup_wns 0.131 setup_tns 0.000 hold_wns 0.054
+   eco_before typical setup_wns 3.606 setup_tns 0.000 hold_wns 0.156
+   eco_before fast setup_wns 3.798 setup_tns 0.000 hold_wns 0.075
+   eco_analysis: shift slow hold 0.346 ns
+   eco: 8 pins over 0.750 ns of slew or over the capacitance limit, on 3 nets
+
+Setup and hold met at every corner in function mode, and hold in shift
+mode too. The pass repaired the 8 slew pins (one driver resized, two nets
+buffered, 22 nets estimated) and needed no timing repair. The lane input
+holds swung by up to 0.22 ns with each route of the whole block: on
+``u_lane_rx0.capture_q[110]`` hold at ss was +0.107 ns on the main route and
+-0.114 ns on the first pass's route, with the same cells, its capture clock
+0.081 ns later. The hold repair works to a 0.05 ns margin, which does not
+cover such a swing after the closing pass's route, and a wider margin would
+take in 495 endpoints at ff at 0.15 ns and 3,830 at 0.20 ns (counted on the
+first pass's route). The third pass's route had not ended when this record
+was written.

@@ -41,17 +41,18 @@ clock lead is counted as the lane table counts it, every ECO pass judges its
 timing repair with the placement estimates of the nets it edited and lists
 the slew violators again after it, and the global routes plan all of met3's
 tracks. A build of this RTL and flow from an empty build folder
-(twenty_first) had finished its first ECO pass and was in the second
-pass's route at this commit (runs/twenty_first.rst): on the first pass's
-extracted route setup met at every corner (+0.119 ns at ss), hold at ss
-missed by 0.114 ns on lane 0's input pins, and the route had 0 markers and
-0 antenna nets. On the machine that runs it the build folder keeps the
+(twenty_first) had finished its second ECO pass and was in the third at
+this commit (runs/twenty_first.rst). On the second pass's route, as the
+third pass extracted it, setup and hold met at every corner in function mode
+(setup +0.131 ns and hold +0.054 ns at ss, hold +0.075 ns at ff), and so did
+hold in shift mode. 8 pins on 3 nets were over the slew limit for the third
+pass to repair, and the route had 0 markers and 0 antenna nets. On the machine that runs it the build folder keeps the
 finished stages, so `make views` on the same inputs goes on from there. No
 finished layout, views or sign-off of it exist yet, so views/ still holds
 signoff_twentieth's views, the layout figures below are signoff_twentieth's,
 and a whole sign-off of this tree would fail the rebuilt check, which is
-listed in signoff/pending. The function checks of the current RTL ran on its own (the
-rows that name commit 8731e29).
+listed in signoff/pending. The function checks of the current RTL ran on
+their own (the rows that name commit 8731e29).
 
 ## Results
 
@@ -125,11 +126,14 @@ Open, each with its cause and its state:
   same edits read -0.030 ns at ss with their wires against +0.106 ns
   without, and the repair took them to +0.127 ns. Not yet in a finished
   layout.
-* **Hold at ss on the lane inputs** (twenty_first, not finished): after the
-  first ECO pass, lane 0's input pins missed hold at ss by 0.114 ns (capture
-  clock 2.741 ns against 1.0 ns of minimum input delay), after that pass
-  had repaired lane 1's. The second pass inserted 10 hold buffers; whether
-  the passes converge is seen only when the build ends.
+* **Hold at ss on the lane inputs** (twenty_first, not finished): each
+  ECO pass routes the whole block again, and the lane input holds swung by
+  up to 0.22 ns with each route (`u_lane_rx0.capture_q[110]`: +0.107 ns on
+  the main route, -0.114 ns on the first pass's, the same cells). The
+  second pass's route met hold (+0.054 ns at ss), but the hold repair's
+  0.05 ns margin does not cover such a swing after the closing pass's route,
+  and a margin of 0.15 ns would take in 495 endpoints at ff. A miss left
+  there is for a scripted ECO stage on the routed database.
 * **SRAM read-data load after a timing repair.** The slew check after each
   pass's timing repair grows a net's driver, which an SRAM cannot do. In
   twenty_first's first pass it left
