@@ -203,9 +203,10 @@ hand-off views and runs the whole sign-off with the project's own checks
 (the four-state simulation, the scan shift simulation, the per-lane table,
 the sustained workload on RTL and on the routed netlist, and the comparison
 of the timing models with the block). It ends with status 1 if any of them
-fails. On the current layout the lane table fails on the clk_core tree
-(runs/lane_table_twentieth.rst), so `make signoff` ends with status 1 even
-though every item that the sign-off failed there is on signoff/pending.
+fails. On signoff_twentieth's layout the lane table failed on the clk_core
+tree (runs/lane_table_twentieth.rst), so `make signoff` ended with status 1
+there although every item that its sign-off failed is on signoff/pending. On
+this tree it builds twenty_first's layout, which has not yet finished.
 `make views` writes the hand-off views
 alone: GDS, the LEF abstract with antenna areas, a Liberty model for each
 corner and mode, the netlist, SPEF and the SDC of each mode. The LEF and Liberty views under views/ were
