@@ -26,6 +26,7 @@ Stages
    first ECO pass, edits         02:02     0.112             0.000             -0.103 / 0.077     n/a
    first ECO pass, extracted     03:20     0.119             0.000             -0.114 / 0.076     n/a
    second ECO pass, extracted    03:52     0.131             0.000             0.054 / 0.075      n/a
+   third ECO pass, extracted     04:08     0.131             0.000             0.054 / 0.075      n/a
    ============================  ========  ================  ================  =================  ==========
 
 The synthesized netlist has 65,900 cells (63,913 logic cells, 486,900 um2),
@@ -108,5 +109,26 @@ holds swung by up to 0.22 ns with each route of the whole block: on
 0.081 ns later. The hold repair works to a 0.05 ns margin, which does not
 cover such a swing after the closing pass's route, and a wider margin would
 take in 495 endpoints at ff at 0.15 ns and 3,830 at 0.20 ns (counted on the
-first pass's route). The third pass's route had not ended when this record
-was written.
+first pass's route). The third pass's route ended with 0 markers and 0 nets
+over an antenna ratio.
+
+Closing pass
+------------
+
+On the third pass's route, extracted again, setup was +0.131 ns at ss, hold
++0.054 ns at ss, +0.156 ns at tt and +0.075 ns at ff in function mode, and
+shift-mode hold +0.346, +0.138 and +0.057 ns, with no shift-mode endpoint
+under 0.05 ns. The closing pass found::
+
+   eco: 189 pins over 0.735 ns of slew or over the capacitance limit, on 35 nets
+   eco: 0 clock nets with register clock pins over 0.142 ns at typical, of 10420 pins read
+   eco: 0 registers with setup under 0.10 ns, 0 of them may be delayed
+   eco_edits slow setup_wns 0.131 setup_tns 0.000 hold_wns 0.054
+   eco: setup repair not needed, hold repair not needed
+   eco: after the timing repair 0 pins over 0.735 ns of slew or over the capacitance limit, on 0 nets
+
+It repaired slew to 2% under the limit (30 drivers resized, 5 nets
+buffered), needed no clock pin repair, no capture delay and no timing
+repair, and saved 6_eco4.odb at 04:14. Its route, the final stage, the views,
+the sign-off and the project checks had not run when this record was
+written.

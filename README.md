@@ -41,13 +41,16 @@ clock lead is counted as the lane table counts it, every ECO pass judges its
 timing repair with the placement estimates of the nets it edited and lists
 the slew violators again after it, and the global routes plan all of met3's
 tracks. A build of this RTL and flow from an empty build folder
-(twenty_first) had finished its second ECO pass and was in the third at
-this commit (runs/twenty_first.rst). On the second pass's route, as the
-third pass extracted it, setup and hold met at every corner in function mode
-(setup +0.131 ns and hold +0.054 ns at ss, hold +0.075 ns at ff), and so did
-hold in shift mode. 8 pins on 3 nets were over the slew limit for the third
-pass to repair, and the route had 0 markers and 0 antenna nets. On the machine that runs it the build folder keeps the
-finished stages, so `make views` on the same inputs goes on from there. No
+(twenty_first) had finished the edits of the closing (fourth) ECO pass and
+was in that pass's route at this commit (runs/twenty_first.rst). On the
+third pass's route, as the closing pass extracted it, setup and hold met at
+every corner in function mode (setup +0.131 ns and hold +0.054 ns at ss,
+hold +0.075 ns at ff), and so did hold in shift mode. The closing pass
+repaired 189 pins to 2% under the slew limit and needed no clock pin repair,
+no capture delay and no timing repair. Each ECO pass's route so far ended
+with 0 markers and 0 antenna nets. On the machine that runs it the build
+folder keeps the finished stages, so `make views` on the same inputs goes on
+from there. No
 finished layout, views or sign-off of it exist yet, so views/ still holds
 signoff_twentieth's views, the layout figures below are signoff_twentieth's,
 and a whole sign-off of this tree would fail the rebuilt check, which is
@@ -130,7 +133,7 @@ Open, each with its cause and its state:
   ECO pass routes the whole block again, and the lane input holds swung by
   up to 0.22 ns with each route (`u_lane_rx0.capture_q[110]`: +0.107 ns on
   the main route, -0.114 ns on the first pass's, the same cells). The
-  second pass's route met hold (+0.054 ns at ss), but the hold repair's
+  later routes met hold (+0.054 ns at ss), but the hold repair's
   0.05 ns margin does not cover such a swing after the closing pass's route,
   and a margin of 0.15 ns would take in 495 endpoints at ff. A miss left
   there is for a scripted ECO stage on the routed database.
