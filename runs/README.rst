@@ -70,12 +70,12 @@ the last whole sign-off run and is written by ``signoff run --record``.
    route_eighteenth_     6_route, extr.   -0.087     -0.210     -0.032     0.057      276       6343     not measured
    route_nineteenth_     7_final, sign.   -0.011     -0.011     not read   not read   122       0        not measured
    signoff_twentieth_    whole sign-off   -0.230     -0.445     0.158      0.049      122       0        2.69 mm2, 55%
-   twenty_first_         3rd ECO, extr.   0.131      0.000      0.054      0.075      53        0        2.69 mm2, 54%
+   twenty_first_         whole sign-off   0.121      0.000      0.053      0.073      53        0        2.67 mm2, 54%
    ====================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 route_sixteenth's and route_eighteenth's slack is that of the detailed route on the parasitics that the
-ECO's first pass extracted, in function mode, before the ECO's edits. twenty_first had not finished when its row was written:
-its figures are those of the third ECO pass's route as the closing pass extracted it, and its DRC is that route's markers. route_nineteenth's is the sign-off's
+ECO's first pass extracted, in function mode, before the ECO's edits. twenty_first's is its recorded sign-off run (SIGNOFF PASS),
+whose lane table missed the clk_core skew at ss. route_nineteenth's is the sign-off's
 on its final database (not recorded, DRC not ended at landing); signoff_twentieth's is its recorded sign-off run; its main route left 377 markers for the ECO's
 whole-block route, which was clean. route_eighteenth's main route stops
 after six iterations, so its markers are those left for the ECO's route of the whole block. overflow_sixteenth's overflow is its best trial global route

@@ -1,12 +1,11 @@
-twenty_first: the current RTL with the mended flow (not finished)
-=================================================================
+twenty_first: the current RTL with the mended flow, and its sign-off
+====================================================================
 
 twenty_first is ``make views`` from an empty build folder at 12 threads, of
 the RTL of commit 8731e29 (the STATUS_HOLD mend) with the flow of commits
-908c56e and fb541d1. It is the layout that is to replace signoff_twentieth.
-It had not finished when this record was written, and nothing below has
-been signed off. The build's stages are saved as it goes, so a later
-``make views`` on the same inputs goes on from the last finished stage.
+908c56e and fb541d1. It replaces signoff_twentieth. The build ran from 23:00 on 27 December
+to 04:14 (the closing pass's edits), and ``make views`` was started again
+at 04:50 on the same build folder, which went on from the saved stages.
 
 Stages
 ------
@@ -129,6 +128,66 @@ under 0.05 ns. The closing pass found::
 
 It repaired slew to 2% under the limit (30 drivers resized, 5 nets
 buffered), needed no clock pin repair, no capture delay and no timing
-repair, and saved 6_eco4.odb at 04:14. Its route, the final stage, the views,
-the sign-off and the project checks had not run when this record was
-written.
+repair, and saved 6_eco4.odb at 04:14. Its route of the 103 touched nets
+ended with 0 markers in 753 s, and one antenna round (1 diode) left 0 nets
+over a ratio. flow/finish.tcl wrote 7_final.odb and the GDS at 05:14, and
+``make views`` ended at 05:27.
+
+Sign-off
+--------
+
+``cp build/maule_trg/handoff/maule_trg.lef build/maule_trg/handoff/maule_trg_*.lib views/``
+(commit 87a019e), signoff/pending emptied (commit cb02be2), then ``signoff run
+signoff/maule_trg.toml --record --out build/signoff/maule_trg`` from 05:29. Its
+last line::
+
+   SIGNOFF PASS maule_trg: 30 passed; not applicable: frozen, levels, faults, record
+
+Every check passed, DRC (3,376 s) and LVS among them: slack 48 of 48,
+electrical 19 of 19, clocks 25 of 25, rebuilt 7 of 7. Worst slack of each
+mode and corner (timing/MODE/CORNER/sta.tsv):
+
+.. table:: Sign-off slack of twenty_first (ns)
+
+   ======  ======  ======  ======
+   mode    corner  setup   hold
+   ======  ======  ======  ======
+   func    ss      0.121   0.053
+   func    tt      3.607   0.157
+   func    ff      3.799   0.073
+   shift   ss      6.520   0.344
+   shift   tt      16.483  0.131
+   shift   ff      20.595  0.050
+   ======  ======  ======  ======
+
+Figures written to runs/signoff.csv: 65,900 synthesized cells, 765,364 um2
+of cells, 5.17 m of wire, 155.1 mW.
+
+Project checks on the same build
+--------------------------------
+
+Four-state simulation FOURSTATE PASS (368 checks); scan shift simulation
+on 7_final.odb SCAN PASS (16 chains, 1,464 shift cycles); sustained run
+(``scripts/sustained.sh both --netlist build/maule_trg/7_final.v``)
+SUSTAINED PASS, 100% throughput and 24 cycles of latency on RTL and on the
+routed netlist; model comparison MODEL COMPARE PASS (28 groups, every
+pair within 0.01 ps). The lane table on the
+sign-off's parasitics (``make lane-table``) ended in LANE TABLE FAIL on one
+item::
+
+   FAIL slow clk_core skew_ns 0.626, target <= 0.6
+
+Every lane met its targets (hold at ss +0.053 ns on lanes 0 to 2, +0.136
+on lane 3; insertion at most 2.899 ns), clk_core's insertion was at most
+3.428 ns, its skew at ff 0.225 ns, and the latest SRAM lead -0.045 ns at
+ss and -0.034 at ff. At ss clk_core reached 2.802 to 3.428 ns. Grouped by
+the branch buffers above the leaves, the early end is the two branches of
+one centre buffer (``clock_core_branch18`` and ``clock_core_branch19``
+under ``clock_core_centre5``, 95 flops from 2.823 ns) and two SRAM feeds
+(bank 9 clk0 at 2.802 ns, bank 8 clk0 at 2.847 ns), and the late end is
+``clock_core_branch14`` (110 flops, up to 3.428 ns) and the snapshot gate's
+``clock_core_gate0_branch0`` (174 flops, up to 3.412 ns). The next
+earliest branch starts at 2.914 ns. The tree stage's placement estimate
+had read 0.439 ns for the same tree. So the layout is signed off by the
+tool, but misses the specification's clk_core skew of 0.6 ns at ss by
+0.026 ns, which the closing pass does not look at.
