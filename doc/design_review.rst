@@ -263,10 +263,15 @@ Faults found during the design work get the same treatment.
    * - D29
      - route_nineteenth's third ECO pass left one setup endpoint of the delay summation 11 ps short at ss, three ring-buffer clock pins 3.8 ps over the 150 ps slew limit at tt, on leaves that a clkbuf_16 already drove, and 17 pins up to 3 ps over the slew limit at ss. The ECO had no step for register clock pin slew, and its timing repair read its own edits on figures without their nets' wires (+0.049 ns on that endpoint). A cell whose pins the timing repair swapped also kept the wires of its nets, which reached the swapped pins; that was found by reading flow/maule_trg/eco.tcl, and no routed database was checked for such a pin.
      - high
-     - Open. Since commit 4e5b39f a fourth, closing pass (flow/maule_trg/eco_close.tcl) repairs slew to 2% under the limit and setup from 0.03 ns up to 0.10 ns, and splits a clock leaf over 142.5 ps at tt whose driver is the largest clock buffer; a cell on other nets loses its old nets' wires. In signoff_twentieth the clock items passed, but setup at ss missed by 0.230 ns on 3 endpoints of the same path, whose launch leaf is 0.75 ns later than its capture leaf, and the pass's timing repair left 3 pins at 0.849 ns of slew at ss (runs/signoff_twentieth.rst). Both misses are listed in signoff/pending with those figures. Since commit 908c56e the tree stage balances the clk_core taps, every ECO pass judges its timing repair on a copy of the extracted parasitics that holds the placement estimates of the nets it edited and lists the slew violators again after that repair, and the closing pass delays the capture clock of a register under 0.10 ns of setup within bounds that keep the tree's skew. On single-stage probes the tree's skew on the placement estimate fell from 0.634 to 0.502 ns and the closing pass's edits read -0.030 ns at ss with their wires against +0.106 ns without (runs/closing_mends.rst). No layout with these steps has finished.
+     - Since commit 4e5b39f a fourth, closing pass (flow/maule_trg/eco_close.tcl) repairs slew to 2% under the limit and setup from 0.03 ns up to 0.10 ns, and splits a clock leaf over 142.5 ps at tt whose driver is the largest clock buffer; a cell on other nets loses its old nets' wires. In signoff_twentieth the clock items passed, but setup at ss missed by 0.230 ns on 3 endpoints of the same path, whose launch leaf is 0.75 ns later than its capture leaf, and the pass's timing repair left 3 pins at 0.849 ns of slew at ss (runs/signoff_twentieth.rst). Both misses are listed in signoff/pending with those figures. Since commit 908c56e the tree stage balances the clk_core taps, every ECO pass judges its timing repair on a copy of the extracted parasitics that holds the placement estimates of the nets it edited and lists the slew violators again after that repair, and the closing pass delays the capture clock of a register under 0.10 ns of setup within bounds that keep the tree's skew. On single-stage probes the tree's skew on the placement estimate fell from 0.634 to 0.502 ns and the closing pass's edits read -0.030 ns at ss with their wires against +0.106 ns without (runs/closing_mends.rst). In twenty_first, the first layout with these steps, the sign-off passed: setup +0.121 ns at ss, no slew pin over the limit, and the clock items met (runs/twenty_first.rst); its routed clk_core skew is D31.
      - sign-off slack, clocks and electrical checks
    * - D30
      - STATUS_HOLD stopped new snapshot requests, but a snapshot already in flight was still captured when its acknowledge came back, up to one handshake after the write that set STATUS_HOLD. With PATCH_THRESHOLD 0, so that TRIGGER_COUNT rises every core cycle, reads of TRIGGER_COUNT after that write came from two snapshots in 34 of 162 trials that placed the write at every phase of the snapshot loop.
      - medium
      - A handshake that meets STATUS_HOLD completes its four phases without a capture, and neither the capture registers nor the flag that a snapshot has landed change while STATUS_HOLD is set. The trials then return one snapshot for every read after the write.
      - bench ``status_hold`` (in the run ``apply,status_hold``)
+   * - D31
+     - twenty_first passed the sign-off, but its routed clk_core tree reached 2.802 to 3.428 ns at ss, 0.626 ns of skew against the specification's 0.6 ns, on the lane table. The tree stage balances taps on placement estimates, which read 0.439 ns for that tree, and no later stage read the routed tree's skew. The early end was two branches of one centre buffer and two SRAM feeds; bank 9's clk0 was 0.186 ns before its nearest flops, so a whole clock buffer after its driver would have made it late.
+     - high
+     - Open. The closing pass now trims the skew on the extracted routes (flow/maule_trg/eco_close.tcl): each clock net with a pin under the latest arrival less 0.575 ns gets the least delay, from smaller sizes of its driver and of the buffer that feeds it alone, or a clock buffer after the driver, that brings it to that floor within the capture delay's bounds, the clock pin slew bound and an SRAM lead of -0.03 ns. No layout with the trim has been signed off yet.
+     - lane table

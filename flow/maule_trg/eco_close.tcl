@@ -321,4 +321,265 @@ proc close_capture_delay {} {
         incr delayed
     }
     puts "eco: $delayed registers given a capture delay"
+    # The skew trim below is the last edit of the capture clocks, after the capture delays it must not undo.
+    close_core_skew
+}
+
+# clk_core skew trim
+# twenty_first's routed tree reached 2.802 to 3.428 ns at ss (0.626 ns of skew against the specification's
+# 0.6), its early end on the two branches of one centre buffer and on two SRAM feeds (runs/twenty_first.rst),
+# where the tree stage's placement estimate had read 0.439 ns. After the capture delays, the closing pass
+# reads the arrival at every clk_core clock pin, flops and SRAM pins as the lane table counts them, on the
+# extracted routes. Each clock net with a pin earlier than the latest less the bound is delayed until all of
+# its pins reach that floor, by resizing its driver to a smaller clock buffer and the clock buffer that feeds
+# that driver alone, or, if no such sizes reach the floor, by a clock buffer or delay cell after the driver as
+# well; of the combinations that meet the floor and the bounds below, the one with the least delay is taken.
+# Resizing keeps the extracted wires, and a cell put after a driver leaves only the short net between them
+# without one. An edit is kept only if every register on the net keeps the bounds of the capture delay above
+# (setup on its outputs, hold on its data pins in both modes, clock pin slew at tt, and eco_capture_skew_keep
+# before the latest clk_core register), and every SRAM clock pin on it stays under the clock pin slew bound at
+# tt and eco_skew_sram_keep before the mean arrival at its nearest flops, as the lane table compares them. A
+# net that no edits bring to the floor within those bounds is printed and left as it is. The bound leaves
+# 0.025 ns of the 0.6 for the wires of the edits and the final extraction; on twenty_first the closing pass's
+# figures read 0.622 ns and the sign-off's parasitics 0.626 ns. Bank 9's clk0 was 0.186 ns before its nearest
+# flops, so a clock buffer after its driver (0.2 ns or more) made it late, and resizing its driver and feed
+# reached 0.053 ns.
+set eco_skew_bound 0.575
+set eco_skew_sram_keep 0.03
+set eco_skew_sram_neighbours 32
+# A resized leaf driver loads its branch less, so that the leaves beside it arrive earlier: on twenty_first
+# the second round's resize left a neighbour 6 ps under the floor. The rounds go on while a net is under it.
+set eco_skew_rounds 4
+set eco_skew_sizes {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+set eco_skew_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_2}
+
+# Arrivals at every clk_core clock pin, as a dictionary of pin names
+proc core_arrivals {} {
+    set arrivals {}
+    foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
+        dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+    if {[dict size $arrivals] == 0} { error "eco_close: no clk_core clock pin found" }
+    return $arrivals
+}
+
+proc is_sram {inst} { return [expr {[get_property $inst ref_name] eq $::sram}] }
+
+# The clk_core flops nearest each SRAM clock pin, as the lane table picks them
+proc sram_neighbours {arrivals} {
+    global eco_skew_sram_neighbours
+    set flops {}
+    dict for {name arrival} $arrivals {
+        set pin [get_pins $name]
+        if {[is_sram [get_cells -of_objects $pin]]} continue
+        lassign [pin_location $pin] x y
+        lappend flops [list $name $x $y]
+    }
+    set neighbours {}
+    dict for {name arrival} $arrivals {
+        set pin [get_pins $name]
+        if {![is_sram [get_cells -of_objects $pin]]} continue
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+        set near [lsort -real -index 1 [lmap flop $flops { list [lindex $flop 0] \
+            [expr {hypot([lindex $flop 1] - $x, [lindex $flop 2] - $y)}] }]]
+        dict set neighbours $name [lmap flop [lrange $near 0 [expr {$eco_skew_sram_neighbours - 1}]] { lindex $flop 0 }]
+    }
+    return $neighbours
+}
+
+proc sram_lead {name neighbours} {
+    set flops [dict get $neighbours $name]
+    set sum 0.0
+    foreach flop $flops { set sum [expr {$sum + [get_property [get_pins $flop] arrival_max_rise]}] }
+    return [expr {[get_property [get_pins $name] arrival_max_rise] - $sum / [llength $flops]}]
+}
+
+# Clock pins on a net, and the registers that hold them
+proc net_clock_pins {net_name} {
+    set pins {}
+    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+        if {[get_property $pin is_register_clock]} { lappend pins [get_full_name $pin] }
+    }
+    return $pins
+}
+
+# The first bound that an edit of a clock net breaks, or an empty string
+proc skew_edit_broken {pins floor registers before neighbours} {
+    global eco_skew_sram_keep eco_clock_slew_limit eco_clock_slew_margin
+    set arrivals [lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]
+    if {[tcl::mathfunc::min {*}$arrivals] < $floor} {
+        return [format "floor: earliest pin %.3f ns" [tcl::mathfunc::min {*}$arrivals]]
+    }
+    foreach register $registers {
+        set broken [capture_delay_broken $register $before]
+        if {$broken ne ""} { return "$register $broken" }
+    }
+    set clock_bound [expr {$eco_clock_slew_limit * (1.0 - $eco_clock_slew_margin)}]
+    foreach pin $pins {
+        if {![dict exists $neighbours $pin]} continue
+        set lead [sram_lead $pin $neighbours]
+        if {$lead > -$eco_skew_sram_keep} { return [format "SRAM lead %.3f ns at %s" $lead $pin] }
+        set slew [clock_corner_slew [get_pins $pin]]
+        if {$slew > $clock_bound} { return [format "clock pin slew %.4f ns at %s" $slew $pin] }
+    }
+    return ""
+}
+
+# Take back a cell put after a driver. insert_buffer -net leaves the loads on the named net, behind the new
+# cell, and gives the driver a new net to the cell's input, so the driver goes back to the named net.
+proc remove_after_driver {cell_name} {
+    set cell [$::block findInst $cell_name]
+    set added [[$cell findITerm A] getNet]
+    set original [[$cell findITerm X] getNet]
+    foreach iterm [$added getITerms] {
+        if {[$iterm getInst] eq $cell} continue
+        $iterm disconnect
+        $iterm connect $original
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $added
+}
+
+# Smaller clock buffer sizes than MASTER, largest first, after MASTER itself
+proc skew_sizes {master} {
+    global eco_skew_sizes
+    set sizes [list $master]
+    if {![regexp {_(\d+)$} $master -> old]} { return $sizes }
+    foreach size $eco_skew_sizes {
+        if {[regexp {_(\d+)$} $size -> new] && $new < $old} { lappend sizes $size }
+    }
+    return $sizes
+}
+
+proc earliest_of {pins} {
+    return [tcl::mathfunc::min {*}[lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]]
+}
+
+# A cell put after a driver by insert_buffer -net, which leaves the loads on the named net behind it
+proc insert_after_driver {net_name cell driver index} {
+    global eco_prefix
+    set location [pin_location [get_pins -of_objects $driver -filter "direction == output"]]
+    # insert_buffer appends a number to the names it is given.
+    set buffer_name ${eco_prefix}_skew_delay$index
+    set inserted [get_full_name [insert_buffer -buffer_cell $cell -net [get_nets $net_name] -location $location \
+                                     -buffer_name $buffer_name -net_name ${buffer_name}_net]]
+    [[[$::block findInst $inserted] findITerm A] getNet] setSigType CLOCK
+    return $inserted
+}
+
+proc close_core_skew {} {
+    global eco_skew_bound eco_skew_rounds eco_skew_cells eco_capture_skew_keep
+    set arrivals [core_arrivals]
+    set values [dict values $arrivals]
+    set latest [tcl::mathfunc::max {*}$values]
+    set floor [expr {$latest - $eco_skew_bound}]
+    set ::capture_latest [expr {$latest - $eco_capture_skew_keep}]
+    set neighbours [sram_neighbours $arrivals]
+    puts [format "eco: clk_core at %.3f to %.3f ns at ss, floor %.3f ns" [tcl::mathfunc::min {*}$values] $latest $floor]
+    set index 0
+    set edited 0
+    set left {}
+    for {set round 0} {$round < $eco_skew_rounds} {incr round} {
+        set early {}
+        dict for {name arrival} [core_arrivals] {
+            if {$arrival >= $floor} continue
+            dict set early [get_full_name [get_nets -of_objects [get_pins $name]]] 1
+        }
+        if {[dict size $early] == 0} break
+        foreach net_name [dict keys $early] {
+            if {[dict exists $left $net_name]} continue
+            set pins [net_clock_pins $net_name]
+            set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]]
+            set driver_name [get_full_name $driver]
+            set master [get_property $driver ref_name]
+            if {![string match *__clkbuf_* $master]} {
+                puts "eco: clock net $net_name is driven by $master, no clock buffer, not delayed"
+                dict set left $net_name 1
+                continue
+            }
+            set registers {}
+            set before {}
+            foreach pin $pins {
+                set inst [get_cells -of_objects [get_pins $pin]]
+                if {[is_sram $inst]} continue
+                lappend registers [get_full_name $inst]
+                dict set before [get_full_name $inst] [register_slacks [get_full_name $inst]]
+            }
+            set from [earliest_of $pins]
+            # The clock buffer that feeds the driver alone, if there is one
+            set feed_name ""
+            set feed_sizes {""}
+            set feed_net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+            set feed [get_cells -quiet -of_objects [get_pins -of_objects $feed_net -filter "direction == output"]]
+            if {[llength [get_pins -of_objects $feed_net]] == 2 && $feed ne "" && \
+                    [string match *__clkbuf_* [get_property $feed ref_name]]} {
+                set feed_name [get_full_name $feed]
+                set feed_master [get_property $feed ref_name]
+                set feed_sizes [skew_sizes $feed_master]
+            }
+            # Every size of the driver and of its feed, first without a cell after the driver and then with
+            # each cell of the list while no combination has met the floor; the combination with the earliest
+            # pin nearest the floor that meets every bound is taken.
+            set best ""
+            set closest $from
+            set reason ""
+            foreach cell [list "" {*}$eco_skew_cells] {
+                if {$cell ne "" && $best ne ""} break
+                set inserted ""
+                if {$cell ne ""} { set inserted [insert_after_driver $net_name $cell $driver [incr index]] }
+                foreach size [skew_sizes $master] {
+                    replace_cell [get_cells $driver_name] $size
+                    foreach feed_size $feed_sizes {
+                        if {$feed_size ne ""} { replace_cell [get_cells $feed_name] $feed_size }
+                        set earliest [earliest_of $pins]
+                        if {$earliest < $floor} {
+                            set closest [expr {max($closest, $earliest)}]
+                            continue
+                        }
+                        if {$best ne "" && $earliest >= [lindex $best 0]} continue
+                        set broken [skew_edit_broken $pins $floor $registers $before $neighbours]
+                        if {$broken ne ""} {
+                            set reason $broken
+                            continue
+                        }
+                        set best [list $earliest $cell $size $feed_size]
+                    }
+                }
+                replace_cell [get_cells $driver_name] $master
+                if {$feed_name ne ""} { replace_cell [get_cells $feed_name] $feed_master }
+                if {$inserted ne ""} { remove_after_driver $inserted }
+            }
+            if {$best eq ""} {
+                puts [format "eco: clock net %s at %.3f ns left as it is: at most %.3f ns below the floor%s" $net_name $from \
+                          $closest [expr {$reason eq "" ? "" : ", and above it $reason"}]]
+                dict set left $net_name 1
+                continue
+            }
+            lassign $best earliest cell size feed_size
+            set edits {}
+            if {$cell ne ""} {
+                lappend edits "[insert_after_driver $net_name $cell $driver [incr index]] as $cell after $driver_name"
+            }
+            if {$size ne $master} {
+                replace_cell [get_cells $driver_name] $size
+                lappend edits "$driver_name $master to $size"
+            }
+            if {$feed_size ne "" && $feed_size ne $feed_master} {
+                replace_cell [get_cells $feed_name] $feed_size
+                lappend edits "$feed_name $feed_master to $feed_size"
+            }
+            puts [format "eco: clock net %s (%d pins) from %.3f to %.3f ns: %s" $net_name [llength $pins] $from \
+                      [earliest_of $pins] [join $edits ", "]]
+            incr edited
+        }
+    }
+    set under 0
+    dict for {name arrival} [core_arrivals] { if {$arrival < $floor} { incr under } }
+    puts "eco: $under clk_core clock pins under the floor after $round rounds"
+    set values [dict values [core_arrivals]]
+    puts [format "eco: %d clock nets delayed, %d left; clk_core at %.3f to %.3f ns at ss, skew %.3f ns, without the new nets' wires" \
+              $edited [dict size $left] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+              [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 }
