@@ -273,5 +273,5 @@ Faults found during the design work get the same treatment.
    * - D31
      - twenty_first passed the sign-off, but its routed clk_core tree reached 2.802 to 3.428 ns at ss, 0.626 ns of skew against the specification's 0.6 ns, on the lane table. The tree stage balances taps on placement estimates, which read 0.439 ns for that tree, and no later stage read the routed tree's skew. The early end was two branches of one centre buffer and two SRAM feeds; bank 9's clk0 was 0.186 ns before its nearest flops, so a whole clock buffer after its driver would have made it late.
      - high
-     - Open. The closing pass now trims the skew on the extracted routes (flow/maule_trg/eco_close.tcl): each clock net with a pin under the latest arrival less 0.575 ns gets the least delay, from smaller sizes of its driver and of the buffer that feeds it alone, or a clock buffer after the driver, that brings it to that floor within the capture delay's bounds, the clock pin slew bound and an SRAM lead of -0.03 ns. No layout with the trim has been signed off yet.
+     - The closing pass now trims the skew on the extracted routes (flow/maule_trg/eco_close.tcl): each clock net with a pin under the latest arrival less 0.575 ns gets the least delay, from smaller sizes of its driver and of the buffer that feeds it alone, or a clock buffer after the driver, that brings it to that floor within the capture delay's bounds, the clock pin slew bound and an SRAM lead of -0.03 ns. In twenty_second it delayed 7 nets and read 0.574 ns without the new nets' wires; the sign-off passed and the lane table read 0.598 ns at ss, met by 2 ps (runs/twenty_second.rst). The margin is thin, and the tree stage's balance on placement estimates, which left that early end, is unchanged.
      - lane table

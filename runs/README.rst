@@ -71,11 +71,13 @@ the last whole sign-off run and is written by ``signoff run --record``.
    route_nineteenth_     7_final, sign.   -0.011     -0.011     not read   not read   122       0        not measured
    signoff_twentieth_    whole sign-off   -0.230     -0.445     0.158      0.049      122       0        2.69 mm2, 55%
    twenty_first_         whole sign-off   0.121      0.000      0.053      0.073      53        0        2.67 mm2, 54%
+   twenty_second_        whole sign-off   0.121      0.000      0.053      0.073      53        0        2.67 mm2, 54%
    ====================  ===============  =========  =========  =========  =========  ========  =======  ==============
 
 route_sixteenth's and route_eighteenth's slack is that of the detailed route on the parasitics that the
 ECO's first pass extracted, in function mode, before the ECO's edits. twenty_first's is its recorded sign-off run (SIGNOFF PASS),
-whose lane table missed the clk_core skew at ss. route_nineteenth's is the sign-off's
+whose lane table missed the clk_core skew at ss; twenty_second is twenty_first with the closing pass run again with the
+skew trim, and both its sign-off and its lane table passed. route_nineteenth's is the sign-off's
 on its final database (not recorded, DRC not ended at landing); signoff_twentieth's is its recorded sign-off run; its main route left 377 markers for the ECO's
 whole-block route, which was clean. route_eighteenth's main route stops
 after six iterations, so its markers are those left for the ECO's route of the whole block. overflow_sixteenth's overflow is its best trial global route
@@ -137,6 +139,7 @@ built.
 .. _route_nineteenth: route_nineteenth.rst
 .. _signoff_twentieth: signoff_twentieth.rst
 .. _twenty_first: twenty_first.rst
+.. _twenty_second: twenty_second.rst
 
 closing_mends.rst records probes of single stages of the flow of commits 908c56e and fb541d1 (the tap
 balance, the ECO's repairs with the edited nets' wires, the global route with all met3 tracks) on the
