@@ -94,8 +94,9 @@ SRAM lead -0.045 ns at ss and -0.034 ns at ff, skew at ff 0.225 ns, every
 lane within its targets with hold at ss +0.053 ns on lanes 0 and 1. The
 closing pass had read the earliest pin at 2.845 ns before the new nets'
 wires; the routed figure is 15 ps earlier, so the skew is met by 2 ps, and
-that margin is thin. The sustained run on RTL gave 100% throughput and 24
-cycles of latency; its run on the routed netlist is listed below.
+that margin is thin. The sustained run (``scripts/sustained.sh both --netlist
+build/maule_trg/7_final.v``) ended in SUSTAINED PASS, 100% throughput and
+24 cycles of latency on RTL and on the routed netlist.
 
 runs/layout.png, runs/twenty_second_congestion.png and
 runs/twenty_second_clock.png are 6_eco4_route.odb drawn by ``make

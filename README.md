@@ -31,8 +31,9 @@ hold +0.050 ns at ff in shift mode, 0 slew pins, DRC and LVS clean
 (runs/twenty_second.rst).
 
 Of the project's own checks on the same build, the four-state simulation,
-the scan shift simulation, the comparison of the timing models and the lane
-table passed. The lane table reads clk_core at 2.830 to 3.428 ns at ss, a
+the scan shift simulation, the sustained run on RTL and on the routed
+netlist (100% throughput, 24 cycles), the comparison of the timing models
+and the lane table passed. The lane table reads clk_core at 2.830 to 3.428 ns at ss, a
 skew of 0.598 ns against the specification's 0.6 ns, so that item is met by
 2 ps (runs/lane_table_twenty_second.rst). twenty_first, the same layout
 before the trim, also passed the sign-off but missed that skew at 0.626 ns
@@ -52,8 +53,8 @@ same build.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, sustained run | 100% | 100% on RTL; on the routed netlist not ended at this commit (twenty_first's: 100%) | runs/twenty_second.rst, 0a02c85; runs/twenty_first.rst, cb02be2 |
-| latency, lane pin to primitive | at most 48 cycles | 24 cycles on RTL; on the routed netlist not ended at this commit (twenty_first's: 24) | runs/twenty_second.rst, 0a02c85; runs/twenty_first.rst, cb02be2 |
+| throughput, sustained run | 100% | 100% on RTL and on the routed netlist | runs/twenty_second.rst, 0a02c85 |
+| latency, lane pin to primitive | at most 48 cycles | 24 cycles on RTL and on the routed netlist | runs/twenty_second.rst, 0a02c85 |
 | bench runs | all pass | 20 of 20 bench check items, 12 runs, `status_hold` in the run `apply,status_hold` | runs/twenty_second.rst, 0a02c85 |
 | line and branch coverage | 90% each | 99.108% and 99.048% | runs/twenty_second.rst, 0a02c85 |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 | runs/twenty_second.rst, 0a02c85 |
@@ -77,7 +78,7 @@ same build.
 ## Status
 
 twenty_second passes the sign-off command (SIGNOFF PASS) and every
-project check that has ended on it, and signoff/pending has no rows.
+project check, and signoff/pending has no rows.
 
 Open, each with its cause and its state:
 
@@ -89,8 +90,6 @@ Open, each with its cause and its state:
   early end of the tree is two branches of one centre buffer and two SRAM
   feeds, which the tree stage's balance on placement estimates does not
   see; the trim mends the symptom on the routed tree, not that cause.
-* **Sustained run on twenty_second's routed netlist** had not ended at this
-  commit; twenty_first's, before the trim, passed.
 * **Hold at ss on the lane inputs.** The first ECO pass routes the whole
   block again, and the lane input holds swung by up to 0.22 ns with that
   route (`u_lane_rx0.capture_q[110]`: +0.107 ns on the main route,
@@ -163,8 +162,8 @@ hand-off views and runs the whole sign-off with the project's own checks
 (the four-state simulation, the scan shift simulation, the per-lane table,
 the sustained workload on RTL and on the routed netlist, and the comparison
 of the timing models with the block). It ends with status 1 if any of them
-fails. On twenty_second's layout the sign-off and every project check that
-ended passed; those steps ran one by one, not as one `make signoff`.
+fails. On twenty_second's layout the sign-off and every project check
+passed; those steps ran one by one, not as one `make signoff`.
 `make views` writes the hand-off views
 alone: GDS, the LEF abstract with antenna areas, a Liberty model for each
 corner and mode, the netlist, SPEF and the SDC of each mode. The LEF and
