@@ -190,4 +190,6 @@ under ``clock_core_centre5``, 95 flops from 2.823 ns) and two SRAM feeds
 earliest branch starts at 2.914 ns. The tree stage's placement estimate
 had read 0.439 ns for the same tree. So the layout is signed off by the
 tool, but misses the specification's clk_core skew of 0.6 ns at ss by
-0.026 ns, which the closing pass does not look at.
+0.026 ns, which its closing pass did not look at. twenty_second
+(runs/twenty_second.rst) is the same build with the closing pass run again
+with a skew trim.
