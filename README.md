@@ -90,6 +90,10 @@ Open, each with its cause and its state:
   early end of the tree is two branches of one centre buffer and two SRAM
   feeds, which the tree stage's balance on placement estimates does not
   see; the trim mends the symptom on the routed tree, not that cause.
+* **Closing pass script.** In flow/maule_trg/eco_close.tcl the trim's
+  `remove_after_driver` repeats the shape of `remove_capture_delay`; they
+  are to become one helper at the next change of that file, which was left
+  as it built twenty_second.
 * **Hold at ss on the lane inputs.** The first ECO pass routes the whole
   block again, and the lane input holds swung by up to 0.22 ns with that
   route (`u_lane_rx0.capture_q[110]`: +0.107 ns on the main route,
